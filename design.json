@@ -1,0 +1,40 @@
+{
+  "top": "nmb",
+  "files": [
+    "rtl/nmb_sync.sv",
+    "rtl/nmb_reset_sync.sv",
+    "rtl/nmb_clock_gate.sv",
+    "rtl/nmb_sram_256x32.sv",
+    "rtl/nmb_sram_256x128.sv",
+    "rtl/nmb_ahb_registers.sv",
+    "rtl/nmb_build.sv",
+    "rtl/nmb_voxel_list.sv",
+    "rtl/nmb_offset.sv",
+    "rtl/nmb_lane.sv",
+    "rtl/nmb_output.sv",
+    "rtl/nmb_control.sv",
+    "rtl/nmb.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 0.889, "target_ns": 0.889},
+    {"port": "hclk", "period_ns": 2.5, "target_ns": 2.5}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "ahb_hresetn", "active": "low", "sync": true}],
+  "bench": {
+    "top": "nmb_tb",
+    "files": ["model/nmb_model.sv", "tb/nmb_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/nmb_model.sv",
+  "macros": ["fakeram_256x128", "fakeram7_256x32", "droop_thermal_sensor"],
+  "platform": "asap7",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/nmb_func.sdc"]},
+  "goal": {"figure": "bench_tile_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

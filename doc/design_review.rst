@@ -1,0 +1,140 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work, by
+working concrete cases through it by hand. Rows R1 to R12 are the findings of
+that review. Rows S1 to S3 came from a second reading of the plan. Each row
+gives the failing case, how serious it is, what the design does about it, and
+the testbench run (``+test=NAME``) or flow run that covers it. The runs are
+defined in tb/nmb_tb.sv and listed in design.json.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - A lane's last lookup of one tile misses on level 3 and leaves that
+       tile's word registered. The next tile's first in-range lookup in the
+       lane shares four octants with the old reference, skips the read and
+       uses the old mask, so the self pair is lost.
+     - high
+     - The reference code has a valid bit, cleared at reset and for group 0 of
+       every tile. Out-of-range lookups read and load nothing. The previous
+       code of the build unit also has a valid bit.
+     - ``edges`` (the exact tile pair), ``random`` (back-to-back tiles), with
+       the read counters compared with the model
+   * - R2
+     - With a purely synchronous reset, ``in_ready`` is still high at the first
+       edge after ``rst_n`` falls, so a code is taken while the build unit
+       resets, and a slot can leave a lane that is in reset.
+     - high
+     - ``in_ready``, ``out_valid`` and ``out_tile_credit`` are ANDed with the
+       reset synchronizer's asynchronously asserted output.
+     - ``reset_core``: ``rst_n`` at several offsets in a cycle during ingest and
+       output, no transfer and no valid slot while it is low
+   * - R3
+     - Configuration by a bare toggle depends on write parity across a reset of
+       one side, so the core can miss the enable while the register reads 1.
+     - high
+     - Four-phase transfer of the whole held configuration, sent again after
+       either reset; writes in a transfer or a core reset update the held
+       value.
+     - ``reset_core``, ``reset_fabric``: one, two and three writes around each
+       reset, ``in_ready`` and the sensor pins against the readback
+   * - R4
+     - A synchronizer on the fabric reset releases two edges late, so a write
+       in the first cycle after reset is lost.
+     - high
+     - ``ahb_hresetn`` is the register file's synchronous reset, used directly
+       and timed against ``hclk``.
+     - ``reset_fabric``: a write in the first ``hclk`` cycle after release,
+       read back at once
+   * - R5
+     - The flush collides with the last regular write on one macro when the
+       last code opens node 8k.
+     - high
+     - The flush goes out one cycle after the last regular write; T0 counts
+       the cycle.
+     - ``edges``: tiles whose last code opens node 8k on levels 4 to 7 and node
+       2k on level 3
+   * - R6
+     - Sticky error events one core cycle long are missed by ``hclk`` when
+       crossed as pulses.
+     - medium
+     - Errors are set and held in the core and cross as levels; clears cross
+       by their own handshake, and a set in the clearing cycle wins.
+     - ``errors``: one out-of-order code, one duplicate, a 2,049-code tile, a
+       clear that meets a new error
+   * - R7
+     - The plan's budget table disagreed with the locked limits on ``shift``
+       and on the ``scan_*`` ports in ``func``.
+     - high
+     - Every port has 4 ns in ``shift``; ``scan_*`` 40% of the chain's clock in
+       ``func``; ``sns_test_en`` by case analysis; ``sns_atb`` analog.
+     - ``signoff run --early`` in CI, both modes
+   * - R8
+     - The kit's SRAM models OR each write into the old word and start
+       unknown, so a false pair appears after two one-voxel tiles.
+     - medium
+     - Overwrite models of both macros, named as the macros' models in every
+       simulation and in sign-off.
+     - ``edges``: tiles {0x000000} then {0x000001}; the four-state run after
+       reset
+   * - R9
+     - Three lanes miss 20,500 cycles, and a three-lane core is too low for
+       columns two high.
+     - medium
+     - Four lanes are planned; trial synthesis records both lane counts.
+     - runs/ (trial synthesis), ``workload`` (tile cycles)
+   * - R10
+     - Sign-off adds the stated macro power to the Liberty power, so the load
+       is about 120 mW, not 50.
+     - medium
+     - The grid and bump sites are sized for the sum, and macro clocks are
+       gated when idle.
+     - sign-off ``ir`` with the workload; the project's ``VDD_SNS`` drop script
+   * - R11
+     - The cell ceiling of 100,000 allows three times the planned size.
+     - low
+     - No change: the planned size is held by the project's own count and by
+       the lane count.
+     - cell counts at synthesis and placement in runs/
+   * - R12
+     - An outline frozen from a netlist without scan flops leaves too little
+       height around the macro columns.
+     - medium
+     - Starting utilization counts the netlist as it enters placement, scan
+       flops included.
+     - the floorplan check in CI
+   * - S1
+     - The first code of a tile is compared with a previous code cleared to 0,
+       so code 0x000000 is dropped as an order error, and a first code of
+       0x000001 opens a node on level 7 only.
+     - high
+     - The previous code has a valid bit, cleared at reset and at every tile
+       end. While it is clear the order check is skipped and a node opens on
+       every level.
+     - ``edges``: tiles starting with 0x000000 and 0x000001
+   * - S2
+     - The core can capture configuration data while it changes, either from
+       a fabric reset that clears the crossed data or from a write during an
+       open transfer, and then applies a mixed word.
+     - high
+     - The configuration crosses from a transfer register with no reset,
+       loaded only while request and acknowledge are both low. Reset clears
+       only the request. Status snapshots cross the same way.
+     - ``reset_fabric``, ``reset_min``: the sensor threshold seen at its pins
+       only ever takes written values
+   * - S3
+     - Error clears sent inside the configuration are lost when two are written
+       during one transfer, and repeated by the next configuration send.
+     - high
+     - Clears are pending bits ORed over writes and sent by their own
+       handshake, removed once acknowledged and never resent.
+     - ``errors``: two clears in one transfer, a configuration write that
+       clears nothing

@@ -1,0 +1,320 @@
+Heathercock-NMB interface
+=========================
+
+The block has four edges of ports, an AHB-Lite register file on ``hclk`` and no
+other way in or out. Edges and cycle conventions are those of the
+specification (doc/specification.rst, section Conventions).
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - edge
+     - clock
+     - function
+   * - ``clk``
+     - in
+     - 1
+     - west
+     -
+     - core clock, 889 ps
+   * - ``rst_n``
+     - in
+     - 1
+     - west
+     - async
+     - core reset, active low, asserted asynchronously
+   * - ``in_valid``
+     - in
+     - 1
+     - west
+     - ``clk``
+     - a code is offered
+   * - ``in_ready``
+     - out
+     - 1
+     - west
+     - ``clk``
+     - the block takes the code
+   * - ``in_code``
+     - in
+     - 24
+     - west
+     - ``clk``
+     - voxel code, Morton order
+   * - ``in_last``
+     - in
+     - 1
+     - west
+     - ``clk``
+     - the code ends its tile
+   * - ``out_valid``
+     - out
+     - 4
+     - east
+     - ``clk``
+     - slot s holds a neighbor pair
+   * - ``out_offset``
+     - out
+     - 20
+     - east
+     - ``clk``
+     - kernel offset k of slot s at [5s+4:5s]
+   * - ``out_in_index``
+     - out
+     - 44
+     - east
+     - ``clk``
+     - neighbor's voxel index of slot s at [11s+10:11s]
+   * - ``out_out_index``
+     - out
+     - 44
+     - east
+     - ``clk``
+     - lookup's own voxel index of slot s at [11s+10:11s]
+   * - ``out_tile_credit``
+     - out
+     - 1
+     - east
+     - ``clk``
+     - one-cycle pulse with the tile's last slots
+   * - ``hclk``
+     - in
+     - 1
+     - north
+     -
+     - fabric clock, 2.5 ns, asynchronous to ``clk``
+   * - ``ahb_hresetn``
+     - in
+     - 1
+     - north
+     - ``hclk``
+     - register file reset, active low, synchronous
+   * - ``ahb_hsel``, ``ahb_htrans[1:0]``, ``ahb_hwrite``, ``ahb_hsize[2:0]``, ``ahb_haddr[11:0]``, ``ahb_hwdata[31:0]``, ``ahb_hready``
+     - in
+     -
+     - north
+     - ``hclk``
+     - AHB-Lite slave inputs
+   * - ``ahb_hrdata[31:0]``, ``ahb_hreadyout``, ``ahb_hresp``
+     - out
+     -
+     - north
+     - ``hclk``
+     - AHB-Lite slave outputs
+   * - ``scan_en``
+     - in
+     - 1
+     - south
+     -
+     - scan shift enable, also the clock gates' test enable
+   * - ``scan_mode``
+     - in
+     - 1
+     - south
+     -
+     - test mode, bypasses the core reset synchronizer
+   * - ``scan_in``
+     - in
+     - 16
+     - south
+     -
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - south
+     -
+     - scan chain outputs, low in the RTL until chains are stitched
+   * - ``sns_test_en``
+     - in
+     - 1
+     - south
+     -
+     - sensor test enable, held low in both modes
+   * - ``sns_atb``
+     - inout
+     - 1
+     - south
+     -
+     - sensor analog test bus
+
+In functional use ``scan_en``, ``scan_mode`` and ``sns_test_en`` are held low.
+
+Ingest stream
+-------------
+
+A code is accepted at an edge where ``in_valid`` and ``in_ready`` are both high.
+``in_code`` and ``in_last`` are taken with it. The sender may hold ``in_valid``
+high or low in any pattern; ``in_ready`` does not depend on ``in_valid`` in the
+same cycle.
+
+``in_ready`` is high when all of these hold:
+
+- ``rst_n`` is high and the core's reset synchronizer has released,
+- the core has applied a configuration with CONTROL.enable set, or a tile has
+  already started,
+- no tile is in its flush, issue or drain, that is, not between the acceptance
+  of ``in_last`` (edge A) and edge C+1 (specification, section Tile timing).
+
+CONTROL.enable only gates the start of a tile: once a tile's first code is
+accepted the tile runs to its credit whatever the enable does.
+
+Codes that are equal to or below the previous kept code, and codes past the
+2,048th kept code, are accepted and dropped (specification, section Tiles).
+
+Pair bus
+--------
+
+Every cycle carries four slots. Slot s belongs to lane s. A slot is valid when
+its lookup hits; the fields of an invalid slot are zero. ``out_tile_credit``
+is high for exactly one cycle per tile, together with the slots of the tile's
+last group, whether or not those slots are valid. There is no backpressure: the
+gather unit takes every cycle.
+
+Register file
+-------------
+
+The register file is an AHB-Lite slave with zero wait states. ``ahb_hreadyout``
+is always high and ``ahb_hresp`` is always OKAY. A transfer is taken when
+``ahb_hsel``, ``ahb_htrans[1]`` and ``ahb_hready`` are high at an ``hclk``
+edge; its write data is taken at the next edge. Only word writes
+(``ahb_hsize`` = 2) change a register; other sizes are ignored. Reads of any
+size return the whole word. Addresses are byte addresses; bits [1:0] are
+ignored. Unlisted addresses read 0 and ignore writes. A read in the transfer
+right after a write to the same register returns the new value. While
+``ahb_hresetn`` is low no transfer is taken.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ID
+     - R
+     - 0x4E4D4214
+     - [31:8] 0x4E4D42, [7:4] version 1, [3:0] LANES
+   * - 0x004
+     - CONTROL
+     - RW
+     - 0x2
+     - [0] enable, [1] alarm hold enable
+   * - 0x008
+     - STATUS
+     - R
+     - 0x0
+     - [0] configuration applied, [1] core ready, [2] busy, [3] alarm
+   * - 0x00C
+     - SENSOR_CONFIG
+     - RW
+     - 0x3F
+     - [5:0] threshold, [8] sensor enable
+   * - 0x010
+     - SENSOR_READOUT
+     - R
+     - 0x0
+     - [5:0] droop code, [15:8] temperature code, [16] alarm
+   * - 0x014
+     - ERRORS
+     - R, W1C
+     - 0x0
+     - [0] order error, [1] overflow error
+   * - 0x018
+     - TILE_COUNT
+     - R
+     - 0
+     - tiles completed (credits) since core reset
+   * - 0x01C
+     - ALARM_HOLD_CYCLES
+     - R
+     - 0
+     - issue edges held by the alarm since core reset
+   * - 0x020 to 0x030
+     - READS_LEVEL3 to READS_LEVEL7
+     - R
+     - 0
+     - macro reads of level 3 (0x020) to level 7 (0x030), all lanes, since
+       core reset
+   * - 0x034
+     - TILE_VOXELS
+     - R
+     - 0
+     - [11:0] kept codes N of the last completed tile
+
+Fields:
+
+- CONTROL and SENSOR_CONFIG read back the held values. Bits not listed read 0.
+- STATUS[0], configuration applied: no send is due or open, and the core
+  reports a valid configuration. Software polls it after a write.
+- STATUS[1], core ready: the core is out of reset.
+- STATUS[2], busy: a tile has started and its credit has not yet gone out.
+- STATUS[3] and SENSOR_READOUT: the core's registered sensor outputs.
+- ERRORS reads the synchronized sticky levels. Writing 1 to a bit clears it
+  once (specification, section Error clears); writing 0 does nothing.
+- Counters are 32 bits and wrap.
+- STATUS[2:3], SENSOR_READOUT, the counters and TILE_VOXELS come from the
+  snapshot and read as reset values while the core is in reset or not yet
+  configured.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - a code equal to or below the previous kept code
+     - dropped, order error set, tile goes on
+   * - a repeated code
+     - same as above
+   * - the 2,049th and later kept-eligible codes of a tile
+     - dropped, overflow error set, no order check
+   * - a dropped code with ``in_last``
+     - ends the tile
+   * - write to CONTROL or SENSOR_CONFIG during an open transfer
+     - held value updated, read back at once, sent after the open transfer ends;
+       the last write wins
+   * - write to CONTROL or SENSOR_CONFIG while the core is in reset
+     - held value updated, sent once the core asks for its configuration
+   * - CONTROL.enable cleared during a tile
+     - the tile completes, no new tile starts
+   * - error set in the cycle that its clear is applied
+     - the error stays set
+   * - two clears written during one open clear transfer
+     - both pending, both applied by the next transfer
+   * - clear written while the error is not set
+     - applied, no effect
+   * - a configuration write
+     - clears no error
+   * - alarm while the tile builds or drains
+     - no effect on the build or on lookups already issued
+   * - alarm during issue, hold enabled
+     - issue held at edge e+2 for an alarm sampled at e, and as long as the
+       alarm stays
+   * - alarm at T0-1
+     - group 0 is held
+   * - ``rst_n`` during ingest, issue or drain
+     - ``in_ready``, ``out_valid`` and ``out_tile_credit`` fall at once; the tile
+       is abandoned without a credit; the next tile starts fresh after the
+       configuration is applied again
+   * - ``ahb_hresetn`` during an AHB transfer
+     - the transfer is dropped; reads in reset return 0
+   * - ``ahb_hresetn`` during a configuration or clear transfer
+     - the request is dropped; the core has captured a whole old or whole new
+       configuration; pending clears are dropped; the reset configuration is
+       sent after the open handshake has closed
+   * - ``rst_n`` during a configuration transfer
+     - the core captures the transfer register after release and acknowledges
+   * - both resets together
+     - each side as above; the core is configured with the reset values, so
+       ``in_ready`` stays low until software sets CONTROL.enable

@@ -1,0 +1,461 @@
+Heathercock-NMB specification
+=============================
+
+Heathercock-NMB builds the neighbor map of one sparse-convolution cluster. It
+takes a Morton-sorted tile of up to 2,048 occupied voxels from the voxelizer,
+builds a pointer-free octree of the tile in SRAM, and then looks up the 27
+kernel neighbors of every voxel, four lookups a cycle. Every lookup leaves the
+east edge a fixed 22 cycles after it was issued, as an (offset, input index,
+output index) slot that is valid when the neighbor exists. The block is taken
+flat to GDS in ASAP7 at 1.125 GHz (889 ps), with 22 SRAM macros and the
+power-management team's droop and thermal sensor inside.
+
+Ports, handshakes and registers are specified in the interface document
+(doc/interface.rst). This document gives the function, the timing rules that
+the testbench predicts from, and the derived budgets.
+
+Conventions
+-----------
+
+Rising edges of ``clk`` are numbered. An input is *taken at edge n* when it is
+sampled by edge n, that is, it is stable in the cycle before edge n. An output
+is *at edge n* when it is driven from a register loaded at edge n, so it is
+visible in the cycle that follows edge n. A transfer on ``in_*`` is *accepted
+at edge n* when ``in_valid`` and ``in_ready`` are both high just before edge n.
+
+``LANES`` is 4. A three-lane build is described in section Lane count.
+
+Function
+--------
+
+Codes
+~~~~~
+
+A code is 24 bits and holds eight octants of three bits, root first.
+``code[23-3l -: 3]`` is the octant at level l, written ``{z, y, x}`` for bit
+7-l of the voxel's coordinates. So ``x`` is made of code bits 21, 18, ..., 0,
+``y`` of bits 22, 19, ..., 1 and ``z`` of bits 23, 20, ..., 2, each most
+significant first. The coordinates run from 0 to 255.
+
+Tiles
+~~~~~
+
+A tile is the sequence of codes accepted from the first code after the previous
+tile's end up to and including the code that carries ``in_last``. Codes of a
+tile must rise strictly. The build unit keeps the last code that it kept
+(the *previous code*) with a valid bit. The bit is cleared at reset and at the
+end of every tile. Each accepted code is handled in order:
+
+1. If 2,048 codes of the tile are already kept, the code is dropped and the
+   overflow error is set. The order check is not made.
+2. Otherwise, if the previous code is valid and the code is equal to or below
+   it, the code is dropped and the order error is set.
+3. Otherwise the code is kept. Its rank among the kept codes of the tile is its
+   *voxel index*, from 0.
+
+A dropped code that carries ``in_last`` still ends the tile. The first code of
+a tile is always kept, because the previous code is not valid then (so code
+0x000000 is a legal first voxel). A tile therefore holds at least one voxel.
+N denotes the number of kept codes of a tile, 1 to 2,048.
+
+The octree
+~~~~~~~~~~
+
+Level l holds a node for every distinct prefix of l octants among the kept
+codes, so level 0 has the root alone and level 7 has at most 2,048 nodes. Nodes
+of a level are numbered in code order from 0. A node is an 8-bit child mask:
+bit o is set when a kept code continues the node's prefix with octant o.
+
+Each node pair (nodes 2p and 2p+1 of one level) carries a count: the number of
+nodes on the next level that come before the pair's children. The child of
+node n in octant o is then
+
+::
+
+    child = count(n >> 1)
+          + (n odd ? popcount(mask(n - 1)) : 0)
+          + popcount(mask(n) & ((1 << o) - 1))
+
+and it exists only if ``mask(n)[o]`` is set. On level 7 the children are the
+kept codes themselves, so the child number there is the voxel index.
+
+The build unit forms the tree from the code stream. For a kept code it finds
+the first level d at which the code's prefix differs from the previous code's
+(d is 0 for the first code of a tile, where the previous code is not valid).
+Node levels 0 to d-1 keep their current node. The current node on level d gains
+bit o(d) if d is not 0, or the root is cleared and gains it for the first code.
+A new node opens on every level from d+1 to 7, each with the one bit of the
+code's octant at that level. The pair count of a new even node is the number of
+nodes already on the next level before this code opened its own there.
+
+Storage
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - nodes at most
+     - storage
+     - word
+   * - 0 to 2
+     - 1, 8, 64
+     - flops in the build unit, read by every lane
+     - masks and pair counts as registers
+   * - 3
+     - 512
+     - one 256x32 macro a lane
+     - [7:0] even mask, [15:8] odd mask, [27:16] pair count, [31:28] zero
+   * - 4 to 7
+     - 2,048
+     - one 256x128 macro a level and lane
+     - [63:0] eight masks (node 8w+i at [8i+7:8i]), [127:64] four 16-bit fields,
+       pair i's count in the low 12 bits of field i, upper 4 bits zero
+   * - voxel list
+     - 2,048 codes
+     - two 256x128 macros
+     - four 24-bit codes a word (voxel 4w+i at [32i+23:32i], upper 8 bits of
+       each lane zero); bank 0 holds voxels 0 to 1023, bank 1 the rest
+
+Node n of level 3 is in word n >> 1; node n of levels 4 to 7 is in word n >> 3.
+Voxel v is in bank v[10], word v[9:2], slot v[1:0].
+
+The macros have no write mask, so every word is assembled in flops and written
+whole, to every lane's copy in the same cycle. A word is written when its last
+node is complete, that is, when the first node of the next word opens (node 2k
+on level 3, node 8k on levels 4 to 7, voxel 4k in the list). After the tile's
+last code the partial words of levels 3 to 7 and of the voxel list are written
+by a flush, with unused slots as zero. The flush goes out one cycle after any
+regular write that the last code caused, because the last code can open node 8k
+and need its own write of word k-1 on the same macro.
+
+Lookups
+~~~~~~~
+
+After the flush the offset unit walks the kept voxels in order. Lookup j of a
+tile, for j from 0 to 27N-1, is voxel v = j / 27 with kernel offset k = j % 27,
+where k = 9(dz+1) + 3(dy+1) + (dx+1) and dx, dy, dz are -1, 0 or +1. Its
+neighbor code is the code of (x+dx, y+dy, z+dz). A neighbor with a coordinate
+outside 0 to 255 is *out of range*. It is still issued, so the output order never
+depends on the data, and it comes out as an invalid slot.
+
+Lookup j goes to lane j % LANES. The lookups j = LANES*g to LANES*g+LANES-1
+form *group* g and issue together, one group a cycle. In the last group, slots
+past lookup 27N-1 carry no lookup.
+
+A lane descends the tree with the formula above, level by level from the root.
+The lookup *hits* when every level's mask has the neighbor's octant bit set;
+then the level-7 child number is the neighbor's voxel index. Otherwise it
+*misses* at the first level whose bit is clear, and reads no deeper level.
+
+The output slot of lane s carries, in the cycle that the lookup leaves the
+block:
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - hit
+     - miss, out of range, or no lookup
+   * - ``out_valid[s]``
+     - 1
+     - 0
+   * - ``out_offset[5s+4:5s]``
+     - k
+     - 0
+   * - ``out_in_index[11s+10:11s]``
+     - the neighbor's voxel index
+     - 0
+   * - ``out_out_index[11s+10:11s]``
+     - v, the lookup's own voxel index
+     - 0
+
+The self lookup (k = 13) always hits.
+
+Ancestor reuse
+~~~~~~~~~~~~~~
+
+Each lane keeps a reference code with a valid bit. The bit is cleared at reset
+and for the lane's lookup in a tile's group 0. For each in-range lookup the lane
+takes the *shared depth* s, the number of leading octants equal to the
+reference code's (0 to 8), or 0 if the reference is not valid, and then loads
+the reference with the lookup's code. An out-of-range lookup, or a slot with no
+lookup, leaves the reference alone.
+
+On a macro level l (3 to 7) an in-range lookup reads the macro when s < l and
+it has not missed on a level above l. With s >= l the node on level l is the
+reference's, whose word the lane still holds, so the lane keeps its registered
+word and holds the macro's chip enable low. An out-of-range lookup reads
+nothing. A lookup that misses on level l has read level l.
+
+The SRAM read counters count, for each macro level, the reads of all lanes
+(section Registers of the interface document). The reference model counts them
+with the same rule, so the testbench compares them after each tile.
+
+Lane pipeline and latency
+-------------------------
+
+A lane takes one lookup a cycle. The offset unit's issue register is the lane's
+first stage. A lookup *issues at edge I* when it is loaded into that register at
+edge I.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cycles
+     - work
+   * - levels 0 to 2
+     - 2 each, 6
+     - select node and popcount, then the add that forms the next node number
+   * - levels 3 to 7
+     - 3 each, 15
+     - macro read into the word register, select and popcount, then the add
+       that drives the next macro's address
+   * - result
+     - 1
+     - the lane's result register to the east-edge output register
+   * - total
+     - 22
+     - lookup issued at edge I is on ``out_*`` at edge I+22
+
+The last add (level 7) gives the input index and loads the lane's result
+register at edge I+21, and the output unit loads ``out_*`` at edge I+22. The
+requirement allows 23 cycles, so one stage is spare. Every lookup, hit or not,
+takes exactly 22 cycles; the testbench measures the latency of every lookup and
+reports the largest and smallest.
+
+Issue schedule
+--------------
+
+Let A be the edge at which the tile's ``in_last`` code is accepted. The build
+unit takes the code at A, updates the tree at A+1, writes any finished word at
+A+2, flushes at A+3, and the offset unit reads the first voxel word at A+4 and
+has it registered at A+5. The earliest issue edge is T0 = A+8.
+
+The registered alarm R is loaded from the sensor's ``alarm`` output at every
+edge, so R at edge n is the alarm value that the sensor drove after edge n-1.
+Issue at edge n is *held* when the alarm hold enable (register CONTROL) is set
+in the core and R was high after edge n-1. Group g issues at the (g+1)-th edge
+n >= T0 that is not held. Without an alarm, group g issues at T0 + g.
+
+Lookups already issued always finish at the fixed latency. The alarm hold
+counter counts the held edges from T0 up to the last group's issue, across
+tiles. With the hold enable clear, the alarm changes nothing but its readout.
+
+With the sensor model used by the testbench, an alarm that the sensor samples at
+edge e (the model drives ``alarm`` from edge e) holds issue at edge e+2.
+
+Tile timing
+-----------
+
+``out_tile_credit`` is high at edge C = (last group's issue edge) + 22, the
+same cycle as the tile's last slots, for one cycle. ``in_ready`` is low from
+edge A and rises again at edge C+1, if the enable is still set, so the next
+tile's first code can be accepted at edge C+2 at the earliest. Build and lookup
+never overlap, because the macros are single-port and the next tile's codes
+rewrite the level 0 to 2 flops that the last lookups still read.
+
+A tile is measured from the edge at which its first code is accepted to edge C.
+For a full tile at one code a cycle and no alarm:
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase
+     - cycles
+   * - ingest, 2,048 codes (first to last acceptance)
+     - 2,047
+   * - flush to T0
+     - 8
+   * - issue, 55,296 lookups in 13,824 groups (T0 to last issue)
+     - 13,823
+   * - latency of the last group
+     - 22
+   * - total, first acceptance to credit
+     - 15,900, against the limit of 16,500
+
+Clocks, resets and crossings
+----------------------------
+
+All core logic, the macros and the sensor are on ``clk``. The register file is
+on ``hclk``, asynchronous to ``clk``. Both are listed in the interface document.
+
+Reset of the core (rst_n)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``rst_n`` enters a reset synchronizer with asynchronous assertion and release
+after two ``clk`` edges. Core flops take a synchronous reset from its output,
+because the ASAP7 scan flop has no asynchronous reset. In scan mode the port
+drives the core reset directly. ``in_ready``, ``out_valid`` and
+``out_tile_credit`` are ANDed with the synchronizer's output, so they fall as
+soon as ``rst_n`` falls, not one edge later.
+
+A core reset alone ends any tile in progress, clears the tree flops, the
+pipeline, the sticky errors, the counters, the registered alarm and the core's
+copy of the configuration (enable 0, alarm hold enable 1, threshold 63, sensor
+enable 0). The macros keep their contents, which no later tile reads before
+writing. After release the core asks the register file for the configuration;
+``in_ready`` stays low until a configuration with the enable set has been
+applied. The register file's held values survive, so no software write is
+needed.
+
+The minimum length of ``rst_n`` is two ``clk`` cycles. The reset synchronizer
+holds its output low for at least two edges after release in any case, which
+clears every pipeline register. No handshake needs the register file to see
+the core reset: the core's configuration-valid level stays low until the
+register file has sent the configuration again.
+
+Reset of the register file (ahb_hresetn)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``ahb_hresetn`` is synchronous to ``hclk`` (AHB-Lite), so it is used directly as
+the synchronous reset of the register file and timed against ``hclk``. A
+transfer in the first ``hclk`` cycle after it rises is accepted. A register
+file reset alone restores every register to its reset value, drops every open
+request towards the core, and sends the reset configuration to the core once the
+open transfers have finished. The core keeps working with its last
+configuration until then. The minimum length is one ``hclk`` cycle.
+
+Configuration crossing
+~~~~~~~~~~~~~~~~~~~~~~
+
+Writes go to the *held* configuration in the register file, which the bus always
+reads back. The held configuration crosses to the core under a four-phase
+handshake from a separate transfer register:
+
+- The transfer register is loaded from the held value only when the request and
+  the synchronized acknowledge are both low, and a send is due. It has no reset.
+  A send is due after a write to CONTROL or SENSOR_CONFIG, after the register
+  file's reset, and whenever the core reports that its configuration is not
+  valid (after a core reset).
+- The core captures the transfer register when the synchronized request is high
+  and its acknowledge is low, marks its configuration valid and raises the
+  acknowledge. It lowers the acknowledge when the synchronized request is low.
+- The register file lowers the request when it sees the acknowledge, and may
+  start the next send when it sees the acknowledge low.
+
+A write during an open transfer only updates the held value and makes a send
+due, so the last write wins and the bus never waits. ``ahb_hresetn`` clears the
+request but not the transfer register, so the core only ever captures a whole
+old or whole new configuration.
+
+Error clears
+~~~~~~~~~~~~
+
+The order and overflow errors are set and held in the core. Their levels cross
+to ``hclk`` through two-flop synchronizers and are read in register ERRORS.
+Writing 1 to a bit of ERRORS sets a *pending clear* bit for it; pending clears
+are ORed over writes and are never part of the configuration. They cross by a
+second four-phase handshake with its own transfer register, loaded when both
+request and acknowledge are low and a clear is pending. The bits sent are
+removed from the pending set when the acknowledge arrives; bits written in the
+meantime stay pending and go next. The core applies a received clear once, in
+one cycle. An error set in that same cycle stays set (set wins). A clear is
+never sent again after either reset; ``ahb_hresetn`` drops the pending bits.
+
+Status and counters
+~~~~~~~~~~~~~~~~~~~
+
+Status, sensor readout and counters cross to ``hclk`` as snapshots. The register
+file requests a snapshot continuously; the core loads a snapshot register (no
+reset) from its live values when it sees the synchronized request with its
+acknowledge low, and the register file copies it when it sees the acknowledge.
+A read returns a snapshot taken no more than 16 ``hclk`` cycles before the read.
+While the core is in reset, or has not yet been configured since its reset, the
+register file returns the reset values of these fields.
+
+Sensor
+------
+
+The sensor is a 12 x 8 um black box on ``clk`` (instance ``u_sensor``). Its
+droop code (6 bits), ``alarm`` and temperature code (8 bits) are valid 150 ps
+after its clock pin. Its ``threshold`` (6 bits) and ``enable`` inputs need 80 ps
+of setup and 30 ps of hold and are driven straight from the core's configuration
+flops. ``test_en`` comes from the port ``sns_test_en``, which is held low in
+both modes, and ``atb`` goes straight to the analog port ``sns_atb``. The core
+registers the alarm, the droop code and the temperature code at every edge.
+The sensor draws 0.3 mW from its own supply ``VDD_SNS``.
+
+The sensor model used in simulation raises ``alarm`` at an edge when it is
+enabled and the droop level driven by the testbench is above the threshold.
+
+Lane count
+----------
+
+The lane count is set from trial synthesis (runs/). Four lanes meet the tile
+limit with 600 cycles to spare; three lanes would take 2,047 + 8 + 18,431 + 22 =
+20,508 cycles against a limit of 20,500, and would need the changes listed in
+the review table (design review, R9).
+
+Floorplan and clocking
+----------------------
+
+The die is a 2:1 rectangle, long side east-west, sized from 53% starting
+utilization of the macros and the netlist as it enters placement, scan flops
+included. The macros stand upright in columns two high. From west to east:
+the build, offset and level 0 to 2 logic, the voxel-list column, the level-3
+column, and for each level 4 to 7 a column of lanes 0 and 1 (mirrored, pins
+east) and a column of lanes 2 and 3 (pins west) facing each other across that
+level's channel, which holds the four copies' pins, the level's lane logic and
+its write bus. The output unit sits at the east edge. The sensor sits in
+channel 5 at mid-height, inside the middle third of the outline, with a 3 um
+placement halo and a routing blockage on M1 to M4 over it.
+
+``clk`` enters on the west edge and ``hclk`` on the north edge. Each SRAM macro's
+clock comes through its own clock gate, enabled when the macro reads or writes.
+
+Power
+-----
+
+Cell rails are M1 and M2 followpins. The mesh is M8 horizontal and M9 vertical,
+reaching the rails and the macros' M4 pins through via stacks. Signals use M1
+to M7. ``VDD_SNS`` has its own straps over the sensor and its own block pin and
+is never joined to ``VDD``. ``VSS`` is shared. For the static analysis the
+macros draw 1.2 mW per 256x128 and 0.5 mW per 256x32 on top of their Liberty
+power, which charges 1.345 pJ at every clock edge, so a 256x128 clocked every
+cycle reads about 4.4 mW and the block about 120 mW. The limits are 3% on
+``VDD`` and 2% on ``VDD_SNS``.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - clock
+     - budget
+   * - west ``in_*``
+     - ``clk``
+     - input 400 ps, output 400 ps
+   * - east ``out_*``
+     - ``clk``
+     - output 356 ps
+   * - north ``ahb_*``
+     - ``hclk``
+     - 1.25 ns in and out
+   * - every port in ``shift``
+     - both at 10 ns
+     - 4 ns in and out (40%)
+   * - ``scan_*`` in ``func``
+     - the chain's clock
+     - 40% of its period in and out
+   * - ``sns_test_en``
+     -
+     - held low by case analysis in both modes
+   * - ``sns_atb``
+     -
+     - analog port, no timing
+   * - crossings and ``rst_n``
+     -
+     - set_max_delay 0.889 ns at most
+
+Setup uncertainty is 27 ps on ``clk`` and 75 ps on ``hclk``, hold uncertainty
+8 ps. Every corner carries 5% OCV on cells and nets and 10% on the macros,
+which have a typical view only.
+
+The level loop gives each register-to-macro path one cycle: from the select
+register, a 12-bit add and the wire across two macro widths (about 60 um) to the
+next macro's address, which must meet the macro's 50 ps setup after a 10%
+derate on the 218 ps clock-to-output of the macro before it.

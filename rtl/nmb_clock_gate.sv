@@ -1,0 +1,16 @@
+// Integrated clock gate for the SRAM and register-bank clocks.
+module nmb_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,   // scan_en, so every edge passes during shift
+  output logic gated_clk
+);
+
+  ICGx1_ASAP7_75t_R u_icg (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (test_enable),
+    .GCLK (gated_clk)
+  );
+
+endmodule

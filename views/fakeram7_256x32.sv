@@ -1,0 +1,22 @@
+// Simulation model of the 256x32 SRAM macro: a write replaces the whole word.
+module fakeram7_256x32 (
+  input  logic         clk,
+  input  logic         ce_in,
+  input  logic         we_in,
+  input  logic [7:0]   addr_in,
+  input  logic [31:0]  wd_in,
+  output logic [31:0]  rd_out
+);
+
+  logic [31:0]  mem [256];
+
+  // Read before write, and the output holds while the macro is idle
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in)
+        mem[addr_in] <= wd_in;
+      rd_out <= mem[addr_in];
+    end
+  end
+
+endmodule
