@@ -135,6 +135,7 @@ defined in tb/nmb_tb.sv and listed in design.json.
        during one transfer, and repeated by the next configuration send.
      - high
      - Clears are pending bits ORed over writes and sent by their own
-       handshake, removed once acknowledged and never resent.
+       handshake. A bit leaves the pending set when it is sent, a bit written
+       during the transfer goes with the next, and no clear is ever resent.
      - ``errors``: two clears in one transfer, a configuration write that
        clears nothing

@@ -314,7 +314,8 @@ Where requests meet
        configuration; pending clears are dropped; the reset configuration is
        sent after the open handshake has closed
    * - ``rst_n`` during a configuration transfer
-     - the core captures the transfer register after release and acknowledges
+     - the transfer closes without a capture; the configuration is sent again
+       after release
    * - both resets together
      - each side as above; the core is configured with the reset values, so
        ``in_ready`` stays low until software sets CONTROL.enable

@@ -184,8 +184,10 @@ lookup, leaves the reference alone.
 
 On a macro level l (3 to 7) an in-range lookup reads the macro when s < l and
 it has not missed on a level above l. With s >= l the node on level l is the
-reference's, whose word the lane still holds, so the lane keeps its registered
-word and holds the macro's chip enable low. An out-of-range lookup reads
+reference's, whose fields the lane still holds, so the lane keeps its node
+register and holds the macro's chip enable low. The node register takes only
+the node's mask, the even neighbor's mask and the pair count from the word, in
+the cycle of the read, and loads only when the lookup read the macro. An out-of-range lookup reads
 nothing. A lookup that misses on level l has read level l.
 
 The SRAM read counters count, for each macro level, the reads of all lanes
@@ -210,7 +212,7 @@ edge I.
      - select node and popcount, then the add that forms the next node number
    * - levels 3 to 7
      - 3 each, 15
-     - macro read into the word register, select and popcount, then the add
+     - macro read into the node register, select and popcount, then the add
        that drives the next macro's address
    * - result
      - 1
@@ -280,6 +282,10 @@ Clocks, resets and crossings
 
 All core logic, the macros and the sensor are on ``clk``. The register file is
 on ``hclk``, asynchronous to ``clk``. Both are listed in the interface document.
+The handshakes below rely on the ``hclk`` period being more than twice the
+``clk`` period (2.5 ns against 0.889 ns), so that a request dropped by the
+fabric reset is settled in the core before the register file can load the next
+transfer.
 
 Reset of the core (rst_n)
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -287,15 +293,19 @@ Reset of the core (rst_n)
 ``rst_n`` enters a reset synchronizer with asynchronous assertion and release
 after two ``clk`` edges. Core flops take a synchronous reset from its output,
 because the ASAP7 scan flop has no asynchronous reset. In scan mode the port
-drives the core reset directly. ``in_ready``, ``out_valid`` and
-``out_tile_credit`` are ANDed with the synchronizer's output, so they fall as
-soon as ``rst_n`` falls, not one edge later.
+drives the core reset directly. ``in_ready``, ``out_valid``,
+``out_tile_credit`` and the slot fields are ANDed with a second release flop of
+the same synchronizer, also cleared asynchronously, so they fall as soon as
+``rst_n`` falls, not one edge later. The second flop keeps the core reset's
+large buffer tree out of the port paths.
 
-A core reset alone ends any tile in progress, clears the tree flops, the
-pipeline, the sticky errors, the counters, the registered alarm and the core's
-copy of the configuration (enable 0, alarm hold enable 1, threshold 63, sensor
-enable 0). The macros keep their contents, which no later tile reads before
-writing. After release the core asks the register file for the configuration;
+A core reset alone ends any tile in progress and clears the tile sequencer, the
+pipeline's valid bits, the previous-code and reference valid bits, the sticky
+errors, the counters, the registered alarm and the core's copy of the
+configuration (enable 0, alarm hold enable 1, threshold 63, sensor enable 0).
+The level 0 to 2 flops, the word assembly registers and the macros keep their
+contents, because a node is always written when it opens, so no later tile reads
+a node that it has not written. After release the core asks the register file for the configuration;
 ``in_ready`` stays low until a configuration with the enable set has been
 applied. The register file's held values survive, so no software write is
 needed.
@@ -332,6 +342,9 @@ handshake from a separate transfer register:
 - The core captures the transfer register when the synchronized request is high
   and its acknowledge is low, marks its configuration valid and raises the
   acknowledge. It lowers the acknowledge when the synchronized request is low.
+  In core reset the acknowledge is held high, so a transfer that is open then
+  closes without a capture, and the configuration goes again after release
+  because the core reports it not valid.
 - The register file lowers the request when it sees the acknowledge, and may
   start the next send when it sees the acknowledge low.
 
@@ -348,9 +361,9 @@ to ``hclk`` through two-flop synchronizers and are read in register ERRORS.
 Writing 1 to a bit of ERRORS sets a *pending clear* bit for it; pending clears
 are ORed over writes and are never part of the configuration. They cross by a
 second four-phase handshake with its own transfer register, loaded when both
-request and acknowledge are low and a clear is pending. The bits sent are
-removed from the pending set when the acknowledge arrives; bits written in the
-meantime stay pending and go next. The core applies a received clear once, in
+request and acknowledge are low and a clear is pending. The bits sent leave the
+pending set as the transfer register takes them, so a bit written again while
+the transfer is open is pending once more and goes with the next transfer. The core applies a received clear once, in
 one cycle. An error set in that same cycle stays set (set wins). A clear is
 never sent again after either reset; ``ahb_hresetn`` drops the pending bits.
 
