@@ -294,10 +294,11 @@ Reset of the core (rst_n)
 after two ``clk`` edges. Core flops take a synchronous reset from its output,
 because the ASAP7 scan flop has no asynchronous reset. In scan mode the port
 drives the core reset directly. ``in_ready``, ``out_valid``,
-``out_tile_credit`` and the slot fields are ANDed with a second release flop of
-the same synchronizer, also cleared asynchronously, so they fall as soon as
-``rst_n`` falls, not one edge later. The second flop keeps the core reset's
-large buffer tree out of the port paths.
+``out_tile_credit`` and the slot fields are ANDed with release flops of their
+own in the same synchronizer, one for the west edge and one for the east edge,
+also cleared asynchronously, so they fall as soon as ``rst_n`` falls, not one
+edge later. These flops keep the core reset's large buffer tree out of the port
+paths.
 
 A core reset alone ends any tile in progress and clears the tile sequencer, the
 pipeline's valid bits, the previous-code and reference valid bits, the sticky

@@ -38,14 +38,16 @@ module nmb #(
 
   // RESET
   logic rst_core_n;
-  logic port_enable;
+  logic in_enable;
+  logic out_enable;
 
   nmb_reset_sync u_reset_sync (
     .clk         (clk),
     .rst_n       (rst_n),
     .scan_mode   (scan_mode),
     .rst_sync_n  (rst_core_n),
-    .port_enable (port_enable)
+    .in_enable   (in_enable),
+    .out_enable  (out_enable)
   );
 
   // REGISTER FILE
@@ -132,7 +134,7 @@ module nmb #(
   ) u_control (
     .clk               (clk),
     .rst_core_n        (rst_core_n),
-    .port_enable       (port_enable),
+    .port_enable       (in_enable),
     .accept            (accept),
     .in_last           (in_last),
     .in_ready          (in_ready),
@@ -296,7 +298,7 @@ module nmb #(
   ) u_output (
     .clk              (clk),
     .rst_core_n       (rst_core_n),
-    .port_enable      (port_enable),
+    .port_enable      (out_enable),
     .result_valid     (result_valid),
     .result_hit       (result_hit),
     .result_offset    (result_offset),

@@ -4,30 +4,35 @@ module nmb_reset_sync (
   input  logic rst_n,
   input  logic scan_mode,
   output logic rst_sync_n,    // synchronous reset of the core flops
-  output logic port_enable    // gates in_ready, out_valid and the credit
+  output logic in_enable,     // gates in_ready on the west edge
+  output logic out_enable     // gates out_valid, the credit and the fields on the east edge
 );
 
   logic meta_n;
   logic hold_n;
-  logic port_hold_n;
+  logic in_hold_n;
+  logic out_hold_n;
 
-  // The port gates get their own release flop. The core reset fans out to
-  // hundreds of flops, and its buffer tree would otherwise sit in the 356 ps
-  // output budget of the east edge.
+  // Each port edge gets its own release flop. The core reset fans out to
+  // hundreds of flops, and its buffer tree would otherwise sit in the port
+  // budgets, and one flop cannot sit near both the west and the east edge.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      meta_n      <= 1'b0;
-      hold_n      <= 1'b0;
-      port_hold_n <= 1'b0;
+      meta_n     <= 1'b0;
+      hold_n     <= 1'b0;
+      in_hold_n  <= 1'b0;
+      out_hold_n <= 1'b0;
     end else begin
-      meta_n      <= 1'b1;
-      hold_n      <= meta_n;
-      port_hold_n <= meta_n;
+      meta_n     <= 1'b1;
+      hold_n     <= meta_n;
+      in_hold_n  <= meta_n;
+      out_hold_n <= meta_n;
     end
   end
 
   // Scan mode hands the reset to the tester through the port.
   assign rst_sync_n = scan_mode ? rst_n : hold_n;
-  assign port_enable = scan_mode ? rst_n : port_hold_n;
+  assign in_enable = scan_mode ? rst_n : in_hold_n;
+  assign out_enable = scan_mode ? rst_n : out_hold_n;
 
 endmodule
