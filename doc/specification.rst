@@ -311,11 +311,15 @@ a node that it has not written. After release the core asks the register file fo
 applied. The register file's held values survive, so no software write is
 needed.
 
-The minimum length of ``rst_n`` is two ``clk`` cycles. The reset synchronizer
-holds its output low for at least two edges after release in any case, which
-clears every pipeline register. No handshake needs the register file to see
-the core reset: the core's configuration-valid level stays low until the
-register file has sent the configuration again.
+The minimum length of ``rst_n`` is nine ``clk`` cycles (8.0 ns). The pipeline
+needs only one edge, and the reset synchronizer adds two more after release in
+any case. The length is set by the core's synchronizers, which have no reset:
+when both resets start together, the register file's levels are known one
+``hclk`` edge after its reset starts, and two ``clk`` edges later they have
+passed both stages. Nine ``clk`` cycles cover three ``hclk`` periods (7.5 ns),
+so the core never leaves reset reading an unsettled synchronizer. No handshake
+needs the register file to see the core reset: the core's configuration-valid
+level stays low until the register file has sent the configuration again.
 
 Reset of the register file (ahb_hresetn)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -326,7 +330,11 @@ transfer in the first ``hclk`` cycle after it rises is accepted. A register
 file reset alone restores every register to its reset value, drops every open
 request towards the core, and sends the reset configuration to the core once the
 open transfers have finished. The core keeps working with its last
-configuration until then. The minimum length is one ``hclk`` cycle.
+configuration until then. The minimum length is three ``hclk`` cycles. One
+edge clears the register file, and two more pass the core's levels through the
+register file's synchronizers, which have no reset, so the handshakes restart
+from settled levels. The core's levels are known one ``clk`` edge after a core
+reset starts, which is well inside the first ``hclk`` cycle.
 
 Configuration crossing
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -1,0 +1,45 @@
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+SIGNOFF ?= signoff
+SIGNOFF_CONFIG = signoff/nmb.toml
+JOBS ?= 4
+
+include tools/tools.mk
+include flow/flow.mk
+include tools/checks.mk
+
+.PHONY: help ci bench mutants coverage early signoff clean
+
+help:
+	@echo "make ci        what CI runs: bench, mutants, flow to placement, checks"
+	@echo "make bench     sign-off lock, design and bench checks on the RTL"
+	@echo "make mutants   sign-off mutant check"
+	@echo "make synth     synthesis (build/synth/nmb.v)"
+	@echo "make equiv     netlist against RTL"
+	@echo "make place     floorplan, scan swap, global and detailed placement"
+	@echo "make early     sign-off --early on the placed DEF"
+	@echo "make signoff   the whole sign-off run"
+
+# FUNCTION
+bench:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench -j $(JOBS)
+
+mutants:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only mutants --out build/signoff/mutants -j $(JOBS)
+
+coverage:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only coverage --out build/signoff/coverage -j $(JOBS)
+
+# LAYOUT CHECKS
+early: $(FLOW_RESULTS)/3_place.def
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $< --out build/signoff/early -j $(JOBS)
+
+# CI
+ci: bench mutants place check-floorplan equiv-placed early
+
+signoff:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(JOBS)
+
+clean:
+	rm -rf build/*
