@@ -208,8 +208,10 @@ edge I.
      - cycles
      - work
    * - levels 0 to 2
-     - 2 each, 6
-     - select node and popcount, then the add that forms the next node number
+     - 1, 2 and 3, 6 in all
+     - level 0 (the root, pair count 0) in one cycle; level 1 select and
+       popcount, then the add; level 2 select from the build unit's flops,
+       popcount, then the add that drives the level-3 macro's address
    * - levels 3 to 7
      - 3 each, 15
      - macro read into the node register, select and popcount, then the add
@@ -231,9 +233,11 @@ Issue schedule
 --------------
 
 Let A be the edge at which the tile's ``in_last`` code is accepted. The build
-unit takes the code at A, updates the tree at A+1, writes any finished word at
-A+2, flushes at A+3, and the offset unit reads the first voxel word at A+4 and
-has it registered at A+5. The earliest issue edge is T0 = A+8.
+unit takes the code at A, registers its decision (order check, first differing
+level, node counters) at A+1, updates the tree flops and the word assembly at
+A+2, writes any finished word at A+3 and flushes at A+4. The offset unit reads
+the first voxel word at A+5, has it registered at A+6, and loads voxels 0 and 1
+at A+7. The first issue edge is T0 = A+8.
 
 The registered alarm R is loaded from the sensor's ``alarm`` output at every
 edge, so R at edge n is the alarm value that the sensor drove after edge n-1.

@@ -121,7 +121,7 @@ module nmb #(
   logic                   accept;
   logic                   flush;
   logic                   list_start;
-  logic                   voxel_fill;
+  logic                   voxel_load;
   logic                   issue_enable;
   logic                   last_group;
   logic                   order_drop;
@@ -140,7 +140,7 @@ module nmb #(
     .in_ready          (in_ready),
     .flush             (flush),
     .list_start        (list_start),
-    .voxel_fill        (voxel_fill),
+    .voxel_load        (voxel_load),
     .issue_enable      (issue_enable),
     .last_group        (last_group),
     .tile_credit       (out_tile_credit),
@@ -237,7 +237,7 @@ module nmb #(
     .clk              (clk),
     .rst_core_n       (rst_core_n),
     .list_start       (list_start),
-    .voxel_fill       (voxel_fill),
+    .voxel_load       (voxel_load),
     .issue_enable     (issue_enable),
     .voxel_last       (voxel_last),
     .list_read_data   (list_read_data),

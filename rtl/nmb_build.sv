@@ -108,13 +108,18 @@ module nmb_build (
     localparam int BITS = INDEX_BITS[l];
 
     logic [BITS-1:0] current;
+    logic [BITS-1:0] following;         // current + 1, kept beside it
     logic [BITS-1:0] fresh;
 
-    assign fresh = first ? '0 : current + 1'b1;
+    // The increment is a register of its own, so the order check only
+    // selects between flops on its way to the counters.
+    assign fresh = first ? '0 : following;
 
     always_ff @(posedge clk) begin
-      if (kept & opens[l])
+      if (kept & opens[l]) begin
         current <= fresh;
+        following <= first ? BITS'(1) : following + 1'b1;
+      end
     end
 
     assign current_index[l] = 11'(current);
@@ -124,10 +129,42 @@ module nmb_build (
 
   assign voxel_last = current_index[8];
 
+  // DECISION REGISTER
+  // The tree flops and the word assembly sit near the macros that they
+  // feed, far from the order check, so the decision for a code is
+  // registered here and applied one edge later.
+  logic             apply;
+  logic             apply_first;
+  logic [8:0]       apply_opens;
+  logic [7:0]       apply_gains;
+  logic [7:0][7:0]  apply_bit;
+  logic [8:1][10:0] apply_node;
+  logic [8:1][10:0] apply_fresh;
+  logic [8:1][10:0] apply_closed;       // last node before this code, whose word may close
+  logic [23:0]      apply_code;
+
+  always_ff @(posedge clk) begin
+    if (!rst_core_n)
+      apply <= 1'b0;
+    else
+      apply <= kept;
+  end
+
+  always_ff @(posedge clk) begin
+    apply_first  <= first;
+    apply_opens  <= opens;
+    apply_gains  <= gains;
+    apply_bit    <= octant_bit;
+    apply_node   <= node_index;
+    apply_fresh  <= fresh_index;
+    apply_closed <= current_index;
+    apply_code   <= ingest_code;
+  end
+
   // LEVEL 0
   always_ff @(posedge clk) begin
-    if (kept & (opens[0] | gains[0]))
-      level0_mask <= (opens[0] ? 8'd0 : level0_mask) | octant_bit[0];
+    if (apply & (apply_opens[0] | apply_gains[0]))
+      level0_mask <= (apply_opens[0] ? 8'd0 : level0_mask) | apply_bit[0];
   end
 
   // LEVEL 1
@@ -135,15 +172,15 @@ module nmb_build (
 
   for (genvar n = 0; n < 8; n++) begin : g_level1_node
     always_ff @(posedge clk) begin
-      if (kept & (opens[1] | gains[1]) & (node_index[1] == n))
-        level1_mask[8*n +: 8] <= (opens[1] ? 8'd0 : level1_mask[8*n +: 8]) | octant_bit[1];
+      if (apply & (apply_opens[1] | apply_gains[1]) & (apply_node[1] == n))
+        level1_mask[8*n +: 8] <= (apply_opens[1] ? 8'd0 : level1_mask[8*n +: 8]) | apply_bit[1];
     end
   end
 
   for (genvar p = 0; p < 4; p++) begin : g_level1_pair
     always_ff @(posedge clk) begin
-      if (kept & opens[1] & (node_index[1] == 2*p))
-        level1_pair[p] <= fresh_index[2][5:0];
+      if (apply & apply_opens[1] & (apply_node[1] == 2*p))
+        level1_pair[p] <= apply_fresh[2][5:0];
     end
 
     assign level1_count[12*p +: 12] = 12'(level1_pair[p]);
@@ -154,15 +191,15 @@ module nmb_build (
 
   for (genvar n = 0; n < 64; n++) begin : g_level2_node
     always_ff @(posedge clk) begin
-      if (kept & (opens[2] | gains[2]) & (node_index[2] == n))
-        level2_mask[8*n +: 8] <= (opens[2] ? 8'd0 : level2_mask[8*n +: 8]) | octant_bit[2];
+      if (apply & (apply_opens[2] | apply_gains[2]) & (apply_node[2] == n))
+        level2_mask[8*n +: 8] <= (apply_opens[2] ? 8'd0 : level2_mask[8*n +: 8]) | apply_bit[2];
     end
   end
 
   for (genvar p = 0; p < 32; p++) begin : g_level2_pair
     always_ff @(posedge clk) begin
-      if (kept & opens[2] & (node_index[2] == 2*p))
-        level2_pair[p] <= fresh_index[3][8:0];
+      if (apply & apply_opens[2] & (apply_node[2] == 2*p))
+        level2_pair[p] <= apply_fresh[3][8:0];
     end
 
     assign level2_count[12*p +: 12] = 12'(level2_pair[p]);
@@ -181,20 +218,20 @@ module nmb_build (
     logic [SLOT_BITS-1:0]     slot;
     logic                     word_start;
 
-    assign slot = node_index[l][SLOT_BITS-1:0];
-    assign word_start = kept & opens[l] & (slot == 0);
+    assign slot = apply_node[l][SLOT_BITS-1:0];
+    assign word_start = apply & apply_opens[l] & (slot == 0);
 
     for (genvar i = 0; i < SLOTS; i++) begin : g_node
       always_ff @(posedge clk) begin
-        if (kept & (opens[l] | gains[l]) & ((slot == i) | word_start))
-          masks[i] <= (opens[l] ? 8'd0 : masks[i]) | (octant_bit[l] & {8{slot == i}});
+        if (apply & (apply_opens[l] | apply_gains[l]) & ((slot == i) | word_start))
+          masks[i] <= (apply_opens[l] ? 8'd0 : masks[i]) | (apply_bit[l] & {8{slot == i}});
       end
     end
 
     for (genvar p = 0; p < SLOTS/2; p++) begin : g_pair
       always_ff @(posedge clk) begin
-        if (kept & opens[l] & ((slot == SLOT_BITS'(2*p)) | word_start))
-          counts[p] <= fresh_index[l+1] & {11{slot == SLOT_BITS'(2*p)}};
+        if (apply & apply_opens[l] & ((slot == SLOT_BITS'(2*p)) | word_start))
+          counts[p] <= apply_fresh[l+1] & {11{slot == SLOT_BITS'(2*p)}};
       end
     end
 
@@ -203,11 +240,11 @@ module nmb_build (
       if (!rst_core_n)
         level_write_enable[l-3] <= 1'b0;
       else
-        level_write_enable[l-3] <= flush | (word_start & !first);
+        level_write_enable[l-3] <= flush | (word_start & !apply_first);
     end
 
     always_ff @(posedge clk) begin
-      level_write_address[8*(l-3) +: 8] <= current_index[l][SLOT_BITS +: 8];
+      level_write_address[8*(l-3) +: 8] <= flush ? current_index[l][SLOT_BITS +: 8] : apply_closed[l][SLOT_BITS +: 8];
     end
 
     if (l == 3) begin : g_narrow
@@ -243,13 +280,13 @@ module nmb_build (
   logic [1:0]       list_slot;
   logic             list_word_start;
 
-  assign list_slot = fresh_index[8][1:0];
-  assign list_word_start = kept & (list_slot == 0);
+  assign list_slot = apply_fresh[8][1:0];
+  assign list_word_start = apply & (list_slot == 0);
 
   for (genvar i = 0; i < 4; i++) begin : g_list_slot
     always_ff @(posedge clk) begin
-      if (kept & ((list_slot == i) | list_word_start))
-        list_codes[i] <= ingest_code & {24{list_slot == i}};
+      if (apply & ((list_slot == i) | list_word_start))
+        list_codes[i] <= apply_code & {24{list_slot == i}};
     end
 
     assign list_write_data[32*i +: 32] = {8'd0, written_codes[i]};
@@ -259,11 +296,11 @@ module nmb_build (
     if (!rst_core_n)
       list_write_enable <= 1'b0;
     else
-      list_write_enable <= flush | (list_word_start & !first);
+      list_write_enable <= flush | (list_word_start & !apply_first);
   end
 
   always_ff @(posedge clk) begin
-    list_write_word <= voxel_last[10:2];
+    list_write_word <= flush ? voxel_last[10:2] : apply_closed[8][10:2];
     written_codes <= list_codes;
   end
 

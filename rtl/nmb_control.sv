@@ -10,7 +10,7 @@ module nmb_control #(
   output logic                  in_ready,
   output logic                  flush,
   output logic                  list_start,
-  output logic                  voxel_fill,
+  output logic                  voxel_load,
   output logic                  issue_enable,
   input  logic                  last_group,
   input  logic                  tile_credit,
@@ -74,12 +74,13 @@ module nmb_control #(
   end
 
   // Flush steps
-  // The build unit updates the tree one edge after the last code is taken and
-  // writes its last finished word one edge later, so the flush goes out after
-  // that and the voxel list is read only once the flush has landed.
-  assign flush = (phase == FLUSH) & (step == 3'd1);
-  assign list_start = (phase == FLUSH) & (step == 3'd2);
-  assign voxel_fill = (phase == FLUSH) & ((step == 3'd5) | (step == 3'd6));
+  // The build unit decides on the last code one edge after it is taken,
+  // updates the tree the edge after, and writes its last finished word one
+  // edge later, so the flush goes out after that and the voxel list is read
+  // only once the flush has landed.
+  assign flush = (phase == FLUSH) & (step == 3'd2);
+  assign list_start = (phase == FLUSH) & (step == 3'd3);
+  assign voxel_load = (phase == FLUSH) & (step == 3'd6);
   assign issue_enable = (phase == ISSUE) & !hold;
 
   assign status_busy = phase != IDLE;
@@ -137,20 +138,39 @@ module nmb_control #(
   end
 
   // Macro reads per level
+  // The strobes come from the lanes' channels across the die, so they are
+  // registered here, and their sum once more, before the 32-bit add.
   for (genvar i = 0; i < 5; i++) begin : g_reads
-    logic [2:0] reads;
+    logic [LANES-1:0] strobe_q;
+    logic [2:0]       reads;
+    logic [2:0]       reads_q;
+
+    always_ff @(posedge clk) begin
+      if (!rst_core_n)
+        strobe_q <= '0;
+      else
+        for (int s = 0; s < LANES; s++)
+          strobe_q[s] <= read_strobe[s][i];
+    end
 
     always_comb begin
       reads = 3'd0;
       for (int s = 0; s < LANES; s++)
-        reads = reads + 3'(read_strobe[s][i]);
+        reads = reads + 3'(strobe_q[s]);
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_core_n)
+        reads_q <= '0;
+      else
+        reads_q <= reads;
     end
 
     always_ff @(posedge clk) begin
       if (!rst_core_n)
         read_counts[32*i +: 32] <= '0;
       else
-        read_counts[32*i +: 32] <= read_counts[32*i +: 32] + 32'(reads);
+        read_counts[32*i +: 32] <= read_counts[32*i +: 32] + 32'(reads_q);
     end
   end
 

@@ -103,12 +103,17 @@ module nmb_lane (
   logic [7:1][2:0] octant;
 
   for (genvar l = 1; l < 8; l++) begin : g_octant
-    localparam int DEPTH = (l < 3) ? 2 * l : 3 * l - 2;
+    localparam int DEPTH = (l == 1) ? 1 : (l == 2) ? 4 : 3 * l - 2;
 
     logic [DEPTH:1][2:0] pipe;
 
-    always_ff @(posedge clk)
-      pipe <= {pipe[DEPTH-1:1], lookup_code[23 - 3 * l -: 3]};
+    if (DEPTH == 1) begin : g_single
+      always_ff @(posedge clk)
+        pipe <= lookup_code[23 - 3 * l -: 3];
+    end else begin : g_chain
+      always_ff @(posedge clk)
+        pipe <= {pipe[DEPTH-1:1], lookup_code[23 - 3 * l -: 3]};
+    end
 
     assign octant[l] = pipe[DEPTH];
   end
@@ -128,59 +133,52 @@ module nmb_lane (
   end
 
   // LEVEL 0
-
-  logic [2:0] level0_rank_q;
-  logic       level0_found_q;
+  // The root is node 0 with a pair count of 0, so select, popcount and add
+  // fit one cycle. Level 2 takes the cycle saved here.
+  logic [2:0] level1_node_q;
+  logic       level1_live_q;
 
   always_ff @(posedge clk)
-    level0_rank_q <= 3'(pair_rank(level0_mask, 8'h00, lookup_code[23:21]));
+    level1_node_q <= 3'(pair_rank(level0_mask, 8'h00, lookup_code[23:21]));
 
   always_ff @(posedge clk) begin
     if (!rst_core_n)
-      level0_found_q <= 1'b0;
+      level1_live_q <= 1'b0;
     else
-      level0_found_q <= lookup_valid && lookup_in_range && level0_mask[lookup_code[23:21]];
+      level1_live_q <= lookup_valid && lookup_in_range && level0_mask[lookup_code[23:21]];
   end
 
   // LEVEL 1
-
-  logic [2:0] level1_node_q;
-  logic       level1_live_q;
   logic [7:0] level1_node_mask;
   logic [7:0] level1_sibling_mask;
   logic [5:0] level1_count_q;
   logic [3:0] level1_rank_q;
   logic       level1_found_q;
 
-  always_ff @(posedge clk)
-    level1_node_q <= level0_rank_q;
-
   assign level1_node_mask    = level1_mask[8 * level1_node_q +: 8];
   assign level1_sibling_mask = level1_node_q[0] ? level1_mask[16 * level1_node_q[2:1] +: 8] : 8'h00;
 
-  // Pair counts keep only the bits of the next level's node numbers, so 6
-  // here, 9 on level 2 and 11 below.
   always_ff @(posedge clk) begin
     level1_count_q <= level1_count[12 * level1_node_q[2:1] +: 6];
     level1_rank_q  <= pair_rank(level1_node_mask, level1_sibling_mask, octant[1]);
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_core_n) begin
-      level1_live_q  <= 1'b0;
+    if (!rst_core_n)
       level1_found_q <= 1'b0;
-    end else begin
-      level1_live_q  <= level0_found_q;
+    else
       level1_found_q <= level1_live_q && level1_node_mask[octant[1]];
-    end
   end
 
   // LEVEL 2
-
+  // The 64-way select from the build unit's flops takes a cycle of its own,
+  // and the popcount the next.
   logic [5:0] level2_node_q;
   logic       level2_live_q;
-  logic [7:0] level2_node_mask;
-  logic [7:0] level2_sibling_mask;
+  logic [7:0] level2_node_mask_q;
+  logic [7:0] level2_sibling_mask_q;
+  logic [8:0] level2_pair_count_q;
+  logic       level2_select_live_q;
   logic [8:0] level2_count_q;
   logic [3:0] level2_rank_q;
   logic       level2_found;
@@ -189,22 +187,28 @@ module nmb_lane (
   always_ff @(posedge clk)
     level2_node_q <= level1_count_q + 6'(level1_rank_q);
 
-  assign level2_node_mask    = level2_mask[8 * level2_node_q +: 8];
-  assign level2_sibling_mask = level2_node_q[0] ? level2_mask[16 * level2_node_q[5:1] +: 8] : 8'h00;
-  assign level2_found        = level2_live_q && level2_node_mask[octant[2]];
+  always_ff @(posedge clk) begin
+    level2_node_mask_q    <= level2_mask[8 * level2_node_q +: 8];
+    level2_sibling_mask_q <= level2_node_q[0] ? level2_mask[16 * level2_node_q[5:1] +: 8] : 8'h00;
+    level2_pair_count_q   <= level2_count[12 * level2_node_q[5:1] +: 9];
+  end
+
+  assign level2_found = level2_select_live_q && level2_node_mask_q[octant[2]];
 
   always_ff @(posedge clk) begin
-    level2_count_q <= level2_count[12 * level2_node_q[5:1] +: 9];
-    level2_rank_q  <= pair_rank(level2_node_mask, level2_sibling_mask, octant[2]);
+    level2_count_q <= level2_pair_count_q;
+    level2_rank_q  <= pair_rank(level2_node_mask_q, level2_sibling_mask_q, octant[2]);
   end
 
   always_ff @(posedge clk) begin
     if (!rst_core_n) begin
-      level2_live_q  <= 1'b0;
-      level2_found_q <= 1'b0;
+      level2_live_q        <= 1'b0;
+      level2_select_live_q <= 1'b0;
+      level2_found_q       <= 1'b0;
     end else begin
-      level2_live_q  <= level1_found_q;
-      level2_found_q <= level2_found;
+      level2_live_q        <= level1_found_q;
+      level2_select_live_q <= level2_live_q;
+      level2_found_q       <= level2_found;
     end
   end
 

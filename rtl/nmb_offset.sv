@@ -5,7 +5,7 @@ module nmb_offset #(
   input  logic                   clk,
   input  logic                   rst_core_n,
   input  logic                   list_start,        // fetch the first voxel word
-  input  logic                   voxel_fill,        // shift one code into the voxel registers
+  input  logic                   voxel_load,        // take voxels 0 and 1 from the first word
   input  logic                   issue_enable,
   input  logic [10:0]            voxel_last,
   input  logic [127:0]           list_read_data,
@@ -43,25 +43,56 @@ module nmb_offset #(
   localparam logic [5:0] GROUP_STEP = {2'(LANES / 9), 2'((LANES / 3) % 3), 2'(LANES % 3)};
 
   // WALK POSITION
-  logic [10:0] voxel;                   // voxel of slot 0
-  logic [10:0] voxel_after;
-  logic [5:0]  kernel;                  // kernel digits of slot 0
-  logic [5:0]  kernel_next;
-  logic        wrap;
-  logic        final_voxel;
+  // The group's wrap and each slot's kernel digits and spill into the next
+  // voxel are registers, worked out one group ahead from the kernel, so the
+  // issue path starts at flops and holds no kernel arithmetic.
+  logic [10:0]           voxel;         // voxel of slot 0
+  logic [10:0]           voxel_after;
+  logic                  final_voxel;   // voxel is the tile's last
+  logic [5:0]            kernel;        // kernel digits of slot 0
+  logic [5:0]            kernel_next;
+  logic                  wrap;
+  logic [LANES-1:0][5:0] slot_digits;
+  logic [LANES-1:0]      slot_spill;    // the slot belongs to the next voxel
+  logic [5:0]            kernel_start;
+  logic                  wrap_start;
+  logic [LANES-1:0][5:0] digits_start;
+  logic [LANES-1:0]      spill_start;
+  logic                  wrap_after;
+  logic                  carry_unused;
+  logic [5:0]            kernel_unused;
 
-  assign voxel_after = voxel + 1'b1;
-  assign {wrap, kernel_next} = kernel_add(kernel, GROUP_STEP);
-  assign final_voxel = voxel == voxel_last;
+  assign {carry_unused, kernel_next} = kernel_add(kernel, GROUP_STEP);
+  assign kernel_start = list_start ? 6'd0 : kernel_next;
+  assign {wrap_start, kernel_unused} = kernel_add(kernel_start, GROUP_STEP);
   assign last_group = wrap & final_voxel;
+
+  for (genvar s = 0; s < LANES; s++) begin : g_start
+    assign {spill_start[s], digits_start[s]} = kernel_add(kernel_start, {2'd0, 2'(s / 3), 2'(s % 3)});
+  end
+
+  always_ff @(posedge clk) begin
+    if (list_start | issue_enable) begin
+      kernel <= kernel_start;
+      wrap <= wrap_start;
+      slot_digits <= digits_start;
+      slot_spill <= spill_start;
+    end
+  end
+
+  // The next voxel's index is a register of its own, so the issue register
+  // selects between two flops and no incrementer sits on its path.
+  assign wrap_after = voxel_after == voxel_last;
 
   always_ff @(posedge clk) begin
     if (list_start) begin
       voxel <= '0;
-      kernel <= '0;
-    end else if (issue_enable) begin
-      voxel <= wrap ? voxel_after : voxel;
-      kernel <= kernel_next;
+      voxel_after <= 11'd1;
+      final_voxel <= voxel_last == 11'd0;
+    end else if (issue_enable & wrap) begin
+      voxel <= voxel_after;
+      voxel_after <= voxel_after + 1'b1;
+      final_voxel <= wrap_after;
     end
   end
 
@@ -74,19 +105,22 @@ module nmb_offset #(
   logic        advance;
   logic        word_used;
 
-  assign advance = voxel_fill | (issue_enable & wrap);
+  assign advance = issue_enable & wrap;
   assign word_used = advance & (list_slot == 2'd3);
 
   always_ff @(posedge clk) begin
-    if (advance) begin
+    if (voxel_load) begin
+      current_code <= list_read_data[23:0];
+      next_code <= list_read_data[55:32];
+    end else if (advance) begin
       current_code <= next_code;
       next_code <= list_read_data[32*list_slot +: 24];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (list_start)
-      list_slot <= 2'd0;
+    if (voxel_load)
+      list_slot <= 2'd2;
     else if (advance)
       list_slot <= list_slot + 1'b1;
   end
@@ -122,7 +156,8 @@ module nmb_offset #(
     logic        outside;
     logic [23:0] moved_code;
 
-    assign {spill, digits} = kernel_add(kernel, {2'd0, 2'(s / 3), 2'(s % 3)});
+    assign digits = slot_digits[s];
+    assign spill = slot_spill[s];
     assign code = spill ? next_code : current_code;
 
     // De-interleave and re-interleave

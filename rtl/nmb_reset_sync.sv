@@ -12,6 +12,7 @@ module nmb_reset_sync (
   logic hold_n;
   logic in_hold_n;
   logic out_hold_n;
+  logic functional;
 
   // Each port edge gets its own release flop. The core reset fans out to
   // hundreds of flops, and its buffer tree would otherwise sit in the port
@@ -30,9 +31,38 @@ module nmb_reset_sync (
     end
   end
 
-  // Scan mode hands the reset to the tester through the port.
-  assign rst_sync_n = scan_mode ? rst_n : hold_n;
-  assign in_enable = scan_mode ? rst_n : in_hold_n;
-  assign out_enable = scan_mode ? rst_n : out_hold_n;
+  // SCAN BYPASS
+  // Scan mode hands the reset to the tester through the port. The selects
+  // are kit cells, kept through synthesis, so that case analysis on
+  // scan_mode cuts rst_n from the core in functional mode. Merged into the
+  // logic behind them, they left rst_n timed into every core flop.
+  INVx1_ASAP7_75t_R u_mode (
+    .A (scan_mode),
+    .Y (functional)
+  );
+
+  AO22x1_ASAP7_75t_R u_core_select (
+    .A1 (scan_mode),
+    .A2 (rst_n),
+    .B1 (functional),
+    .B2 (hold_n),
+    .Y  (rst_sync_n)
+  );
+
+  AO22x1_ASAP7_75t_R u_in_select (
+    .A1 (scan_mode),
+    .A2 (rst_n),
+    .B1 (functional),
+    .B2 (in_hold_n),
+    .Y  (in_enable)
+  );
+
+  AO22x1_ASAP7_75t_R u_out_select (
+    .A1 (scan_mode),
+    .A2 (rst_n),
+    .B1 (functional),
+    .B2 (out_hold_n),
+    .Y  (out_enable)
+  );
 
 endmodule

@@ -59,6 +59,9 @@ read_sdc -read_dir /opt/signoff constraints/nmb_func.sdc
 # An ICG whose enable is tied high would otherwise dissolve into a plain clock.
 set_dont_touch [get_cells *.u_icg]
 
+# The reset synchronizer's scan bypass stays as written, so that case analysis on scan_mode cuts rst_n.
+set_dont_touch [get_cells {u_reset_sync.u_mode u_reset_sync.u_*_select}]
+
 # SYNTHESIS
 synthesize -stages $out_dir/stages
 
