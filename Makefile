@@ -32,7 +32,7 @@ coverage:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only coverage --out build/signoff/coverage -j $(JOBS)
 
 # LAYOUT CHECKS
-early: $(FLOW_RESULTS)/3_place.def
+early: $(PLACED_DEF)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $< --out build/signoff/early -j $(JOBS)
 
 # CI

@@ -1,0 +1,80 @@
+FLOW_SCRIPTS := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+PROJECT_ROOT := $(patsubst %/,%,$(dir $(FLOW_SCRIPTS)))
+
+# DESIGN
+export DESIGN_NAME     = nmb
+export DESIGN_NICKNAME = nmb
+export PLATFORM        = asap7
+
+# Both come from the tools include: the router binary and the synthesized netlist.
+export OPENROAD_EXE        = $(PNR_EXE)
+export SYNTH_NETLIST_FILES = $(SYNTH_NETLIST)
+export SDC_FILE           ?= $(PROJECT_ROOT)/constraints/nmb_func.sdc
+
+# LIBRARIES
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER       = WC
+
+# The platform assigns DONT_USE_CELLS after this file is read, so only an override sticks.
+# DFFHQx4 has no scan twin, and scan flops come only from the swap after the floorplan.
+override DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+SENSOR_LEF       ?= $(PROJECT_ROOT)/views/droop_thermal_sensor.lef
+SENSOR_SLOW_LIB  ?= $(PROJECT_ROOT)/views/droop_thermal_sensor_ss.lib
+SENSOR_FAST_LIB  ?= $(PROJECT_ROOT)/views/droop_thermal_sensor_ff.lib
+
+SRAM_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+SRAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+
+export ADDITIONAL_LEFS = $(SRAM_LEFS) $(SENSOR_LEF)
+export ADDITIONAL_LIBS = $(SRAM_LIBS) $(SENSOR_SLOW_LIB)
+
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(SENSOR_SLOW_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(SENSOR_FAST_LIB)
+
+# FLOORPLAN
+export PRE_FLOORPLAN_TCL     = $(FLOW_SCRIPTS)/outline.tcl
+export POST_FLOORPLAN_TCL    = $(FLOW_SCRIPTS)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL   = $(FLOW_SCRIPTS)/floorplan.tcl
+export SENSOR_TCL            = $(FLOW_SCRIPTS)/sensor.tcl
+export PDN_TCL               = $(FLOW_SCRIPTS)/pdn.tcl
+export POST_PDN_TCL          = $(FLOW_SCRIPTS)/sensor_supply.tcl
+
+export START_UTILIZATION     = 0.53
+export WEST_LOGIC_WIDTH      = 40
+export MACRO_ROWS_HALO_X     = 2
+export MACRO_ROWS_HALO_Y     = 2
+export SENSOR_HALO           = 3
+
+# The grid generator drops the second of two 1.6 um straps that stand 2 um or less apart.
+export POWER_STRAP_WIDTH     = 1.6
+export POWER_STRAP_SPACING   = 2.4
+export POWER_M8_PITCH        = 20
+export POWER_M9_PITCH        = 12
+export POWER_M9_COLUMN_PITCH = 8
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+
+# PLACEMENT
+export PRE_IO_PLACEMENT_TCL          = $(FLOW_SCRIPTS)/pins.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export IO_PLACER_H                   = M4
+export IO_PLACER_V                   = M5
+export SCAN_CHAINS                   = 16
+export SCAN_HCLK_CHAINS              = 1
+export GPL_TIMING_DRIVEN             = 1
+# The west logic is about half the cell area and has 40 um of width. At a lower density it spread
+# over the first channels, and the order check and sequencer paths crossed 150 um and more.
+export PLACE_DENSITY                 = 0.65
+export SKIP_REPORT_METRICS           = 1
+
+# STAGE INPUTS
+# The stock flow does not list hooks and settings as prerequisites, so a changed one would not
+# rerun its stage.
+FLOW_RESULTS_DIR = $(or $(WORK_HOME),.)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(or $(FLOW_VARIANT),base)
+$(FLOW_RESULTS_DIR)/2_1_floorplan.odb: $(PRE_FLOORPLAN_TCL) $(POST_FLOORPLAN_TCL) $(DESIGN_CONFIG)
+$(FLOW_RESULTS_DIR)/2_2_floorplan_macro.odb: $(SENSOR_TCL)
+$(FLOW_RESULTS_DIR)/2_4_floorplan_pdn.odb: $(POST_PDN_TCL)
+$(FLOW_RESULTS_DIR)/3_1_place_gp_skip_io.odb: $(POST_GLOBAL_PLACE_SKIP_IO_TCL)
+$(FLOW_RESULTS_DIR)/3_2_place_iop.odb: $(PRE_IO_PLACEMENT_TCL)

@@ -1,0 +1,75 @@
+import glob
+import os
+
+import pya
+
+platform = os.environ["FLOW_HOME"] + "/platforms/asap7"
+project = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+sensor_lef = os.environ.get("SENSOR_LEF", project + "/views/droop_thermal_sensor.lef")
+
+options = pya.LoadLayoutOptions()
+lefdef = options.lefdef_config
+# The macros name a foreign cell that no layout provides, so their LEF geometry is drawn instead.
+lefdef.macro_resolution_mode = 1
+lefdef.lef_files = (
+    [platform + "/lef/asap7_tech_1x_201209.lef"]
+    + sorted(glob.glob(platform + "/lef/asap7sc7p5t_28_*_1x_220121a.lef"))
+    + [platform + "/lef/fakeram_256x128.lef", platform + "/lef/fakeram7_256x32.lef", sensor_lef]
+)
+options.lefdef_config = lefdef
+placed = pya.Layout()
+placed.read(os.environ["PLACED_DEF"], options)
+top = placed.top_cell()
+
+# SUMMARY LAYOUT
+# The picture is drawn from boxes, one layer each for cells, SRAMs, the sensor, its halo and the
+# M8 and M9 straps, because the full cell views hide the floorplan under pin shapes.
+summary = pya.Layout()
+summary.dbu = placed.dbu
+canvas = summary.create_cell("placed")
+layers = {name: summary.layer(index, 0, name) for index, name in
+          enumerate(["die", "cells", "srams", "sensor", "halo", "M8", "M9"], start=1)}
+
+canvas.shapes(layers["die"]).insert(top.bbox())
+for instance in top.each_inst():
+    name = instance.cell.name
+    if name.startswith("fakeram"):
+        layer = "srams"
+    elif name.startswith("droop_thermal_sensor"):
+        layer = "sensor"
+    else:
+        layer = "cells"
+    canvas.shapes(layers[layer]).insert(instance.bbox())
+
+for info_index in placed.layer_indexes():
+    info = placed.get_info(info_index)
+    if info.name == "PLACEMENT_BLK":
+        canvas.shapes(layers["halo"]).insert(top.shapes(info_index))
+    elif info.name in ("M8", "M9"):
+        for shape in top.shapes(info_index).each():
+            if shape.bbox().width() > 1000 and shape.bbox().height() > 1000:
+                canvas.shapes(layers[info.name]).insert(shape.bbox())
+
+# VIEW
+view = pya.LayoutView()
+view.set_config("background-color", "#101010")
+view.set_config("grid-visible", "false")
+view.show_layout(summary, False)
+style = {"die": (0x808080, 1, False), "cells": (0xc8c8c8, 0, False), "srams": (0x3070b0, 0, False),
+         "sensor": (0xe04040, 0, False), "halo": (0xe04040, 1, True), "M8": (0x50c050, 1, True),
+         "M9": (0xe0a030, 1, True)}
+node = view.begin_layers()
+while not node.at_end():
+    name = node.current().source.split()[0]
+    properties = node.current().dup()
+    for key, (color, dither, transparent) in style.items():
+        if name.startswith(key):
+            properties.fill_color = color
+            properties.frame_color = color
+            properties.dither_pattern = dither
+            properties.transparent = transparent
+    view.set_layer_properties(node, properties)
+    node.next()
+view.max_hier()
+view.zoom_fit()
+view.save_image(os.environ["PICTURE"], 2400, 1240)
