@@ -10,10 +10,10 @@ CHECK_RESULTS ?= $(or $(FLOW_RESULTS),build/flow/results/asap7/nmb/base)
 CHECK_REPORTS ?= $(or $(FLOW_WORK),build/flow)/reports/asap7/nmb/base
 
 X_AFTER_RESET_NETLIST ?= build/synth/nmb.v
-SCAN_SHIFT_LAYOUT     ?= $(CHECK_RESULTS)/3_place.def
+SCAN_SHIFT_LAYOUT     ?= $(CHECK_RESULTS)/placed.def
 POWER_IR_DIR          ?= build/signoff/nmb/ir
 POWER_DEF             ?=
-CELLS_DEF             ?= $(CHECK_RESULTS)/3_place.def
+CELLS_DEF             ?= $(CHECK_RESULTS)/placed.def
 OUTLINE_REPORT        ?= $(CHECK_REPORTS)/2_outline.rpt
 
 .PHONY: checks x-after-reset scan-shift check-power check-cells check-sim
