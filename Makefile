@@ -36,7 +36,7 @@ early: $(PLACED_DEF)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $< --out build/signoff/early -j $(JOBS)
 
 # CI
-ci: bench mutants place check-floorplan equiv-placed early
+ci: bench mutants place check-floorplan check-cells equiv-placed early
 
 signoff:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(JOBS)

@@ -67,6 +67,22 @@ export GPL_TIMING_DRIVEN             = 1
 # The west logic is about half the cell area and has 40 um of width. At a lower density it spread
 # over the first channels, and the order check and sequencer paths crossed 150 um and more.
 export PLACE_DENSITY                 = 0.65
+export POST_DETAIL_PLACE_TCL         = $(FLOW_SCRIPTS)/place_repair.tcl
+
+# CLOCK TREE
+export SKIP_CTS_REPAIR_TIMING        = 1
+export POST_CTS_TCL                  = $(FLOW_SCRIPTS)/cts_post.tcl
+export NMB_SDC                      ?= $(SDC_FILE)
+export HOLD_SLACK_MARGIN             = 10
+
+# ROUTING
+export ROUTING_LAYER_ADJUSTMENT      = 0.2
+
+# FINISH
+export PRE_FINAL_REPORT_TCL          = $(FLOW_SCRIPTS)/final_report_pre.tcl
+
+# The sensor is a black box with no layout of ours, like the kit's SRAMs.
+export GDS_ALLOW_EMPTY               = fakeram.*|droop_thermal_sensor
 export SKIP_REPORT_METRICS           = 1
 
 # STAGE INPUTS
@@ -78,3 +94,5 @@ $(FLOW_RESULTS_DIR)/2_2_floorplan_macro.odb: $(SENSOR_TCL)
 $(FLOW_RESULTS_DIR)/2_4_floorplan_pdn.odb: $(POST_PDN_TCL)
 $(FLOW_RESULTS_DIR)/3_1_place_gp_skip_io.odb: $(POST_GLOBAL_PLACE_SKIP_IO_TCL)
 $(FLOW_RESULTS_DIR)/3_2_place_iop.odb: $(PRE_IO_PLACEMENT_TCL)
+$(FLOW_RESULTS_DIR)/3_5_place_dp.odb: $(POST_DETAIL_PLACE_TCL)
+$(FLOW_RESULTS_DIR)/4_1_cts.odb: $(POST_CTS_TCL)

@@ -102,11 +102,13 @@ set x [expr {$x + $wide_width + $back_gap}]
 
 # LEVEL 3
 # Four 256x32 stacked, lanes 0 and 1 from the top and 2 and 3 from the bottom, mirrored so
-# their pins face east into channel 3.
+# their pins face east into channel 3. Abutted, the M4 supply stripes at their edges broke
+# spacing and blocked the edge pins, so a pair stands ten M4 tracks apart.
+set stack_gap [expr {10 * $track}]
 set narrow_top [snap [expr {$core_uy - $narrow_height}] $track]
 place_at [find_macro fakeram7_256x32 "g_lane\[0\].u_lane.u_level3.u_macro"] $x $narrow_top MY
-place_at [find_macro fakeram7_256x32 "g_lane\[1\].u_lane.u_level3.u_macro"] $x [expr {$narrow_top - $narrow_height}] MY
-place_at [find_macro fakeram7_256x32 "g_lane\[2\].u_lane.u_level3.u_macro"] $x [expr {$bottom_y + $narrow_height}] MY
+place_at [find_macro fakeram7_256x32 "g_lane\[1\].u_lane.u_level3.u_macro"] $x [expr {$narrow_top - $narrow_height - $stack_gap}] MY
+place_at [find_macro fakeram7_256x32 "g_lane\[2\].u_lane.u_level3.u_macro"] $x [expr {$bottom_y + $narrow_height + $stack_gap}] MY
 place_at [find_macro fakeram7_256x32 "g_lane\[3\].u_lane.u_level3.u_macro"] $x $bottom_y MY
 set x [expr {$x + $narrow_width + $channel}]
 

@@ -7,7 +7,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_CORES) \
   PNR_EXE=$(PNR_EXE) SYNTH_NETLIST=$(abspath $(SYNTH_NETLIST)) SDC_FILE=$(FLOW_SDC) $(FLOW_OVERRIDES)
 
-.PHONY: floorplan place check-floorplan placed-picture flow-always
+.PHONY: floorplan place cts route finish final-def check-floorplan placed-picture flow-always
 
 # NETLIST IMPORT
 # The stock flow copies a given netlist on every call and then redoes every stage. Copying it here,
@@ -27,23 +27,38 @@ $(FLOW_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST) $(FLOW_SDC)
 floorplan: $(FLOW_RESULTS)/1_2_yosys.v
 	$(ORFS) floorplan
 
-place: $(FLOW_RESULTS)/3_6_place_repair_timing.odb
+place: $(FLOW_RESULTS)/3_place.odb
 
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/1_2_yosys.v flow-always
 	$(ORFS) place
 
-# Setup repair after detailed placement, the stock flow's optional step. Without it the placed
-# slack moved by 100 ps and more from one netlist to the next with no change on the paths.
-$(FLOW_RESULTS)/3_6_place_repair_timing.odb: $(FLOW_RESULTS)/3_place.odb
-	$(ORFS) place_repair_timing
+cts: $(FLOW_RESULTS)/4_cts.odb
+route: $(FLOW_RESULTS)/5_route.odb
+finish: $(FLOW_RESULTS)/6_final.odb
+
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb flow-always
+	$(ORFS) cts
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb flow-always
+	$(ORFS) route
+
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_route.odb flow-always
+	$(ORFS) finish
 
 flow-always: ;
 
 # The router's database is read only by the router, so the checks and the picture take DEF.
 PLACED_DEF = $(FLOW_RESULTS)/placed.def
 
-$(PLACED_DEF): $(FLOW_RESULTS)/3_6_place_repair_timing.odb
+$(PLACED_DEF): $(FLOW_RESULTS)/3_place.odb
 	ODB_FILE=$< DEF_FILE=$@ $(PNR_EXE) -exit $(FLOW_HOME)/scripts/write_def.tcl
+
+FINAL_DEF = $(FLOW_RESULTS)/6_final.def
+
+$(FINAL_DEF): $(FLOW_RESULTS)/6_final.odb
+	ODB_FILE=$< DEF_FILE=$@ $(PNR_EXE) -exit $(FLOW_HOME)/scripts/write_def.tcl
+
+final-def: $(FINAL_DEF)
 
 # CHECKS AND PICTURE
 check-floorplan: $(PLACED_DEF)

@@ -273,6 +273,20 @@ if {$sensor_supply eq "NULL"} {
     "VDD_SNS reaches only the sensor: $loads"
   report [expr {[llength [$sensor_supply getBTerms]] == 1}] "VDD_SNS has its own block pin"
 }
+set unconnected {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ni {POWER GROUND}} {
+      lappend unconnected "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+report [expr {[llength $unconnected] == 0}] "every supply pin on a supply net [llength $unconnected] [lrange $unconnected 0 2]"
+
 set crossing {}
 set vdd [$block findNet VDD]
 if {$vdd ne "NULL" && $sensor ne "NULL"} {

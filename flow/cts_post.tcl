@@ -1,0 +1,11 @@
+# TIMING REPAIR AFTER THE TREE
+# Port budgets count from the tree's mean arrival, so the constraints are read again once the
+# tree exists, and setup and hold are repaired against them.
+set ::clock_tree_built 1
+read_sdc $::env(NMB_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+detailed_placement
+check_placement -verbose
