@@ -38,4 +38,30 @@ check-cells: $(CELLS_DEF)
 check-sim:
 	$(POPPY) sim -f $(SIM_SOURCES) --top $(SIM_TOP) -nospecify --threads $(CHECK_THREADS) $(SIM_ARGS) > $(SIM_LOG) 2>&1
 
+# PLACED NETLIST EQUIVALENCE
+# The placed netlist has scan flops, stitched chains and repair buffers. It is proved against the
+# same reference as synthesis, with scan_en held low and scan_out taken off both sides.
+PLACED_ODB    ?= $(CHECK_RESULTS)/3_place.odb
+PLACED_V      ?= $(CHECK_RESULTS)/placed.v
+PLACED_EQUIV   = $(or $(FLOW_WORK),build/flow)/equiv
+
+.PHONY: equiv-placed
+
+$(PLACED_V): $(PLACED_ODB) flow/write_netlist.tcl
+	ODB_FILE=$< NETLIST_FILE=$@ $(PNR_EXE) -exit flow/write_netlist.tcl > $(@D)/write_netlist.log 2>&1 \
+	  || { tail -20 $(@D)/write_netlist.log; exit 1; }
+
+$(PLACED_EQUIV)/pass: $(PLACED_V) $(EQUIV_DIR)/pass
+	rm -rf $(PLACED_EQUIV)
+	mkdir -p $(PLACED_EQUIV)/in
+	cp $(EQUIV_DIR)/in/ref.v $(EQUIV_DIR)/in/ref.v.boxes $(PLACED_EQUIV)/in/
+	cp -r $(EQUIV_DIR)/in/stages $(PLACED_EQUIV)/in/stages
+	python3 scripts/drop_port.py nmb scan_out $(PLACED_V) $(PLACED_EQUIV)/in/nmb.v
+	cp $(EQUIV_DIR)/job.yaml $(PLACED_EQUIV)/job.yaml
+	cd $$(realpath $(PLACED_EQUIV)) && $(EQUIV) job.yaml > run.log 2>&1 || { tail -20 run.log; exit 1; }
+	@grep -h Verdict $(PLACED_EQUIV)/run.log || true
+	touch $@
+
+equiv-placed: $(PLACED_EQUIV)/pass
+
 .DEFAULT_GOAL := $(checks_default_goal)
