@@ -173,16 +173,16 @@ module nmb_lane (
   // LEVEL 2
   // The 64-way select from the build unit's flops takes a cycle of its own,
   // and the popcount the next.
-  logic [5:0] level2_node_q;
-  logic       level2_live_q;
-  logic [7:0] level2_node_mask_q;
-  logic [7:0] level2_sibling_mask_q;
-  logic [8:0] level2_pair_count_q;
-  logic       level2_select_live_q;
-  logic [8:0] level2_count_q;
-  logic [3:0] level2_rank_q;
-  logic       level2_found;
-  logic       level2_found_q;
+  logic [5:0]  level2_node_q;
+  logic        level2_live_q;
+  logic [7:0]  level2_node_mask_q;
+  logic [7:0]  level2_sibling_mask_q;
+  logic [8:0]  level2_pair_count_q;
+  logic        level2_select_live_q;
+  logic [10:0] count_q     [2:7];     // select stage of level l
+  logic [3:0]  rank_q      [2:7];
+  logic        found_q     [2:7];
+  logic        found       [2:7];     // input of found_q
 
   always_ff @(posedge clk)
     level2_node_q <= level1_count_q + 6'(level1_rank_q);
@@ -193,42 +193,33 @@ module nmb_lane (
     level2_pair_count_q   <= level2_count[12 * level2_node_q[5:1] +: 9];
   end
 
-  assign level2_found = level2_select_live_q && level2_node_mask_q[octant[2]];
+  assign found[2] = level2_select_live_q && level2_node_mask_q[octant[2]];
 
   always_ff @(posedge clk) begin
-    level2_count_q <= level2_pair_count_q;
-    level2_rank_q  <= pair_rank(level2_node_mask_q, level2_sibling_mask_q, octant[2]);
+    count_q[2] <= 11'(level2_pair_count_q);
+    rank_q[2]  <= pair_rank(level2_node_mask_q, level2_sibling_mask_q, octant[2]);
   end
 
   always_ff @(posedge clk) begin
     if (!rst_core_n) begin
       level2_live_q        <= 1'b0;
       level2_select_live_q <= 1'b0;
-      level2_found_q       <= 1'b0;
+      found_q[2]           <= 1'b0;
     end else begin
       level2_live_q        <= level1_found_q;
       level2_select_live_q <= level2_live_q;
-      level2_found_q       <= level2_found;
+      found_q[2]           <= found[2];
     end
   end
 
   // LEVELS 3 TO 7
 
-  logic [10:0]  count_q     [2:7];     // select stage of level l
-  logic [3:0]   rank_q      [2:7];
-  logic         found_q     [2:7];
-  logic         found       [2:7];     // input of found_q
   logic [10:0]  child       [3:8];     // node on level l, voxel index on 8
   logic         read_q      [3:7];
   logic [7:0]   address     [3:7];
   logic         chip_enable [3:7];
   logic [31:0]  level3_read_data;
   logic [127:0] read_data   [4:7];
-
-  assign count_q[2] = 11'(level2_count_q);
-  assign rank_q[2]  = level2_rank_q;
-  assign found_q[2] = level2_found_q;
-  assign found[2]   = level2_found;
 
   for (genvar l = 3; l < 9; l++) begin : g_child
     assign child[l] = count_q[l - 1] + 11'(rank_q[l - 1]);

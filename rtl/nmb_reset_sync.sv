@@ -10,24 +10,30 @@ module nmb_reset_sync (
 
   logic meta_n;
   logic hold_n;
+  logic in_meta_n;
   logic in_hold_n;
+  logic out_meta_n;
   logic out_hold_n;
   logic functional;
 
-  // Each port edge gets its own release flop. The core reset fans out to
-  // hundreds of flops, and its buffer tree would otherwise sit in the port
+  // Each port edge gets a two-flop chain of its own. The core reset fans out
+  // to hundreds of flops, and its buffer tree would otherwise sit in the port
   // budgets, and one flop cannot sit near both the west and the east edge.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       meta_n     <= 1'b0;
       hold_n     <= 1'b0;
+      in_meta_n  <= 1'b0;
       in_hold_n  <= 1'b0;
+      out_meta_n <= 1'b0;
       out_hold_n <= 1'b0;
     end else begin
       meta_n     <= 1'b1;
       hold_n     <= meta_n;
-      in_hold_n  <= meta_n;
-      out_hold_n <= meta_n;
+      in_meta_n  <= 1'b1;
+      in_hold_n  <= in_meta_n;
+      out_meta_n <= 1'b1;
+      out_hold_n <= out_meta_n;
     end
   end
 
