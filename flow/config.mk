@@ -73,7 +73,7 @@ export POST_DETAIL_PLACE_TCL         = $(FLOW_SCRIPTS)/place_repair.tcl
 export SKIP_CTS_REPAIR_TIMING        = 1
 export POST_CTS_TCL                  = $(FLOW_SCRIPTS)/cts_post.tcl
 export NMB_SDC                      ?= $(SDC_FILE)
-export HOLD_SLACK_MARGIN             = 10
+export HOLD_SLACK_MARGIN             = 20
 
 # ROUTING
 export ROUTING_LAYER_ADJUSTMENT      = 0.2
@@ -90,8 +90,8 @@ export SKIP_REPORT_METRICS           = 1
 # rerun its stage.
 FLOW_RESULTS_DIR = $(or $(WORK_HOME),.)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(or $(FLOW_VARIANT),base)
 $(FLOW_RESULTS_DIR)/2_1_floorplan.odb: $(PRE_FLOORPLAN_TCL) $(POST_FLOORPLAN_TCL) $(DESIGN_CONFIG)
-$(FLOW_RESULTS_DIR)/2_2_floorplan_macro.odb: $(SENSOR_TCL)
-$(FLOW_RESULTS_DIR)/2_4_floorplan_pdn.odb: $(POST_PDN_TCL)
+$(FLOW_RESULTS_DIR)/2_2_floorplan_macro.odb: $(MACRO_PLACEMENT_TCL) $(SENSOR_TCL)
+$(FLOW_RESULTS_DIR)/2_4_floorplan_pdn.odb: $(PDN_TCL) $(POST_PDN_TCL)
 $(FLOW_RESULTS_DIR)/3_1_place_gp_skip_io.odb: $(POST_GLOBAL_PLACE_SKIP_IO_TCL)
 $(FLOW_RESULTS_DIR)/3_2_place_iop.odb: $(PRE_IO_PLACEMENT_TCL)
 $(FLOW_RESULTS_DIR)/3_5_place_dp.odb: $(POST_DETAIL_PLACE_TCL)

@@ -154,7 +154,7 @@ pdngen -reset
 set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDD_SNS
 define_pdn_grid -name mesh -existing
 define_pdn_grid -name sram -macro -cells {fakeram_256x128 fakeram7_256x32} -voltage_domains CORE
-add_pdn_connect -grid sram -layers {M4 M9} -cut_pitch 0.114
+add_pdn_connect -grid sram -layers {M4 M9} -cut_pitch 0.114 -max_columns 4
 
 # VDD_SNS has its own M8 and M9 straps over the sensor and joins VDD nowhere.
 define_pdn_grid -name sensor -macro -instances [list $sensor_pattern] -voltage_domains CORE
@@ -162,5 +162,5 @@ add_pdn_stripe -grid sensor -layer M9 -width $::strap_width -pitch [expr {$senso
   -offset [expr {0.3 * ($sensor_ux - $sensor_lx)}] -number_of_straps 1 -nets VDD_SNS
 add_pdn_stripe -grid sensor -layer M8 -width $::strap_width -pitch [expr {$sensor_uy - $sensor_ly}] \
   -offset [expr {0.5 * ($sensor_uy - $sensor_ly)}] -number_of_straps 1 -nets VDD_SNS
-add_pdn_connect -grid sensor -layers {M4 M9} -cut_pitch 0.114
+add_pdn_connect -grid sensor -layers {M4 M9} -cut_pitch 0.114 -max_columns 4
 add_pdn_connect -grid sensor -layers {M8 M9} -cut_pitch 0.114

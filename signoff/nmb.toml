@@ -51,6 +51,45 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "core reset, asserted asynchronously and released through u_reset_sync"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.errors", "u_regs.clear_acknowledge", "u_regs.clear_request", "u_regs.config_acknowledge", "u_regs.config_request", "u_regs.config_valid", "u_regs.status_acknowledge", "u_regs.status_request"]
+reason = "handshake requests and acknowledges and the sticky error levels, each one bit into a two-flop nmb_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_regs.core_ready"]
+reason = "core-ready level, set only by the release of the core reset, into a two-flop nmb_sync on hclk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.config_transfer"]
+to = ["u_regs.config_alarm_hold", "u_regs.config_enable", "u_regs.config_sensor_enable", "u_regs.config_threshold"]
+reason = "configuration transfer register, loaded only while request and acknowledge are low, captured on clk under the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.clear_transfer"]
+to = ["u_regs.error_clear"]
+reason = "error-clear transfer register, held while its request is open, captured on clk under the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.status_snapshot"]
+to = ["u_regs.status_copy"]
+reason = "status snapshot on clk, loaded before the acknowledge rises and copied on hclk under the synchronized acknowledge"
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["ahb_hreadyout", "ahb_hresp"]
+reason = "the register file has zero wait states and never answers ERROR, as AHB-Lite allows"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]", "ahb_hwdata[6]", "ahb_hwdata[7]", "ahb_hwdata[9]", "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "word addressing ignores the byte bits, NONSEQ and SEQ are taken alike, and registers use only some data bits"
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
