@@ -17,24 +17,71 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.889, "target_ns": 0.889},
-    {"port": "hclk", "period_ns": 2.5, "target_ns": 2.5}
+    {
+      "port": "clk",
+      "period_ns": 0.889,
+      "target_ns": 0.889
+    },
+    {
+      "port": "hclk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ahb_hresetn", "active": "low", "sync": true}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ahb_hresetn",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "nmb_tb",
-    "files": ["model/nmb_model.sv", "tb/nmb_tb.sv"],
+    "files": [
+      "model/nmb_model.sv",
+      "tb/nmb_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=edges",
+      "+test=errors",
+      "+test=alarm",
+      "+test=reset_core",
+      "+test=reset_fabric",
+      "+test=reset_min",
+      "+test=registers"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/nmb_model.sv",
-  "macros": ["fakeram_256x128", "fakeram7_256x32", "droop_thermal_sensor"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_256x32",
+    "droop_thermal_sensor"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/nmb_func.sdc"]},
-  "goal": {"figure": "bench_tile_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/nmb_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_tile_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
