@@ -9,7 +9,7 @@ include tools/tools.mk
 include flow/flow.mk
 include tools/checks.mk
 
-.PHONY: help ci bench mutants coverage early signoff clean
+.PHONY: help ci bench mutants coverage early signoff check-wires clean
 
 help:
 	@echo "make ci        what CI runs: bench, mutants, flow to placement, checks"
@@ -35,11 +35,27 @@ coverage:
 early: $(PLACED_DEF)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $< --out build/signoff/early -j $(JOBS)
 
+# ROUTED WIRING
+check-wires: $(FINAL_DEF)
+	python3 scripts/check_wires.py $<
+
 # CI
 ci: bench mutants place check-floorplan check-cells equiv-placed early
 
-signoff:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(JOBS)
+# The whole sign-off on the routed design, then the project's own checks on the same layout.
+# Each step runs even when an earlier one fails, and the target fails if any did.
+FINAL_RESULTS = $(FLOW_RESULTS)
+
+signoff: final-def
+	status=0; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(JOBS) || status=1; \
+	$(MAKE) --no-print-directory x-after-reset X_AFTER_RESET_NETLIST=$(FINAL_RESULTS)/6_final.v || status=1; \
+	$(MAKE) --no-print-directory scan-shift SCAN_SHIFT_LAYOUT=$(FINAL_DEF) || status=1; \
+	$(MAKE) --no-print-directory check-power POWER_DEF=$(FINAL_DEF) || status=1; \
+	$(MAKE) --no-print-directory check-cells CELLS_DEF=$(FINAL_DEF) || status=1; \
+	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	$(MAKE) --no-print-directory check-wires || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/*

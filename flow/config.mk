@@ -67,6 +67,7 @@ export GPL_TIMING_DRIVEN             = 1
 # The west logic is about half the cell area and has 40 um of width. At a lower density it spread
 # over the first channels, and the order check and sequencer paths crossed 150 um and more.
 export PLACE_DENSITY                 = 0.65
+export PRE_RESIZE_TCL                = $(FLOW_SCRIPTS)/resize_pre.tcl
 export POST_DETAIL_PLACE_TCL         = $(FLOW_SCRIPTS)/place_repair.tcl
 
 # CLOCK TREE
@@ -94,5 +95,6 @@ $(FLOW_RESULTS_DIR)/2_2_floorplan_macro.odb: $(MACRO_PLACEMENT_TCL) $(SENSOR_TCL
 $(FLOW_RESULTS_DIR)/2_4_floorplan_pdn.odb: $(PDN_TCL) $(POST_PDN_TCL)
 $(FLOW_RESULTS_DIR)/3_1_place_gp_skip_io.odb: $(POST_GLOBAL_PLACE_SKIP_IO_TCL)
 $(FLOW_RESULTS_DIR)/3_2_place_iop.odb: $(PRE_IO_PLACEMENT_TCL)
+$(FLOW_RESULTS_DIR)/3_4_place_resized.odb: $(PRE_RESIZE_TCL)
 $(FLOW_RESULTS_DIR)/3_5_place_dp.odb: $(POST_DETAIL_PLACE_TCL)
 $(FLOW_RESULTS_DIR)/4_1_cts.odb: $(POST_CTS_TCL)

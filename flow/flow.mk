@@ -53,7 +53,8 @@ PLACED_DEF = $(FLOW_RESULTS)/placed.def
 $(PLACED_DEF): $(FLOW_RESULTS)/3_place.odb
 	ODB_FILE=$< DEF_FILE=$@ $(PNR_EXE) -exit $(FLOW_HOME)/scripts/write_def.tcl
 
-FINAL_DEF = $(FLOW_RESULTS)/6_final.def
+# The stock flow's own 6_final.def leaves out the routing blockages, which the checks read.
+FINAL_DEF = $(FLOW_RESULTS)/final.def
 
 $(FINAL_DEF): $(FLOW_RESULTS)/6_final.odb
 	ODB_FILE=$< DEF_FILE=$@ $(PNR_EXE) -exit $(FLOW_HOME)/scripts/write_def.tcl

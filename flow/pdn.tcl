@@ -99,15 +99,16 @@ foreach {lx ux} $regions {
 
 # CHANNEL 5
 # The sensor leaves a few microns of rows on either side, too little for a pair, so VDD runs on
-# the west side and VSS on the east side. No VDD strap crosses the sensor, and a VSS strap over it
-# serves its VSS pins.
+# both sides. No VDD strap crosses the sensor, and the VSS strap over it serves the channel's
+# rows and the sensor's VSS pins. With VSS on the east side instead, the rows east of the
+# sensor drew VDD over 17 um of M2 rail and dropped 4.0%.
 foreach {lx ux} $regions {
   if {$sensor_lx > $lx && $sensor_ux < $ux} {
     if {min($sensor_lx - $lx, $ux - $sensor_ux) < $::strap_width + 0.4} {
       utl::error FLW 140 "No room for straps beside the sensor."
     }
     add_strap M9 VDD [expr {($lx + $sensor_lx) / 2.0}]
-    add_strap M9 VSS [expr {($sensor_ux + $ux) / 2.0}]
+    add_strap M9 VDD [expr {($sensor_ux + $ux) / 2.0}]
     add_strap M9 VSS [expr {$sensor_lx + 0.7 * ($sensor_ux - $sensor_lx)}]
   }
 }

@@ -380,23 +380,7 @@ report [expr {[llength $astray] == 0}] "every port on its edge [lrange $astray 0
 report [expr {[llength $over_macros] == 0}] "north and south pins over channels and the west logic [lrange $over_macros 0 3]"
 report [expr {[llength $high] == 0}] "signal pins on $top_signal_layer or below [lrange $high 0 3]"
 
-set routed_high {}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      set layer [$shape getTechLayer]
-      if {$layer ne "NULL" && [$layer getRoutingLevel] > [$top_level getRoutingLevel]} {
-        lappend routed_high [$net getName]
-        break
-      }
-    }
-  }
-}
-report [expr {[llength $routed_high] == 0}] "no signal wiring above $top_signal_layer [lrange $routed_high 0 3]"
+# Routed wiring (layers, the sensor's M1 to M4) is checked on the routed DEF by check_wires.py.
 
 # SCAN CHAINS
 # Each chain runs from scan_out back through SI pins to scan_in on one clock. Port and repair

@@ -27,20 +27,23 @@ for block in re.split(r"\n\s*- ", pins):
         low, high = (oy + int(y1)) / units, (oy + int(y2)) / units
         straps.setdefault(head.group(2), []).append((center, low, high))
 
-# Bumps at a 50 um pitch: VDD from (25, 25), VSS from (50, 25); VDD_SNS has one bump on its pin
-bumps = {"VDD": (25.0, 25.0), "VSS": (50.0, 25.0)}
+# Bumps at a 50 um pitch for each net, VDD and VSS interleaved 25 um apart, the array centred on
+# the die with as many as fit 10 um inside its edges; VDD_SNS has one bump on its pin
+columns = int((die[2] - 20.0 + 25.0) // 50.0)
+rows = int((die[3] - 20.0) // 50.0) + 1
+x_first = (die[2] - (2 * columns - 1) * 25.0) / 2.0
+y_first = (die[3] - (rows - 1) * 50.0) / 2.0
+bumps = {"VDD": (x_first, y_first), "VSS": (x_first + 25.0, y_first)}
 for net, (x0, y0) in bumps.items():
     if net not in straps:
         sys.exit(f"power_sources: no M9 straps of {net}")
     points = []
-    y = y0
-    while y < die[3]:
-        x = x0
-        while x < die[2]:
+    for row in range(rows):
+        y = y0 + 50.0 * row
+        for column in range(columns):
+            x = x0 + 50.0 * column
             center, low, high = min(straps[net], key=lambda strap: abs(strap[0] - x))
             points.append(f'["M9", {center:.3f}, {min(max(y, low + 1.0), high - 1.0):.3f}]')
-            x += 50.0
-        y += 50.0
     print(f"sources.{net} = [{', '.join(points)}]")
 center, low, high = straps["VDD_SNS"][0]
 print(f'sources.VDD_SNS = [["M9", {center:.3f}, {(low + high) / 2:.3f}]]')

@@ -4,7 +4,7 @@ patience = 3
 
 [files]
 synth = "build/synth/nmb.v"
-def = "build/flow/results/asap7/nmb/base/6_final.def"
+def = "build/flow/results/asap7/nmb/base/final.def"
 gds = "build/flow/results/asap7/nmb/base/6_final.gds"
 
 # MACROS
@@ -23,12 +23,13 @@ lib = { slow = "views/droop_thermal_sensor_ss.lib", typical = "views/droop_therm
 model = ["views/droop_thermal_sensor_pkg.sv", "views/droop_thermal_sensor.sv"]
 
 # POWER
-# Feed points on the M9 straps nearest the bumps assumed for the cluster: VDD at (25 + 50i,
-# 25 + 50j) um and VSS at (50 + 50i, 25 + 50j) um, and one VDD_SNS bump over the sensor's pin.
-# The lists are printed by scripts/power_sources.py from the final DEF.
+# Feed points on the M9 straps nearest the bumps assumed for the cluster: a 50 um array for each
+# of VDD and VSS, interleaved 25 um apart and centred on the die (7 x 4 bumps each), and one
+# VDD_SNS bump over the sensor's pin. The lists are printed by scripts/power_sources.py from the
+# final DEF.
 [power]
-sources.VDD = [["M9", 21.300, 25.000], ["M9", 82.052, 25.000], ["M9", 120.156, 25.000], ["M9", 173.624, 25.000], ["M9", 222.932, 25.000], ["M9", 273.396, 25.000], ["M9", 319.860, 25.000], ["M9", 21.300, 75.000], ["M9", 82.052, 75.000], ["M9", 120.156, 75.000], ["M9", 173.624, 75.000], ["M9", 222.932, 75.000], ["M9", 273.396, 75.000], ["M9", 319.860, 75.000], ["M9", 21.300, 125.000], ["M9", 82.052, 125.000], ["M9", 120.156, 125.000], ["M9", 173.624, 125.000], ["M9", 222.932, 125.000], ["M9", 273.396, 125.000], ["M9", 319.860, 125.000], ["M9", 21.300, 172.889], ["M9", 82.052, 172.889], ["M9", 120.156, 172.889], ["M9", 173.624, 172.889], ["M9", 222.932, 172.889], ["M9", 273.396, 172.889], ["M9", 319.860, 172.889]]
-sources.VSS = [["M9", 50.460, 25.000], ["M9", 100.924, 25.000], ["M9", 147.388, 25.000], ["M9", 197.852, 25.000], ["M9", 256.676, 25.000], ["M9", 300.628, 25.000], ["M9", 344.830, 25.000], ["M9", 50.460, 75.000], ["M9", 100.924, 75.000], ["M9", 147.388, 75.000], ["M9", 197.852, 75.000], ["M9", 256.676, 75.000], ["M9", 300.628, 75.000], ["M9", 344.830, 75.000], ["M9", 50.460, 125.000], ["M9", 100.924, 125.000], ["M9", 147.388, 125.000], ["M9", 197.852, 125.000], ["M9", 256.676, 125.000], ["M9", 300.628, 125.000], ["M9", 344.830, 125.000], ["M9", 50.460, 172.889], ["M9", 100.924, 172.889], ["M9", 147.388, 172.889], ["M9", 197.852, 172.889], ["M9", 256.676, 172.889], ["M9", 300.628, 172.920], ["M9", 344.830, 172.920]]
+sources.VDD = [["M9", 8.647, 13.020], ["M9", 67.180, 13.020], ["M9", 120.156, 13.020], ["M9", 164.108, 13.020], ["M9", 214.572, 13.020], ["M9", 261.036, 13.020], ["M9", 311.500, 13.020], ["M9", 8.647, 63.020], ["M9", 67.180, 63.020], ["M9", 120.156, 63.020], ["M9", 164.108, 63.020], ["M9", 214.572, 63.020], ["M9", 261.036, 63.020], ["M9", 311.500, 63.020], ["M9", 8.647, 113.020], ["M9", 67.180, 113.020], ["M9", 120.156, 113.020], ["M9", 164.108, 113.020], ["M9", 214.572, 113.020], ["M9", 261.036, 113.020], ["M9", 311.500, 113.020], ["M9", 8.647, 163.020], ["M9", 67.180, 163.020], ["M9", 120.156, 163.020], ["M9", 164.108, 163.020], ["M9", 214.572, 163.020], ["M9", 261.036, 163.020], ["M9", 311.500, 163.020]]
+sources.VSS = [["M9", 37.953, 13.020], ["M9", 86.052, 13.020], ["M9", 139.028, 13.020], ["M9", 183.360, 13.020], ["M9", 241.804, 13.020], ["M9", 285.756, 13.020], ["M9", 334.970, 13.020], ["M9", 37.953, 63.020], ["M9", 86.052, 63.020], ["M9", 139.028, 63.020], ["M9", 183.360, 63.020], ["M9", 241.804, 63.020], ["M9", 285.756, 63.020], ["M9", 334.970, 63.020], ["M9", 37.953, 113.020], ["M9", 86.052, 113.020], ["M9", 139.028, 113.020], ["M9", 183.360, 113.020], ["M9", 241.804, 113.020], ["M9", 285.756, 113.020], ["M9", 334.970, 113.020], ["M9", 37.953, 163.020], ["M9", 86.052, 163.020], ["M9", 139.028, 163.020], ["M9", 183.360, 163.020], ["M9", 241.804, 163.020], ["M9", 285.756, 163.020], ["M9", 334.970, 163.020]]
 sources.VDD_SNS = [["M9", 178.560, 88.176]]
 
 # MODES
