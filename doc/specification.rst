@@ -414,6 +414,15 @@ limit with 600 cycles to spare; three lanes would take 2,047 + 8 + 18,431 + 22 =
 20,508 cycles against a limit of 20,500, and would need the changes listed in
 the review table (design review, R9).
 
+RTL freeze
+----------
+
+The RTL is frozen at commit deb3433. The outline is fixed from 53% starting utilization of the
+netlist as it enters placement: 4,476.1 um2 of standard cells, each plain flop counted as the
+scan flop that replaces it, and 26,781.1 um2 of macros give a core of 343.44 x 171.72 um and a
+die of 352.08 x 176.04 um (61,980 um2). From here an RTL change needs a reason from a report,
+a review or a failing test, named in its commit.
+
 Floorplan and clocking
 ----------------------
 

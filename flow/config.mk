@@ -42,6 +42,9 @@ export PDN_TCL               = $(FLOW_SCRIPTS)/pdn.tcl
 export POST_PDN_TCL          = $(FLOW_SCRIPTS)/sensor_supply.tcl
 
 export START_UTILIZATION     = 0.53
+# Frozen at RTL freeze from 53% of 4,476.1 um2 of cells (scan flops counted) and 26,781.1 um2 of
+# macros; the outline script reports what a changed netlist would give.
+export FROZEN_CORE_SIZE      = 343.440 171.720
 export WEST_LOGIC_WIDTH      = 40
 export MACRO_ROWS_HALO_X     = 2
 export MACRO_ROWS_HALO_Y     = 2

@@ -41,6 +41,15 @@ set core_height [expr {round(sqrt($core_area / 2.0) / $row_height) * $row_height
 set core_width [expr {round(2.0 * $core_height / $site_width) * $site_width}]
 
 # The columns stand flush with the core's top and bottom edges, so they need only their own height.
+# RTL freeze fixes the outline, so a later netlist is laid out in the same core.
+if {[info exists ::env(FROZEN_CORE_SIZE)]} {
+  lassign $::env(FROZEN_CORE_SIZE) frozen_width frozen_height
+  utl::info FLW 104 [format "Frozen core %.3f x %.3f um; this netlist would give %.3f x %.3f um." \
+    $frozen_width $frozen_height $core_width $core_height]
+  set core_width $frozen_width
+  set core_height $frozen_height
+}
+
 if {$core_height < $column_height + 0.1} {
   utl::error FLW 102 [format "Core height %.2f um cannot hold the %.0f um macro columns." $core_height $column_height]
 }

@@ -8,47 +8,57 @@ index, output index) pair. It is a flat ASAP7 block at 1.125 GHz (889 ps) with 2
 an AHB-Lite register file on the fabric clock and the power-management team's droop and thermal
 sensor inside.
 
-![Layout of the placed block](doc/placed.png)
+![Layout of the routed block](doc/routed.png)
 
-The picture is the placed design (macros blue, the sensor red in channel 5, standard cells
-grey) at commit 4a8f7bc.
+The picture is the routed design (macros blue, the sensor red in channel 5, standard cells
+grey) of sign-off run 3 at commit 79c30ab.
 
 ## Targets and results
 
-Figures name the run that made them; runs are listed in runs/runs.rst.
+Figures name the run that made them; runs are listed in runs/runs.rst, and sign-off run 3 is
+recorded in runs/signoff.csv and described in runs/signoff_first.rst.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| tile time, full 2,048-voxel tile | 16,500 cycles | 15,900 cycles | bench `+test=workload`, 451e863 |
-| lookup latency, fixed | at most 23 cycles, spread 0 | 22 cycles for every lookup | bench, all runs, 451e863 |
-| setup at 889 ps, slow corner, placed | within 5% of the period | +42 ps, TNS 0 (ideal clocks) | place-8, 4a8f7bc |
-| starting utilization | 53% | 52.96% | `make check-cells`, 4a8f7bc |
-| outline | 2:1, long side east-west | die 352.08 x 176.04 um, core 343.44 x 171.72 um | floorplan, 4a8f7bc |
-| SLVT share | at most 35% of cells | 4.3% (placed) | `make check-cells`, 4a8f7bc |
-| placed cells | about 50,000 | 29,104 (see runs/lane_count.rst) | `make check-cells`, 4a8f7bc |
-| lane count | 3 or 4 | 4 | runs/lane_count.rst |
-| sensor in the middle third, halo, M1 to M4 blockage | held | held | `make check-floorplan`, 4a8f7bc |
-| equivalence, placed netlist against RTL | equal | equivalent | `make equiv-placed`, 5d8747e |
+| tile time, full 2,048-voxel tile | 16,500 cycles | 15,900 cycles | sign-off run 3, bench `+test=workload`, 79c30ab |
+| lookup latency, fixed | at most 23 cycles, spread 0 | 22 cycles for every lookup, spread 0 | sign-off run 3, all ten bench runs, 79c30ab |
+| setup at 889 ps, SS with OCV, both modes | slack not negative | +109 ps | sign-off run 3, 79c30ab |
+| hold at SS and FF, both modes | slack not negative | +4.5 ps | sign-off run 3, 79c30ab |
+| DRC, LVS with VDD, VSS and VDD_SNS | clean | clean (DRC on 130 of 648 windows) | sign-off run 3, 79c30ab |
+| static IR drop, VDD | 3% | within 3% | sign-off run 3, 79c30ab |
+| static IR drop, VSS | 3% | **3.27%, open** | sign-off run 3, 79c30ab |
+| static IR drop, VDD_SNS | 2% | 0.42% | `check_power.py` on run 3, 79c30ab |
+| VDD_SNS reaches only the sensor | held | held | `check_power.py`, `check_floorplan.tcl`, 79c30ab |
+| sensor in the middle third, halo, no signal on M1 to M4 over it | held | held | `check_floorplan.tcl`, `check_wires.py`, 79c30ab |
+| starting utilization, outline 2:1 | 53%, 2:1 | 53.00%; die 352.08 x 176.04 um | `check_cells.tcl`, floorplan, 79c30ab |
+| SLVT share | at most 35% of cells | 4.0% | `check_cells.tcl` on run 3, 79c30ab |
+| placed cells | about 50,000 | 34,709 (runs/lane_count.rst) | `check_cells.tcl` on run 3, 79c30ab |
+| scan chains | 16, one clock each | 16, 7,756 flops, shift clean | `scan_shift.py` on run 3, 79c30ab |
+| no unknown control output after reset | held | 0 unknown samples, routed netlist | `x_after_reset` on run 3, 79c30ab |
+| mutants, coverage | 85% and 70%, 90% | pass, pass | sign-off run 3, 79c30ab |
+| power, workload | (figure) | 63.9 mW, an estimate | sign-off run 3, 79c30ab |
 
-The sign-off command has not yet passed the design; the open items are listed below and in
-signoff/pending.
+Not signed off: the sign-off command ends SIGNOFF FAIL on the VSS drop alone, which stands in
+signoff/pending. Figures that rest on the SRAMs' typical-only views (every path through a
+macro, macro power and IR drop) are estimates.
 
 ## Status
+
+The RTL is frozen at commit deb3433 (doc/specification.rst, section RTL freeze), with the
+outline fixed at a core of 343.44 x 171.72 um.
 
 Closed:
 
 - Specification, interface and review table (doc/), the reference model and the full RTL at
-  four lanes, with its testbench.
+  four lanes, with its self-checking testbench of ten runs.
 - Constraints for `func` and `shift`, synthesis, floorplan, power grid, pins, scan swap and
-  stitching, placement with timing repair at 889 ps, and the checks that CI runs.
-- A first pass to GDS (tree, routing, fill, merge) and a first whole sign-off run.
+  stitching, placement with timing repair, clock trees, routing, fill and the GDS merge.
+- A whole sign-off run in both modes on the routed design, and the project's own checks.
 
 Open:
 
-- The items in signoff/pending and tb/pending, each with its figure.
-- The RTL is not frozen yet. The outline follows the netlist until freeze.
-- Figures that rest on the SRAMs' typical-only views (every path through a macro, macro power
-  and IR drop) are estimates.
+- The VSS static drop (signoff/pending).
+- Hand-off views (abstract, timing model) and the integration notes are not written yet.
 
 ## Building and testing
 
