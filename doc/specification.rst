@@ -440,6 +440,17 @@ placement halo and a routing blockage on M1 to M4 over it.
 ``clk`` enters on the west edge and ``hclk`` on the north edge. Each SRAM macro's
 clock comes through its own clock gate, enabled when the macro reads or writes.
 
+The clock trees are built after placement, from the port as root, by the router's tree
+builder with its default buffers and wires, and the timing repair that follows reads the
+constraints again with the tree built, so port budgets count from the tree's mean arrival.
+The macros hang on the ``clk`` tree behind their clock gates, so a macro's clock arrives one
+gate later than a register's beside it; the lane's read path has about 550 ps to spare after
+the macro and absorbs that. In sign-off run 3 (runs/signoff_first.rst) the ``clk`` tree has 402
+buffers on 8 levels for 7,480 sinks, with 348 to 372 ps of latency and 24 ps of skew, and the
+``hclk`` tree 19 buffers for 305 sinks, with 257 to 264 ps and 7 ps. A tree shaped by hand
+from the data flow (a trunk along the channels, the macros' gates at fixed taps) has not been
+tried.
+
 Power
 -----
 

@@ -108,7 +108,7 @@ taken in that run.
      - -
      - node counter increment registered
    * - place-8
-     - see placement record
+     - 4a8f7bc
      - placement timing repair
      - +42
      - 0
@@ -117,3 +117,53 @@ taken in that run.
      - -
      - 31,500 (cells and macros)
      - offset slot registers; -183 before the repair step
+   * - signoff-1
+     - 5d8747e with the crossing list
+     - GDS, whole sign-off
+     - +91
+     - 0
+     - -0.07
+     - 0
+     - 0 router, 746 deck (M7.W.2)
+     - 61,980 die
+     - 21 checks passed; runs/signoff_first.rst
+   * - signoff-2
+     - 7c5599e
+     - GDS, whole sign-off
+     - +112
+     - 0
+     - +4.9
+     - 0
+     - 0
+     - 61,980 die
+     - 25 checks passed; scan_en slew and VDD drop open
+   * - signoff-3
+     - 79c30ab
+     - GDS, whole sign-off
+     - +109
+     - 0
+     - +4.5
+     - 0
+     - 0
+     - 61,980 die
+     - 27 checks passed; VSS drop 3.27% open; recorded in runs/signoff.csv
+   * - grid-1
+     - 79c30ab, straps 1.96 um
+     - GDS, sign-off ir and drc
+     - -
+     - -
+     - -
+     - 0
+     - 0
+     - 61,980 die
+     - VSS 3.25%: strap width is not what limits the drop; not adopted
+   * - grid-2
+     - 5c0b505, M9 pairs every 8 um in the logic areas
+     - GDS, sign-off ir, drc and routing
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - 61,980 die
+     - VSS within 3% but VDD 8.6% in the west logic, cause not found yet; not adopted
