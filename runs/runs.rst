@@ -167,3 +167,13 @@ taken in that run.
      - -
      - 61,980 die
      - VSS within 3% but VDD 8.6% in the west logic, cause not found yet; not adopted
+   * - signoff-4
+     - 5c0b505, clean checkout, ``make signoff``
+     - GDS, whole sign-off and own checks
+     - +109
+     - 0
+     - +4.5
+     - 0
+     - 0
+     - 61,980 die
+     - SIGNOFF OPEN, 28 passed, VSS drop open; figures equal to run 3; 11 minutes in all

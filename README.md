@@ -38,8 +38,9 @@ recorded in runs/signoff.csv and described in runs/signoff_first.rst.
 | mutants, coverage | 85% and 70%, 90% | pass, pass | sign-off run 3, 79c30ab |
 | power, workload | (figure) | 63.9 mW, an estimate | sign-off run 3, 79c30ab |
 
-Not signed off: the sign-off command ends SIGNOFF FAIL on the VSS drop alone, which stands in
-signoff/pending. Figures that rest on the SRAMs' typical-only views (every path through a
+Not signed off: `make signoff` from a clean checkout of 5c0b505 rebuilt the layout and ended
+SIGNOFF OPEN, with 28 checks passed and the VSS drop, listed in signoff/pending, open; the
+project's own checks passed on the same layout, with the figures above. Figures that rest on the SRAMs' typical-only views (every path through a
 macro, macro power and IR drop) are estimates.
 
 ## Status
