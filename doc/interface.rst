@@ -316,6 +316,13 @@ Where requests meet
    * - ``rst_n`` during a configuration transfer
      - the transfer closes without a capture; the configuration is sent again
        after release
+   * - STATUS read soon after ``rst_n`` falls
+     - STATUS[0] and the snapshot fields may show the state before the reset for
+       up to 4 ``hclk`` cycles, until the core's levels have crossed; software
+       waits that long before it polls
+   * - error clear written in the cycles before ``ahb_hresetn``
+     - the order is free: the clear acts if its transfer was captured before the
+       reset, and is dropped otherwise
    * - both resets together
      - each side as above; the core is configured with the reset values, so
        ``in_ready`` stays low until software sets CONTROL.enable

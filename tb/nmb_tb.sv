@@ -1,5 +1,9 @@
 module nmb_tb;
 
+  // Kit cell models set a coarser precision for the files that follow them
+  timeunit 1ns;
+  timeprecision 1ps;
+
   import nmb_model_pkg::*;
 
   // REGISTER MAP
@@ -156,6 +160,9 @@ module nmb_tb;
   initial begin
     real period_ns;
     void'($value$plusargs("test=%s", test_name));
+    seed = 0;
+    foreach (test_name[i])
+      seed = seed * 31 + test_name[i];
     void'($value$plusargs("seed=%d", seed));
     if ($value$plusargs("period_ns=%f", period_ns))
       clk_period_ps = int'(period_ns * 1000.0);
@@ -341,46 +348,8 @@ module nmb_tb;
     if ($isunknown({out_offset, out_in_index, out_out_index}))
       fail($sformatf("unknown value in the pair fields after edge %0d", edge_number));
 
-    for (int s = 0; s < LANES; s++) begin
-      bit [4:0]  offset = out_offset[5 * s +: 5];
-      bit [10:0] in_index = out_in_index[11 * s +: 11];
-      bit [10:0] out_index = out_out_index[11 * s +: 11];
-
-      if (out_valid[s] !== 1'b1) begin
-        if (offset != 0 || in_index != 0 || out_index != 0)
-          fail($sformatf("edge %0d slot %0d invalid with fields %0d, %0d, %0d", edge_number, s,
-                         offset, in_index, out_index));
-        if (lane_pairs[s].size() > 0 &&
-            lane_pairs[s][0].issue_edge + LATENCY + LATE_SLACK <= edge_number) begin
-          pair_t lost = lane_pairs[s].pop_front();
-          fail($sformatf("edge %0d slot %0d: pair (%0d, %0d, %0d) of lookup %0d issued at edge %0d never came out",
-                         edge_number, s, lost.offset, lost.in_index, lost.out_index, lost.lookup,
-                         lost.issue_edge));
-        end
-      end else if (lane_pairs[s].size() == 0) begin
-        fail($sformatf("edge %0d slot %0d: unexpected pair (%0d, %0d, %0d)", edge_number, s,
-                       offset, in_index, out_index));
-      end else begin
-        pair_t expected = lane_pairs[s].pop_front();
-        longint latency = edge_number - expected.issue_edge;
-        if (offset != expected.offset || in_index != expected.in_index ||
-            out_index != expected.out_index)
-          fail($sformatf("edge %0d slot %0d: pair (%0d, %0d, %0d), expected (%0d, %0d, %0d) of lookup %0d issued at edge %0d",
-                         edge_number, s, offset, in_index, out_index, expected.offset,
-                         expected.in_index, expected.out_index, expected.lookup,
-                         expected.issue_edge));
-        else begin
-          pairs_seen++;
-          if (latency_max < 0 || latency > latency_max)
-            latency_max = latency;
-          if (latency_min < 0 || latency < latency_min)
-            latency_min = latency;
-          if (latency != LATENCY)
-            fail($sformatf("edge %0d slot %0d: lookup %0d came out %0d cycles after its issue at edge %0d",
-                           edge_number, s, expected.lookup, latency, expected.issue_edge));
-        end
-      end
-    end
+    for (int s = 0; s < LANES; s++)
+      check_slot(edge_number, s);
 
     credit_due = credit_edge_due() == edge_number;
     if (out_tile_credit !== credit_due)
@@ -388,6 +357,66 @@ module nmb_tb;
                      out_tile_credit, edge_number, credit_due, credit_edge_due()));
     if (credit_due)
       complete_tile(edge_number);
+  endfunction
+
+  function automatic void lose_pair(longint edge_number, int s);
+    pair_t lost = lane_pairs[s].pop_front();
+    fail($sformatf("edge %0d slot %0d: pair (%0d, %0d, %0d) of lookup %0d issued at edge %0d never came out",
+                   edge_number, s, lost.offset, lost.in_index, lost.out_index, lost.lookup,
+                   lost.issue_edge));
+  endfunction
+
+  function automatic bit head_is(int s, int offset, int in_index, int out_index);
+    return lane_pairs[s][0].offset == offset && lane_pairs[s][0].in_index == in_index &&
+           lane_pairs[s][0].out_index == out_index;
+  endfunction
+
+  // Each lane's pairs come out in order, so a slot is matched with its lane's oldest pair
+  function automatic void check_slot(longint edge_number, int s);
+    int offset = int'(out_offset[5 * s +: 5]);
+    int in_index = int'(out_in_index[11 * s +: 11]);
+    int out_index = int'(out_out_index[11 * s +: 11]);
+    pair_t expected;
+    longint latency;
+
+    if (out_valid[s] !== 1'b1) begin
+      if (offset != 0 || in_index != 0 || out_index != 0)
+        fail($sformatf("edge %0d slot %0d invalid with fields %0d, %0d, %0d", edge_number, s,
+                       offset, in_index, out_index));
+      if (lane_pairs[s].size() > 0 &&
+          lane_pairs[s][0].issue_edge + LATENCY + LATE_SLACK <= edge_number)
+        lose_pair(edge_number, s);
+      return;
+    end
+
+    while (lane_pairs[s].size() > 0 && lane_pairs[s][0].issue_edge + LATENCY < edge_number &&
+           !head_is(s, offset, in_index, out_index))
+      lose_pair(edge_number, s);
+
+    if (lane_pairs[s].size() == 0) begin
+      fail($sformatf("edge %0d slot %0d: unexpected pair (%0d, %0d, %0d)", edge_number, s,
+                     offset, in_index, out_index));
+      return;
+    end
+
+    expected = lane_pairs[s].pop_front();
+    if (!(expected.offset == offset && expected.in_index == in_index &&
+          expected.out_index == out_index)) begin
+      fail($sformatf("edge %0d slot %0d: pair (%0d, %0d, %0d), expected (%0d, %0d, %0d) of lookup %0d issued at edge %0d",
+                     edge_number, s, offset, in_index, out_index, expected.offset,
+                     expected.in_index, expected.out_index, expected.lookup, expected.issue_edge));
+      return;
+    end
+
+    latency = edge_number - expected.issue_edge;
+    pairs_seen++;
+    if (latency_max < 0 || latency > latency_max)
+      latency_max = latency;
+    if (latency_min < 0 || latency < latency_min)
+      latency_min = latency;
+    if (latency != longint'(LATENCY))
+      fail($sformatf("edge %0d slot %0d: lookup %0d came out %0d cycles after its issue at edge %0d",
+                     edge_number, s, expected.lookup, latency, expected.issue_edge));
   endfunction
 
   function automatic void complete_tile(longint edge_number);
@@ -573,8 +602,6 @@ module nmb_tb;
     bit        taken;
   } ahb_op_t;
 
-  bit [1:0] pending_clears;
-
   function automatic ahb_op_t ahb_op(bit write, bit [11:0] address, bit [31:0] data = '0,
                                      bit [2:0] size = 3'd2);
     ahb_op_t op;
@@ -601,8 +628,6 @@ module nmb_tb;
         allowed_pins[{held_sensor[8], held_sensor[5:0]}] = 1'b1;
         config_known = 1'b0;
       end
-      ERRORS_ADDRESS[11:2]:
-        pending_clears |= op.data[1:0];
       default: ;
     endcase
   endfunction
@@ -769,7 +794,6 @@ module nmb_tb;
       ahb_read(ERRORS_ADDRESS, errors);
       if ((errors[1:0] & bits) == 0) begin
         expected_errors &= ~bits;
-        pending_clears = '0;
         return;
       end
     end
@@ -868,7 +892,6 @@ module nmb_tb;
   function automatic void fabric_reset_shadow();
     held_control = CONTROL_RESET;
     held_sensor = SENSOR_CONFIG_RESET;
-    pending_clears = '0;
     config_known = 1'b0;
   endfunction
 
@@ -1001,17 +1024,26 @@ module nmb_tb;
     int batches = 0;
 
     start_up();
-    configure(1'b1, chance(75), random_between(10, 40), 1'b1);
+    configure(1'b1, 1'b1, random_between(10, 40), 1'b1);
     random_alarms = 1'b1;
     while (used < 3200) begin
       int batch = random_between(1, 3);
+      if (batches > 0 && chance(30)) begin
+        bit hold = chance(60);
+        int threshold = random_between(10, 40);
+        quiet_alarms();
+        configure(1'b1, hold, threshold, 1'b1);
+        random_alarms = 1'b1;
+      end
       for (int b = 0; b < batch; b++) begin
         bit [23:0] codes[$];
         int size = random_size();
+        int gap_percent;
         random_tile(codes, size);
         if (chance(15))
           spoil_tile(codes);
-        send_tile(codes, random_below(60), random_between(1, 6));
+        gap_percent = random_below(60);
+        send_tile(codes, gap_percent, random_between(1, 6));
         used += size;
       end
       wait_idle();
@@ -1191,7 +1223,6 @@ module nmb_tb;
       ahb_read(ERRORS_ADDRESS, errors);
       results.push_back(errors[0]);
       expected_errors[0] = errors[0];
-      pending_clears = '0;
     end
 
     foreach (results[i])
@@ -1242,7 +1273,6 @@ module nmb_tb;
     ahb_run(ops);
     poll_errors(2'b00, "two clears back to back");
     expected_errors = '0;
-    pending_clears = '0;
 
     // A clear of a clear error does nothing later on
     ahb_write(ERRORS_ADDRESS, 32'd3);
@@ -1671,6 +1701,9 @@ module nmb_tb;
   // MINIMUM RESETS
   typedef enum int {RESET_CORE, RESET_FABRIC, RESET_BOTH} reset_kind_t;
 
+  localparam int CORE_RESET_CYCLES = 9;     // rst_n, clk cycles
+  localparam int FABRIC_RESET_CYCLES = 3;   // ahb_hresetn, hclk cycles
+
   // The reset starts step units after the falling hclk edge that opens a configuration write
   task automatic minimum_reset(reset_kind_t kind, int step);
     bit [23:0] codes[$];
@@ -1682,7 +1715,7 @@ module nmb_tb;
         if (kind == RESET_CORE) begin
           #(step * 700ps);
           rst_n = 1'b0;
-          #(2 * clk_period_ps * 1ps);
+          #(CORE_RESET_CYCLES * clk_period_ps * 1ps);
           rst_n = 1'b1;
         end else begin
           repeat (step)
@@ -1692,10 +1725,11 @@ module nmb_tb;
           if (kind == RESET_BOTH) begin
             #(random_below(1000) * 1ps);
             rst_n = 1'b0;
-            #(2 * clk_period_ps * 1ps);
+            #(CORE_RESET_CYCLES * clk_period_ps * 1ps);
             rst_n = 1'b1;
           end
-          @(negedge hclk);
+          repeat (FABRIC_RESET_CYCLES)
+            @(negedge hclk);
           ahb_hresetn = 1'b1;
         end
       end
