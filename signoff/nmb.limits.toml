@@ -1,7 +1,7 @@
 # Heathercock-NMB, flat block in ASAP7: the specification's limits
 kind = "block"
 kit = "asap7"
-cells = 100000                    # ceiling: twice the planned 50,000 placed cells
+cells = 100000                    # ceiling: twice the planned 50,000 placed cells; the design places about 35,000
 
 [limits]
 ir_drop_pct = 3                   # VDD; VDD_SNS is held to 2% by the project's own script
@@ -90,3 +90,10 @@ max = 23
 figure = "lookup_latency_spread_cycles"
 value = "bench_max_lookup_latency_cycles - bench_min_lookup_latency_min_cycles"
 max = 0
+
+# OUTLINE
+# Fixed at RTL freeze from 53% starting utilization: core 343.44 x 171.72 um, die 352.08 x 176.04 um
+[[goal]]
+figure = "die_area_um2"
+min = 61970
+max = 61990
