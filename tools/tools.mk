@@ -25,11 +25,12 @@ endif
 SYNTH_INPUTS   = tools/synth.tcl $(SYNTH_SDC) $(RTL_FILES) views/droop_thermal_sensor_ss.lib views/droop_thermal_sensor.lef
 
 # Checkouts are laid anew, so synthesis follows the inputs' contents, not their dates. The stamp is
-# rewritten only when the hash of the tool, the lane count and the inputs changes.
+# rewritten only when the hash of the tool, the lane count and the inputs changes. The scratch
+# file has the shell's process number, so that flows started side by side do not race on it.
 $(SYNTH_DIR)/inputs.sha256: synth_input_hash
 	@mkdir -p $(@D)
-	@{ $(SYNTH) --version; echo LANES=$(LANES); sha256sum $(SYNTH_INPUTS); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@{ $(SYNTH) --version; echo LANES=$(LANES); sha256sum $(SYNTH_INPUTS); } > $@.$$$$
+	@if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	rm -f $@
