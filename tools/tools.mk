@@ -29,8 +29,8 @@ SYNTH_INPUTS   = tools/synth.tcl $(SYNTH_SDC) $(RTL_FILES) views/droop_thermal_s
 # file has the shell's process number, so that flows started side by side do not race on it.
 $(SYNTH_DIR)/inputs.sha256: synth_input_hash
 	@mkdir -p $(@D)
-	@{ $(SYNTH) --version; echo LANES=$(LANES); sha256sum $(SYNTH_INPUTS); } > $@.$$$$
-	@if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
+	@{ $(SYNTH) --version; echo LANES=$(LANES); sha256sum $(SYNTH_INPUTS); } > $@.$$$$; \
+	  if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	rm -f $@
