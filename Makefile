@@ -9,7 +9,7 @@ include tools/tools.mk
 include flow/flow.mk
 include tools/checks.mk
 
-.PHONY: help ci bench mutants coverage early signoff check-wires clean
+.PHONY: help ci bench mutants coverage early signoff check-wires ir-breakdown clean
 
 help:
 	@echo "make ci        what CI runs: bench, mutants, flow to placement, checks"
@@ -38,6 +38,14 @@ early: $(PLACED_DEF)
 # ROUTED WIRING
 check-wires: $(FINAL_DEF)
 	python3 scripts/check_wires.py $<
+
+# SUPPLY DROP BY LAYER
+# Reads the layout and the instance power of the last whole sign-off run.
+IR_RUN ?= build/signoff/nmb
+
+ir-breakdown:
+	python3 scripts/ir_breakdown.py --def $(IR_RUN)/layout/final.def --power $(IR_RUN)/power/instances.tsv --net VSS --out build/ir_breakdown
+	python3 scripts/ir_breakdown.py --def $(IR_RUN)/layout/final.def --power $(IR_RUN)/power/instances.tsv --net VDD --out build/ir_breakdown
 
 # CI
 ci: bench mutants place check-floorplan check-cells equiv-placed early

@@ -11,9 +11,15 @@ set ::strap_spacing $::env(POWER_STRAP_SPACING)
 set pair_span [expr {2 * $::strap_width + $::strap_spacing}]
 set region_pitch $::env(POWER_M9_PITCH)
 set column_pitch $::env(POWER_M9_COLUMN_PITCH)
+if {min($region_pitch, $column_pitch) < $pair_span + $::strap_spacing} {
+  utl::error FLW 145 "M9 pairs closer than [expr {$pair_span + $::strap_spacing}] um would lose straps."
+}
 
-# One strap of a net across the core, centered on position.
+# One strap of a net across the core, centered on position. Each is recorded, so that the
+# straps in the database can be counted against the ones asked for.
+set ::requested_straps {}
 proc add_strap {layer net center} {
+  lappend ::requested_straps [list $layer $net $center]
   set core [[ord::get_db_block] getCoreArea]
   if {$layer eq "M9"} {
     set origin [ord::dbu_to_microns [$core xMin]]
@@ -76,7 +82,8 @@ foreach {lx ux} $columns {
 }
 
 # M9 OVER THE ROWS
-# Straps stay over the rows, inside the macro halos, so each one lands on rails.
+# Straps stay over the rows, inside the macro halos, so each one lands on rails. A region gets as
+# many pairs as fit at the pitch, never closer.
 set regions {}
 set previous_ux [expr {$core_lx - $row_halo}]
 foreach {lx ux} $columns {
@@ -91,7 +98,7 @@ foreach {lx ux} $regions {
   if {$sensor_lx > $lx && $sensor_ux < $ux} {
     continue
   }
-  set count [expr {max(1, round(($ux - $lx) / $region_pitch))}]
+  set count [expr {max(1, int(($ux - $lx) / $region_pitch))}]
   for {set i 0} {$i < $count} {incr i} {
     add_pair M9 [expr {$lx + ($i + 0.5) * ($ux - $lx) / $count}]
   }
@@ -145,6 +152,55 @@ add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114 -max_columns 4
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 pdngen
+
+# STRAP COUNT
+# The generator drops the second of two straps that stand too close, with no error, so every
+# strap that was asked for must be in the database.
+set built_straps {}
+foreach net_name {VDD VSS} {
+  foreach wire [[$block findNet $net_name] getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box isVia] || [$box getWireShapeType] ne "STRIPE"} {
+        continue
+      }
+      set layer [[$box getTechLayer] getName]
+      if {$layer eq "M9"} {
+        lappend built_straps [list M9 $net_name [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]]
+      } elseif {$layer eq "M8"} {
+        lappend built_straps [list M8 $net_name [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+      }
+    }
+  }
+}
+set missing {}
+foreach strap $::requested_straps {
+  lassign $strap layer net_name center
+  set found 0
+  foreach built $built_straps {
+    if {[lindex $built 0] eq $layer && [lindex $built 1] eq $net_name && abs([lindex $built 2] - $center) < 0.01} {
+      set found 1
+      break
+    }
+  }
+  if {!$found} {
+    lappend missing "$net_name $layer at [format %.3f $center]"
+  }
+}
+foreach layer {M8 M9} {
+  foreach net_name {VDD VSS} {
+    set asked [llength [lsearch -all -index 0 [lsearch -all -inline -index 1 $::requested_straps $net_name] $layer]]
+    set centers {}
+    foreach built [lsearch -all -inline -index 1 $built_straps $net_name] {
+      if {[lindex $built 0] eq $layer} {
+        lappend centers [format %.3f [lindex $built 2]]
+      }
+    }
+    utl::info FLW 143 "$net_name $layer straps: [llength [lsort -unique $centers]] in the database, $asked asked for."
+  }
+}
+if {[llength $missing] > 0} {
+  utl::error FLW 144 "[llength $missing] straps are missing from the grid: [join $missing {, }]."
+}
 
 # MACRO CONNECTIONS
 # A macro grid keeps every layer of its via stacks to itself, which would cut each M8 strap at

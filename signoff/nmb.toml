@@ -28,8 +28,8 @@ model = ["views/droop_thermal_sensor_pkg.sv", "views/droop_thermal_sensor.sv"]
 # VDD_SNS bump over the sensor's pin. The lists are printed by scripts/power_sources.py from the
 # final DEF.
 [power]
-sources.VDD = [["M9", 8.647, 13.020], ["M9", 67.180, 13.020], ["M9", 120.156, 13.020], ["M9", 164.108, 13.020], ["M9", 214.572, 13.020], ["M9", 261.036, 13.020], ["M9", 311.500, 13.020], ["M9", 8.647, 63.020], ["M9", 67.180, 63.020], ["M9", 120.156, 63.020], ["M9", 164.108, 63.020], ["M9", 214.572, 63.020], ["M9", 261.036, 63.020], ["M9", 311.500, 63.020], ["M9", 8.647, 113.020], ["M9", 67.180, 113.020], ["M9", 120.156, 113.020], ["M9", 164.108, 113.020], ["M9", 214.572, 113.020], ["M9", 261.036, 113.020], ["M9", 311.500, 113.020], ["M9", 8.647, 163.020], ["M9", 67.180, 163.020], ["M9", 120.156, 163.020], ["M9", 164.108, 163.020], ["M9", 214.572, 163.020], ["M9", 261.036, 163.020], ["M9", 311.500, 163.020]]
-sources.VSS = [["M9", 37.953, 13.020], ["M9", 86.052, 13.020], ["M9", 139.028, 13.020], ["M9", 183.360, 13.020], ["M9", 241.804, 13.020], ["M9", 285.756, 13.020], ["M9", 334.970, 13.020], ["M9", 37.953, 63.020], ["M9", 86.052, 63.020], ["M9", 139.028, 63.020], ["M9", 183.360, 63.020], ["M9", 241.804, 63.020], ["M9", 285.756, 63.020], ["M9", 334.970, 63.020], ["M9", 37.953, 113.020], ["M9", 86.052, 113.020], ["M9", 139.028, 113.020], ["M9", 183.360, 113.020], ["M9", 241.804, 113.020], ["M9", 285.756, 113.020], ["M9", 334.970, 113.020], ["M9", 37.953, 163.020], ["M9", 86.052, 163.020], ["M9", 139.028, 163.020], ["M9", 183.360, 163.020], ["M9", 241.804, 163.020], ["M9", 285.756, 163.020], ["M9", 334.970, 163.020]]
+sources.VDD = [["M9", 16.555, 13.020], ["M9", 67.180, 13.020], ["M9", 115.810, 13.020], ["M9", 164.108, 13.020], ["M9", 214.572, 13.020], ["M9", 261.036, 13.020], ["M9", 311.500, 13.020], ["M9", 16.555, 63.020], ["M9", 67.180, 63.020], ["M9", 115.810, 63.020], ["M9", 164.108, 63.020], ["M9", 214.572, 63.020], ["M9", 261.036, 63.020], ["M9", 311.500, 63.020], ["M9", 16.555, 113.020], ["M9", 67.180, 113.020], ["M9", 115.810, 113.020], ["M9", 164.108, 113.020], ["M9", 214.572, 113.020], ["M9", 261.036, 113.020], ["M9", 311.500, 113.020], ["M9", 16.555, 163.020], ["M9", 67.180, 163.020], ["M9", 115.810, 163.020], ["M9", 164.108, 163.020], ["M9", 214.572, 163.020], ["M9", 261.036, 163.020], ["M9", 311.500, 163.020]]
+sources.VSS = [["M9", 39.535, 13.020], ["M9", 90.398, 13.020], ["M9", 139.028, 13.020], ["M9", 183.360, 13.020], ["M9", 237.458, 13.020], ["M9", 285.756, 13.020], ["M9", 334.970, 13.020], ["M9", 39.535, 63.020], ["M9", 90.398, 63.020], ["M9", 139.028, 63.020], ["M9", 183.360, 63.020], ["M9", 237.458, 63.020], ["M9", 285.756, 63.020], ["M9", 334.970, 63.020], ["M9", 39.535, 113.020], ["M9", 90.398, 113.020], ["M9", 139.028, 113.020], ["M9", 183.360, 113.020], ["M9", 237.458, 113.020], ["M9", 285.756, 113.020], ["M9", 334.970, 113.020], ["M9", 39.535, 163.020], ["M9", 90.398, 163.020], ["M9", 139.028, 163.020], ["M9", 183.360, 163.020], ["M9", 237.458, 163.020], ["M9", 285.756, 163.020], ["M9", 334.970, 163.020]]
 sources.VDD_SNS = [["M9", 178.560, 88.176]]
 
 # MODES
