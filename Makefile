@@ -12,9 +12,10 @@ include tools/checks.mk
 .PHONY: help ci bench mutants coverage early signoff check-wires ir-breakdown clean
 
 help:
-	@echo "make ci        what CI runs: bench, mutants, flow to placement, checks"
+	@echo "make ci        what CI runs: bench, coverage, mutants, flow to placement, checks"
 	@echo "make bench     sign-off lock, design and bench checks on the RTL"
 	@echo "make mutants   sign-off mutant check"
+	@echo "make coverage  sign-off coverage check"
 	@echo "make synth     synthesis (build/synth/nmb.v)"
 	@echo "make equiv     netlist against RTL"
 	@echo "make place     floorplan, scan swap, global and detailed placement"
@@ -48,7 +49,7 @@ ir-breakdown:
 	python3 scripts/ir_breakdown.py --def $(IR_RUN)/layout/final.def --power $(IR_RUN)/power/instances.tsv --net VDD --out build/ir_breakdown
 
 # CI
-ci: bench mutants place check-floorplan check-cells equiv-placed early
+ci: bench coverage mutants place check-floorplan check-cells equiv-placed early
 
 # The whole sign-off on the routed design, then the project's own checks on the same layout.
 # Each step runs even when an earlier one fails, and the target fails if any did.

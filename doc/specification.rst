@@ -463,6 +463,34 @@ power, which charges 1.345 pJ at every clock edge, so a 256x128 clocked every
 cycle reads about 4.4 mW and the block about 120 mW. The limits are 3% on
 ``VDD`` and 2% on ``VDD_SNS``.
 
+The M8 straps run in pairs at a 20 um pitch in bands without rows. The M9 straps
+run in pairs of 1.6 um straps 2.4 um apart: two pairs over each 256x128 column,
+one over each 256x32 column, and over the rows as many pairs as fit at an 8 um
+pitch, never closer, because the grid generator silently drops a strap that
+stands 2 um or less from its neighbour. Every channel therefore has two pairs,
+and no row end is more than 6.5 um of rail from a stack of its own net. Channel 5
+has a ``VDD`` strap on each side of the sensor and one ``VSS`` strap over it.
+
+Feed points
+~~~~~~~~~~~
+
+No package drawing exists for the cluster yet, so the static analysis assumes
+the bump array that we expect the parent to provide. ``VDD`` and ``VSS`` each
+have bumps at a 50 um pitch in both directions, the two arrays interleaved 25 um
+apart east to west, centred on the die with every bump at least 10 um inside
+its edge (7 x 4 bumps of each net). ``VDD_SNS`` has one bump over its own strap
+above the sensor. Each bump feeds the block at one point on the nearest M9 strap
+of its net (scripts/power_sources.py prints the list for the sign-off
+configuration from the routed layout). The parent must therefore:
+
+- land a bump, or a top-level connection of at least the strap width, on the
+  block's M9 strap of the net within 1 um of each feed point;
+- hold the supply at those points, because the block's 3% covers only the drop
+  from the feed points to the cells, and the parent's own drop adds to it;
+- feed ``VDD_SNS`` from its own bump and never join it to ``VDD``.
+
+A parent with other bump sites must run the analysis again with those sites.
+
 Budgets
 -------
 
