@@ -8,8 +8,9 @@ JOBS ?= 4
 include tools/tools.mk
 include flow/flow.mk
 include tools/checks.mk
+include flow/handoff.mk
 
-.PHONY: help ci bench mutants coverage early signoff check-wires ir-breakdown clean
+.PHONY: help ci bench mutants coverage early signoff check-wires ir-breakdown timing-corners clean
 
 help:
 	@echo "make ci        what CI runs: bench, coverage, mutants, flow to placement, checks"
@@ -21,6 +22,8 @@ help:
 	@echo "make place     floorplan, scan swap, global and detailed placement"
 	@echo "make early     sign-off --early on the placed DEF"
 	@echo "make signoff   the whole sign-off run"
+	@echo "make handoff   hand-off views of the routed block, checked and read back (build/handoff)"
+	@echo "make timing-corners  setup and hold by mode and corner, and the sensor pins"
 
 # FUNCTION
 bench:
@@ -39,6 +42,14 @@ early: $(PLACED_DEF)
 # ROUTED WIRING
 check-wires: $(FINAL_DEF)
 	python3 scripts/check_wires.py $<
+
+# TIMING BY MODE AND CORNER
+# The final report's SPEF comes from the one model of the extraction rules, so it serves both corners.
+timing-corners: $(FINAL_DEF)
+	TIMING_DEF=$(FINAL_DEF) TIMING_NETLIST=$(FLOW_RESULTS)/6_final.v \
+	  TIMING_SPEF_SLOW=$(FLOW_RESULTS)/6_final.spef TIMING_SPEF_FAST=$(FLOW_RESULTS)/6_final.spef \
+	  TIMING_OUT=$(FLOW_WORK)/timing_corners TIMING_THREADS=$(FLOW_CORES) \
+	  $(PNR_EXE) -exit -no_init -threads $(FLOW_CORES) scripts/timing_corners.tcl
 
 # SUPPLY DROP BY LAYER
 # Reads the layout and the instance power of the last whole sign-off run.

@@ -70,11 +70,13 @@ taken in that run.
      - -
      - -
      - -
+     - -
      - AHB pins over the west logic
    * - place-4
      - uncommitted
      - detailed placement
      - -520
+     - -
      - -
      - -
      - -
@@ -88,6 +90,7 @@ taken in that run.
      - -
      - -
      - -
+     - -
      - density 0.65, no region
    * - place-6
      - uncommitted
@@ -97,11 +100,13 @@ taken in that run.
      - -
      - -
      - -
+     - -
      - density 0.8
    * - place-7
      - uncommitted
      - detailed placement
      - -86
+     - -
      - -
      - -
      - -
@@ -177,3 +182,13 @@ taken in that run.
      - 0
      - 61,980 die
      - SIGNOFF OPEN, 28 passed, VSS drop open; figures equal to run 3; 11 minutes in all
+   * - handoff-1
+     - uncommitted, on fd87978, on the layout of that commit
+     - hand-off views and readback
+     - +103
+     - -
+     - +10.8
+     - -
+     - -
+     - 61,980 die
+     - abstract, SPEF and models at SS and FF, read back as two instances; runs/handoff.rst

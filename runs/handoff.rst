@@ -1,0 +1,238 @@
+Hand-off views
+==============
+
+The accelerator takes the block as two instances, so we build a set of views of the routed
+design for its integration with ``make handoff`` (``flow/handoff.mk``), and read the abstract and
+the timing models back into an empty parent with two instances. The figures below are from run
+handoff-1: the uncommitted work tree on top of commit fd87978, on the layout of that commit
+(``6_final.odb``, ``final.def``, ``6_final.gds`` and ``6_final.v`` of one flow run). The whole
+target took 18 s.
+
+Views
+-----
+
+Everything is written to ``build/handoff/``. None of it is committed (see Committing below).
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+     - made from
+   * - ``nmb.gds``
+     - routed block, merged with the cells
+     - copy of ``6_final.gds``
+   * - ``nmb.v``
+     - final netlist without physical-only cells
+     - copy of ``6_final.v``
+   * - ``nmb_func.sdc``, ``nmb_shift.sdc``
+     - constraints of both modes
+     - copies of ``constraints/``
+   * - ``nmb_ss.spef``, ``nmb_ff.spef``
+     - parasitics at SS and FF
+     - ``6_final.odb``, the platform's extraction rules, one session a corner
+   * - ``nmb.lef``
+     - abstract: outline, pins, obstructions
+     - ``6_final.odb``
+   * - ``nmb_ss.lib``, ``nmb_ff.lib``
+     - timing models in ``func``
+     - ``6_final.odb`` with its SPEF, one session a corner
+
+The platform's rules hold a single extraction model, so both SPEFs come from the same rules with
+only the Liberty of the session changed. They differ in 32 lines, each a resistor in its fourth
+digit, and the FF one equals the flow's ``6_final.spef`` byte for byte.
+
+The models are written from ``constraints/nmb_func.sdc`` without its ``set_driving_cell`` line,
+with the clock trees propagated and the port budgets read after the parasitics, so they count from
+the routed tree's mean arrival as in sign-off. Both models and the abstract came out byte for byte
+the same in a second build.
+
+Note that the SDC copies source the sign-off helper ``/opt/signoff/sdc.tcl`` for
+``at_mean_arrival``, so an integrator who reads them needs that file or the flow's written
+``6_final.sdc``.
+
+Abstract
+--------
+
+``scripts/check_abstract.py`` compares the abstract with the interface document's port table and
+with the DEF. Every check passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - handoff-1
+   * - outline
+     - 352.08 x 176.04 um, the die
+   * - signal pins
+     - 266, the interface's 266, each with its direction
+   * - west, east, north, south
+     - 29, 113, 88, 36, each pin on its own edge
+   * - pins against the DEF
+     - 269 of 269 with the same layer and shape (M4 on west and east, M5 on north and south)
+   * - supply pins on M9
+     - VDD 30 straps, VSS 29, VDD_SNS 1 (1.6 x 7.01 um over the sensor)
+   * - obstructions
+     - M1 to M8, each over the whole block; none on M9
+
+The raw abstract also covers M9 and the six Vt implant layers. We drop those covers: M9 holds
+only the supply straps, which are the pins the parent joins, and no router reads an implant
+layer. M8 stays covered, because its straps are no pins. No signal wire of the DEF lies on M8 or
+M9.
+
+Timing models
+-------------
+
+Each model is one cell ``nmb`` in a library ``nmb_ss`` or ``nmb_ff``, in ps and fF. Both have the
+same arcs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - arc
+     - count
+     - pins
+   * - setup, hold
+     - 68, 67
+     - 67 read inputs on ``clk`` or ``hclk`` (28 unread AHB inputs have none), and ``rst_n``,
+       which has a setup arc only
+   * - clock to output
+     - 162 pins, early and late
+     - every output but ``ahb_hreadyout`` and ``ahb_hresp``, which are constant
+   * - clock tree path, min and max
+     - 2 each
+     - ``clk``, ``hclk``
+   * - minimum period, pulse width
+     - 2 each
+     - ``clk``, ``hclk``
+
+``scan_en``, ``scan_mode`` and ``sns_test_en`` are held low by the SDC and have capacitance only,
+and ``sns_atb`` likewise. Figures at zero input slew and the smallest load of each table:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - FF
+   * - ``clk`` insertion, min to max (ps)
+     - 274.0 to 320.6
+     - 160.3 to 185.1
+   * - ``hclk`` insertion, min to max (ps)
+     - 202.7 to 217.9
+     - 118.2 to 130.5
+   * - ``clk`` minimum period (ps)
+     - 785.5
+     - 445.8
+   * - ``clk`` and ``hclk`` capacitance (fF)
+     - 2.92, 2.48
+     - 3.35, 2.90
+   * - input capacitance, other inputs (fF)
+     - 0.01 to 14.57
+     - 0.01 to 14.78
+   * - ``in_valid`` setup, hold (ps)
+     - -48.7, 187.1
+     - -26.4, 110.2
+   * - ``out_valid[0]`` clock to output, early and late (ps)
+     - 498.2, 559.4
+     - 281.5, 329.0
+   * - block slack in the same session, setup and hold (ps)
+     - +103.5, +10.8
+     - +281.7, +8.4
+   * - mean arrival of ``clk``, ``hclk`` (ps)
+     - 297.9, 210.6
+     - 172.0, 125.9
+
+Note that these arrivals and insertion delays leave out the clock port's driver, which the SDC of
+record gives and a whole sign-off run counts, so they read lower than the figures of such a run.
+
+The setup and hold arcs carry the SDC's 5% OCV and the macros' 10%, but the clock-to-output arcs
+carry no derate: a model written with every ``set_timing_derate`` removed had the same output
+tables. A parent must therefore derate the model's delay arcs by 5% (``-cell_delay`` leaves the
+check arcs alone), as ``scripts/readback_top.sdc`` does.
+
+Readback
+--------
+
+``scripts/readback.tcl`` runs in OpenROAD on the abstract and the two models only. It places
+``u_nmb0`` and ``u_nmb1`` of ``scripts/readback_top.v`` side by side in an empty 764.16 x
+216.04 um die, 20 um apart, with the scan chains joined from the first block to the second, and
+times the port paths at both corners with the block's budgets counted from the parent's clock
+ports (``scripts/readback_top.sdc``). It fails on a missing file, a model that does not load, a
+missing instance, or a report without a path. It does not judge slack. The worst lines of each
+group::
+
+    ss setup, inputs to the blocks: u_nmb0/in_valid (nmb)     901.03  400.00  501.03 (MET)
+    ss hold, inputs to the blocks: u_nmb0/in_code[8] (nmb)    264.49    0.00 -264.49 (VIOLATED)
+    ss setup, blocks to outputs: out0_offset[18] (output)     506.00  670.24 -164.24 (VIOLATED)
+    ss hold, blocks to outputs: scan_out[15] (output)           8.00  387.66  379.66 (MET)
+    ss setup, u_nmb0 to u_nmb1: u_nmb1/scan_in[2] (nmb)       924.93  618.22  306.71 (MET)
+    ss hold, u_nmb0 to u_nmb1: u_nmb1/scan_in[11] (nmb)       191.84  401.22  209.38 (MET)
+    ff setup, inputs to the blocks: u_nmb0/in_valid (nmb)     885.31  400.00  485.31 (MET)
+    ff hold, inputs to the blocks: u_nmb0/in_code[8] (nmb)    148.70    0.00 -148.70 (VIOLATED)
+    ff setup, blocks to outputs: in0_ready (output)           462.00  352.16  109.84 (MET)
+    ff hold, blocks to outputs: scan_out[15] (output)           8.00  205.40  197.40 (MET)
+    ff setup, u_nmb0 to u_nmb1: u_nmb1/scan_in[0] (nmb)       919.34  315.91  603.43 (MET)
+    ff hold, u_nmb0 to u_nmb1: u_nmb1/scan_in[11] (nmb)       133.28  218.89   85.60 (MET)
+
+The violations are the convention, not the block. The parent's clock is ideal up to the blocks'
+pins, while the block's budgets count from its tree's mean arrival, so every port figure here is
+off by about one insertion delay. A parent meets the budgets when its own registers see the clock
+about as late as the block's (298 ps at SS, 172 ps at FF). We checked the offset against the flat
+block at SS, with the same SPEF and SDC:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path at SS
+     - flat block
+     - readback, model as written
+     - readback, output arcs derated
+   * - ``in_valid`` setup slack
+     - +180.55, launched at the reference pin's 320.48 ps
+     - +501.03
+     - +501.03
+   * - ``out_offset[18]`` arrival
+     - 669.75
+     - 638.32
+     - 670.24
+
+The input slack differs from the flat figure by exactly the reference pin's arrival. The output
+arrival is 31 ps early without the parent's derate and within 0.5 ps of the flat figure with it.
+
+Failures seen
+-------------
+
+- The first readback found no path in any report and failed, as it should. The reports had been
+  run in a scope that did not see the path selection.
+- ``check_abstract.py`` failed on the raw abstract, for its M9 cover, and on a copy with
+  ``in_code[3]`` moved to the east edge (``not in_code[3](east, not west)``, and its shape unlike
+  the DEF's).
+- The readback failed with exit 2 from make on a folder without ``nmb_ff.lib``
+  (``FAIL .../nmb_ff.lib not found``), and on a copy of ``nmb_ff.lib`` cut off after 300 kB
+  (``FAIL nmb_ff.lib does not load: STA-1866``, an unterminated string at line 8277).
+
+Not checked
+-----------
+
+- The parent was not placed, routed or given a clock tree. Its wires are ideal, and no router has
+  tried to reach the M4 and M5 pins under the abstract's whole-die covers.
+- The GDS and netlist are the flow's files, copied. They were not checked again here.
+- There is no ``shift`` model, and no model or SPEF for RC corners other than the one extraction
+  model.
+- In ``func``, ``scan_in`` gets setup and hold arcs on the scan flops' SI pins, as in sign-off,
+  although ``scan_en`` is low. ``rst_n`` has a setup arc against ``clk`` in place of the block's
+  bound of one core period with the clock latency ignored, and no removal arc.
+- The views rest on a layout whose VSS drop is still open (signoff/pending), and will change with
+  its fix.
+
+Committing
+----------
+
+We leave the abstract and the models out of the repository for now. They belong to one layout
+together with the GDS, the netlist and the SPEF, which are build products, and the layout is
+still to change for the VSS drop, so committed copies would go stale with the next grid change.
+Once the layout is frozen they can be committed and held to the built ones by sign-off's
+``rebuilt`` check. We tried that check on copies outside the tree: it passed on equal files,
+failed on a copy of the LEF with a moved pin, and failed on an SS model with one insertion delay
+raised by 5% (``336.61 against 320.58``).

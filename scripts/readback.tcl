@@ -1,0 +1,148 @@
+set failures 0
+set figures {}
+
+proc result {passed what figure} {
+  if {$passed} {
+    puts "PASS  $what"
+  } else {
+    puts "FAIL  $what"
+    incr ::failures
+  }
+  lappend ::figures $figure
+}
+
+proc finish {} {
+  foreach figure $::figures {
+    puts $figure
+  }
+  exit [expr {$::failures > 0 || [llength $::figures] == 0 ? 1 : 0}]
+}
+
+proc stop {what figure} {
+  result 0 $what $figure
+  finish
+}
+
+# INPUTS
+foreach name {HANDOFF_DIR READBACK_DIR TECH_LEF SC_LEF PLACE_SITE} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    stop "$name is not set" "readback   no input"
+  }
+}
+set views $::env(HANDOFF_DIR)
+set here [file dirname [file normalize [info script]]]
+set corners {ss ff}
+set inputs [list $::env(TECH_LEF) $::env(SC_LEF) $views/nmb.lef $here/readback_top.v $here/readback_top.sdc]
+foreach corner $corners {
+  lappend inputs $views/nmb_$corner.lib
+}
+foreach path $inputs {
+  if {![file readable $path]} {
+    stop "$path not found" "readback   missing [file tail $path]"
+  }
+}
+
+# ABSTRACT
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+read_lef $views/nmb.lef
+set master [[ord::get_db] findMaster nmb]
+if {$master eq "NULL"} {
+  stop "$views/nmb.lef holds no macro nmb" "readback   no abstract"
+}
+set supply_pins 0
+foreach mterm [$master getMTerms] {
+  if {[$mterm getSigType] in {POWER GROUND}} {
+    incr supply_pins
+  }
+}
+set pin_count [llength [$master getMTerms]]
+result [expr {[$master getType] eq "BLOCK" && $pin_count > $supply_pins && $supply_pins == 3}] \
+  "abstract nmb, class [$master getType], [format %.2f [ord::dbu_to_microns [$master getWidth]]] x\
+   [format %.2f [ord::dbu_to_microns [$master getHeight]]] um, $pin_count pins of which $supply_pins supply" \
+  "readback_abstract   $pin_count pins, $supply_pins supply"
+
+# MODELS
+define_corners {*}$corners
+foreach corner $corners {
+  if {[catch {read_liberty -corner $corner $views/nmb_$corner.lib} message]} {
+    stop "nmb_$corner.lib does not load: $message" "readback   model nmb_$corner does not load"
+  }
+  set cells [get_lib_cells -quiet nmb_$corner/nmb]
+  if {[llength $cells] != 1} {
+    stop "nmb_$corner.lib has no cell nmb in a library nmb_$corner" "readback   model nmb_$corner has no cell"
+  }
+  set arcs [llength [[lindex $cells 0] timing_arc_sets]]
+  result [expr {$arcs > 0}] "model nmb_$corner loads with $arcs arc sets" "readback_model_$corner   $arcs arc sets"
+}
+
+# PARENT
+read_verilog $here/readback_top.v
+link_design nmb_pair
+
+# Two blocks side by side in an otherwise empty floorplan, 20 um apart and from the die's edges.
+set gap 20.0
+set block_width [ord::dbu_to_microns [$master getWidth]]
+set block_height [ord::dbu_to_microns [$master getHeight]]
+set die_width [expr {2 * $block_width + 3 * $gap}]
+set die_height [expr {$block_height + 2 * $gap}]
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $gap $gap [expr {$die_width - $gap}] [expr {$die_height - $gap}]] -site $::env(PLACE_SITE)
+
+set block [ord::get_db_block]
+set placed {}
+foreach {name x} [list u_nmb0 $gap u_nmb1 [expr {2 * $gap + $block_width}]] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    stop "the parent netlist has no instance $name" "readback   no $name"
+  }
+  $inst setOrigin [ord::microns_to_dbu $x] [ord::microns_to_dbu $gap]
+  $inst setPlacementStatus FIRM
+  lappend placed [$inst getBBox]
+}
+lassign $placed first second
+set apart [expr {[$first xMax] <= [$second xMin] && [$second xMax] <= [[$block getDieArea] xMax]}]
+result $apart "u_nmb0 and u_nmb1 placed apart in a [format %.2f $die_width] x [format %.2f $die_height] um die" \
+  "readback_floorplan   [format %.2f $die_width] x [format %.2f $die_height] um"
+write_def $::env(READBACK_DIR)/nmb_pair.def
+
+# TIMING
+# Slack here is not judged. The parent's clock is ideal up to the blocks' pins, while the blocks' budgets
+# count from their trees' mean arrival, so every port figure is off by about one insertion delay.
+read_sdc $here/readback_top.sdc
+
+set groups [list \
+  "inputs to the blocks" [list -from [all_inputs] -to [get_pins {u_nmb0/* u_nmb1/*}]] \
+  "blocks to outputs" [list -from [get_pins {u_nmb0/* u_nmb1/*}] -to [all_outputs]] \
+  "u_nmb0 to u_nmb1" [list -from [get_pins u_nmb0/scan_out*] -to [get_pins u_nmb1/scan_in*]]]
+
+set report [open $::env(READBACK_DIR)/readback.rpt w]
+foreach corner $corners {
+  foreach {title selection} $groups {
+    foreach delay {max min} {
+      with_output_to_variable text \
+        [list report_checks {*}$selection -corner $corner -path_delay $delay -group_path_count 1 -format end]
+      set slacks [regexp -all -inline -line {^\S.*\s(-?\d+\.\d+) \((?:MET|VIOLATED)\)$} $text]
+      set worst ""
+      foreach {line slack} $slacks {
+        if {$worst eq "" || $slack < $worst} {
+          set worst $slack
+          set worst_line [string trim $line]
+        }
+      }
+      set check [expr {$delay eq "max" ? "setup" : "hold"}]
+      puts $report "$corner $check, $title\n$text"
+      if {$worst eq ""} {
+        result 0 "$corner $check, $title: the report holds no path" "readback_$corner   $check $title: no path"
+      } else {
+        result 1 "$corner $check, $title: $worst_line" "readback_$corner   $check $title: $worst ps"
+      }
+    }
+  }
+  with_output_to_variable text \
+    [list report_checks -corner $corner -path_delay max -to [get_pins u_nmb0/in_valid] -format full_clock]
+  puts $report "$corner setup, in0_valid in full\n$text"
+}
+close $report
+
+finish
