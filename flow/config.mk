@@ -84,6 +84,12 @@ export HOLD_SLACK_MARGIN             = 20
 # ROUTING
 export ROUTING_LAYER_ADJUSTMENT      = 0.2
 
+# Setup and hold repaired again on the extracted routed wires, in ps. The stock flow drops
+# HOLD_SLACK_MARGIN before this stage, so the step has margins of its own.
+export PRE_FILLCELL_TCL              = $(FLOW_SCRIPTS)/route_repair.tcl
+export ROUTE_REPAIR_SETUP_MARGIN     = 20
+export ROUTE_REPAIR_HOLD_MARGIN      = 10
+
 # FINISH
 export PRE_FINAL_REPORT_TCL          = $(FLOW_SCRIPTS)/final_report_pre.tcl
 
@@ -103,3 +109,4 @@ $(FLOW_RESULTS_DIR)/3_2_place_iop.odb: $(PRE_IO_PLACEMENT_TCL)
 $(FLOW_RESULTS_DIR)/3_4_place_resized.odb: $(PRE_RESIZE_TCL)
 $(FLOW_RESULTS_DIR)/3_5_place_dp.odb: $(POST_DETAIL_PLACE_TCL)
 $(FLOW_RESULTS_DIR)/4_1_cts.odb: $(POST_CTS_TCL)
+$(FLOW_RESULTS_DIR)/5_3_fillcell.odb: $(PRE_FILLCELL_TCL)
