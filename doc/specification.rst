@@ -440,16 +440,20 @@ placement halo and a routing blockage on M1 to M4 over it.
 ``clk`` enters on the west edge and ``hclk`` on the north edge. Each SRAM macro's
 clock comes through its own clock gate, enabled when the macro reads or writes.
 
-The clock trees are built after placement, from the port as root, by the router's tree
-builder with its default buffers and wires, and the timing repair that follows reads the
-constraints again with the tree built, so port budgets count from the tree's mean arrival.
-The macros hang on the ``clk`` tree behind their clock gates, so a macro's clock arrives one
-gate later than a register's beside it; the lane's read path has about 550 ps to spare after
-the macro and absorbs that. In sign-off run 3 (runs/signoff_first.rst) the ``clk`` tree has 402
-buffers on 8 levels for 7,480 sinks, with 348 to 372 ps of latency and 24 ps of skew, and the
-``hclk`` tree 19 buffers for 305 sinks, with 257 to 264 ps and 7 ps. A tree shaped by hand
-from the data flow (a trunk along the channels, the macros' gates at fixed taps) has not been
-tried.
+The clock trees are built after placement by the router's tree builder, set up by the flow's
+clock hook (flow/cts_pre.tcl) from the floorplan: SLVT buffers (BUFx12f, BUFx16f and BUFx24),
+rooted at a BUFx12f beside each clock port, and leaf clusters no wider than a level channel
+(21 um, found from the macro columns). Trunk nets, those that reach no register or macro, run
+on M5 to M7 under a rule of double width and spacing. Each SRAM's clock gate sits on the
+channel side of the macro's clock pin, at the top corner of the macro (the two beside the
+sensor's halo 15 to 17 um away), with one clock buffer between gate and pin, so that the gated
+branch is a short fixed stage that the builder balances against the registers; the timing repair that follows reads the constraints again
+with the tree built, so port budgets count from the tree's mean arrival. In run cts-2
+(runs/clock_tree.rst) the ``clk`` tree has 320 buffers on 7 levels for 7,480 sinks, with 238
+to 261 ps of latency at the registers and 22 ps of skew (routed, slow corner, derates off),
+and each macro's clock arrives within -11 to +14 ps of the mean at its lane's registers; the
+``hclk`` tree has 20 buffers for 305 sinks, with 165 to 170 ps and 5 ps. Sign-off of that
+layout gave +105.7 ps of setup and +16.2 ps of hold.
 
 Power
 -----

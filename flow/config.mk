@@ -76,7 +76,14 @@ export PRE_RESIZE_TCL                = $(FLOW_SCRIPTS)/resize_pre.tcl
 export POST_DETAIL_PLACE_TCL         = $(FLOW_SCRIPTS)/place_repair.tcl
 
 # CLOCK TREE
+# SLVT buffers take about a quarter off the stock tree's insertion delay, and with it the derated
+# part of every clock path.
+export PRE_CTS_TCL                   = $(FLOW_SCRIPTS)/cts_pre.tcl
+export CTS_BUF_LIST                  = BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
 export SKIP_CTS_REPAIR_TIMING        = 1
+# The flow clears the routing layers and the macro halo before the tree stage, which needs both.
+export NMB_ROUTING_LAYERS            = $(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
+export NMB_MACRO_HALO                = $(MACRO_ROWS_HALO_X)
 export POST_CTS_TCL                  = $(FLOW_SCRIPTS)/cts_post.tcl
 export NMB_SDC                      ?= $(SDC_FILE)
 export HOLD_SLACK_MARGIN             = 20
@@ -108,5 +115,5 @@ $(FLOW_RESULTS_DIR)/3_1_place_gp_skip_io.odb: $(POST_GLOBAL_PLACE_SKIP_IO_TCL)
 $(FLOW_RESULTS_DIR)/3_2_place_iop.odb: $(PRE_IO_PLACEMENT_TCL)
 $(FLOW_RESULTS_DIR)/3_4_place_resized.odb: $(PRE_RESIZE_TCL)
 $(FLOW_RESULTS_DIR)/3_5_place_dp.odb: $(POST_DETAIL_PLACE_TCL)
-$(FLOW_RESULTS_DIR)/4_1_cts.odb: $(POST_CTS_TCL)
+$(FLOW_RESULTS_DIR)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL)
 $(FLOW_RESULTS_DIR)/5_3_fillcell.odb: $(PRE_FILLCELL_TCL)

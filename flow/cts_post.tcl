@@ -1,3 +1,10 @@
+# TREE HOOK
+# Where flow/cts_pre.tcl ran before the builder, its second half runs here, before the constraints
+# count port budgets from the tree: trunk rule, SRAM clock gates taken off the tree hung back on it.
+if {[info commands ::nmb_cts::after_tree] ne ""} {
+  ::nmb_cts::after_tree
+}
+
 # TIMING REPAIR AFTER THE TREE
 # Port budgets count from the tree's mean arrival, so the constraints are read again once the
 # tree exists, and setup and hold are repaired against them.

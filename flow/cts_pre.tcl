@@ -1,0 +1,343 @@
+# CLOCK TREE FROM THE DATA FLOW
+# The second half, nmb_cts::after_tree, runs from flow/cts_post.tcl. The flow sources this file
+# inside a procedure, so shared state lives in the namespace.
+
+namespace eval nmb_cts {
+  variable trunk_rule NMB_CLK_TRUNK
+  variable trunk_layers {M5 M7}
+
+  proc um {dbu} { return [expr {$dbu / double([[ord::get_db_block] getDbUnitsPerMicron])}] }
+  proc dbu {um} { return [expr {round($um * [[ord::get_db_block] getDbUnitsPerMicron])}] }
+
+  # The clock gates whose output reaches a macro's clock pin: {gate {macro pin_x pin_y side clock_net}}.
+  proc find_sram_gates {} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      set master [$inst getMaster]
+      if {[$master findMTerm GCLK] eq "NULL" || [$master findMTerm CLK] eq "NULL"} continue
+      set out [[$inst findITerm GCLK] getNet]
+      set in [[$inst findITerm CLK] getNet]
+      if {$out eq "NULL" || $in eq "NULL"} continue
+      foreach load [$out getITerms] {
+        set macro [$load getInst]
+        if {$macro eq $inst || ![[$macro getMaster] isBlock]} continue
+        set box [$load getBBox]
+        set px [expr {([$box xMin] + [$box xMax]) / 2}]
+        set py [expr {([$box yMin] + [$box yMax]) / 2}]
+        set mbox [$macro getBBox]
+        set side [expr {abs($px - [$mbox xMax]) < abs($px - [$mbox xMin]) ? "east" : "west"}]
+        dict set found [$inst getName] [list [$macro getName] $px $py $side [$in getName]]
+        break
+      }
+    }
+    return $found
+  }
+
+  # Macro columns (x spans of the gated macros, merged where they overlap) and the channels between
+  # two columns that hold clock pins: {columns {{x0 x1} ...} channels {{x0 x1} ...}} in microns.
+  proc channels {gates} {
+    set block [ord::get_db_block]
+    set spans {}
+    set pins {}
+    dict for {gate info} $gates {
+      lassign $info macro px py side
+      set box [[$block findInst $macro] getBBox]
+      lappend spans [list [um [$box xMin]] [um [$box xMax]]]
+      lappend pins [um $px]
+    }
+    set columns {}
+    foreach span [lsort -real -index 0 $spans] {
+      lassign $span x0 x1
+      if {[llength $columns] && $x0 <= [lindex $columns end 1] + 0.01} {
+        lset columns end 1 [expr {max([lindex $columns end 1], $x1)}]
+      } else {
+        lappend columns [list $x0 $x1]
+      }
+    }
+    set found {}
+    for {set i 0} {$i + 1 < [llength $columns]} {incr i} {
+      set x0 [lindex $columns $i 1]
+      set x1 [lindex $columns [expr {$i + 1}] 0]
+      foreach px $pins {
+        if {abs($px - $x0) < 0.5 || abs($px - $x1) < 0.5} { lappend found [list $x0 $x1]; break }
+      }
+    }
+    return [dict create columns $columns channels $found]
+  }
+
+  # Each gate goes beside its macro's clock pin, outside the macro's halo, with a clock buffer
+  # between it and the pin (an ICGx1 alone takes about 200 ps into the macro's 25 fF at SS), and the
+  # legalizer finds both a site; they are then locked, and the buffer kept from repair, so that later
+  # legalization and repair leave them as they are.
+  proc place_gates {gates} {
+    set block [ord::get_db_block]
+    set halo $::env(NMB_MACRO_HALO)
+    set buffer_cell [lindex $::env(CTS_BUF_LIST) 0]
+    set index 0
+    dict for {gate info} $gates {
+      lassign $info macro px py side
+      set inst [$block findInst $gate]
+      set master [$inst getMaster]
+      set mbox [[$block findInst $macro] getBBox]
+      set gap [dbu [expr {$halo + 0.2}]]
+      if {$side eq "east"} {
+        set x [expr {[$mbox xMax] + $gap}]
+      } else {
+        set x [expr {[$mbox xMin] - $gap - [$master getWidth]}]
+      }
+      set y [expr {$py - [$master getHeight]}]
+      $inst setPlacementStatus PLACED
+      $inst setLocation $x $y
+      set out [[$inst findITerm GCLK] getNet]
+      set bx [expr {$side eq "east" ? $x : $x - [$master getWidth]}]
+      set by [expr {$py - 2 * [$master getHeight]}]
+      insert_buffer -net [$out getName] -buffer_cell $buffer_cell -location [list [um $bx] [um $by]] \
+        -buffer_name nmb_sram_clkbuf_$index -net_name nmb_sram_clk_$index
+      incr index
+    }
+    detailed_placement
+    dict for {gate info} $gates {
+      lassign $info macro px py side
+      set inst [$block findInst $gate]
+      set pin [[$block findInst $macro] findITerm clk]
+      set buffer ""
+      foreach iterm [[$pin getNet] getITerms] {
+        if {[$iterm isOutputSignal]} { set buffer [$iterm getInst] }
+      }
+      if {$buffer eq "" || $buffer eq $inst} { error "nmb_cts: no buffer between $gate and $macro" }
+      lassign [center [$inst findITerm GCLK]] gx gy
+      lassign [center [$buffer findITerm A]] ax ay
+      lassign [center [$buffer findITerm Y]] yx yy
+      $inst setPlacementStatus LOCKED
+      $buffer setPlacementStatus LOCKED
+      set_dont_touch [$buffer getName]
+      puts [format "nmb_cts: gate %s and buffer %s beside %s (%s pin): %.1f um to the buffer, %.1f um on to the pin" \
+        [string map {\\ {}} $gate] [$buffer getName] [string map {\\ {}} $macro] $side \
+        [um [expr {abs($gx - $ax) + abs($gy - $ay)}]] [um [expr {abs($yx - $px) + abs($yy - $py)}]]]
+    }
+  }
+
+  # Each placed gate's macro clock arrival against the mean of its registers (a report).
+  proc report_offsets {} {
+    if {![info exists ::nmb_cts::placed]} return
+    dict for {gate info} $::nmb_cts::placed {
+      set macro [lindex $info 0]
+      set talk [talkers $macro]
+      set at_macro [arrival [get_pins -quiet "$macro/clk"]]
+      set mean [mean_arrival $talk]
+      puts [format "nmb_cts: %s macro at %.1f ps, its registers %.1f, %+.1f" [string map {\\ {}} $macro] $at_macro $mean [expr {$at_macro - $mean}]]
+    }
+  }
+
+  proc prepare {} {
+    set gates [find_sram_gates]
+    if {![dict size $gates]} {
+      puts "nmb_cts: no SRAM clock gate found; the tree is built as it stands"
+    }
+    set geometry [channels $gates]
+    foreach column [dict get $geometry columns] {
+      puts [format "nmb_cts: macro column x %.2f to %.2f" {*}$column]
+    }
+    set widths {}
+    foreach channel [dict get $geometry channels] {
+      lassign $channel x0 x1
+      lappend widths [expr {$x1 - $x0}]
+      puts [format "nmb_cts: pin channel x %.2f to %.2f, %.2f um wide" $x0 $x1 [expr {$x1 - $x0}]]
+    }
+
+    # BUILDER SETTINGS
+    # Leaf clusters no wider than the narrowest pin channel, so that none reaches across a column.
+    set config {}
+    if {[llength $widths]} {
+      set diameter [expr {floor([tcl::mathfunc::min {*}$widths])}]
+      lappend config -sink_clustering_max_diameter $diameter
+    }
+    lappend config -buf_list $::env(CTS_BUF_LIST)
+    # The builder's own rule (double spacing on half the levels) gives way to the trunk rule below.
+    lappend config -apply_ndr none
+    puts "nmb_cts: set_cts_config $config"
+    set_cts_config {*}$config
+
+    # WIRES
+    # Trunks on M5 to M7 (the router's top signal layer is M7), estimated as M5 wire, with a rule of
+    # double width and spacing there that after_tree gives to the trunk nets once they exist.
+    lassign $::nmb_cts::trunk_layers low high
+    set_routing_layers -signal $::env(NMB_ROUTING_LAYERS) -clock $low-$high
+    set_wire_rc -clock -layer $low
+    if {[[ord::get_db_block] findNonDefaultRule $::nmb_cts::trunk_rule] eq "NULL"} {
+      create_ndr -name $::nmb_cts::trunk_rule -width "$low:$high *2" -spacing "$low:$high *2"
+    }
+
+    if {[dict size $gates]} {
+      place_gates $gates
+      set ::nmb_cts::placed $gates
+    }
+  }
+
+  # AFTER THE BUILDER
+  # The late arrival of the clock's rising edge at a pin (an STA pin), at the slow scene where there
+  # are several; empty where none arrives.
+  proc arrival {pin} {
+    if {$pin eq ""} { return "" }
+    set scene {}
+    foreach s [sta::scenes] {
+      if {[catch {$s name} name]} { set name $s }
+      if {$name eq "slow"} { set scene [list -scene slow] }
+    }
+    with_output_to_variable text [list report_arrival {*}$scene $pin]
+    foreach line [split $text \n] {
+      if {[regexp {^\s*\((\S+) \^\) r (\S+):(\S+) f} $line -> clock early late] && $late ne "---"} {
+        set rise [sta::time_sta_ui [lindex [[lindex [get_clocks $clock] 0] waveform] 0]]
+        return [expr {$late - $rise}]
+      }
+    }
+    return ""
+  }
+
+  proc iterm_pin {iterm} {
+    return [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  }
+
+  # Mean arrival over {name pin} pairs, leaving out pins that no edge reaches.
+  proc mean_arrival {pins} {
+    set times {}
+    dict for {name pin} $pins {
+      set t [arrival $pin]
+      if {$t ne ""} { lappend times $t }
+    }
+    if {![llength $times]} { error "nmb_cts: no clock arrival at any of [dict size $pins] registers" }
+    return [mean $times]
+  }
+
+  proc mean {values} { return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}] }
+
+  proc center {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+
+  proc is_tree_cell {inst} {
+    variable kinds
+    set name [[$inst getMaster] getName]
+    if {![info exists kinds($name)]} {
+      set cell [lindex [get_lib_cells -quiet */$name] 0]
+      set kinds($name) [expr {$cell ne "" && ([get_property $cell is_buffer] || [get_property $cell is_inverter])}]
+    }
+    return $kinds($name)
+  }
+
+  # The tree below a clock net, walked through buffers and inverters: {net {level driver loads regs}},
+  # with loads the input pins on the net and regs the instances that end the tree below it.
+  proc tree_nets {root} {
+    set nets {}
+    set queue [list [list $root 0]]
+    set order {}
+    while {[llength $queue]} {
+      set queue [lassign $queue item]
+      lassign $item net level
+      if {[dict exists $nets [$net getName]]} continue
+      set driver ""
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver $iterm; continue }
+        lappend loads $iterm
+        set inst [$iterm getInst]
+        if {[is_tree_cell $inst]} {
+          foreach out [$inst getITerms] {
+            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend queue [list [$out getNet] [expr {$level + 1}]] }
+          }
+        }
+      }
+      dict set nets [$net getName] [list $level $driver $loads {}]
+      lappend order [$net getName]
+    }
+    foreach name [lreverse $order] {
+      lassign [dict get $nets $name] level driver loads
+      set regs {}
+      foreach iterm $loads {
+        set inst [$iterm getInst]
+        set below ""
+        if {[is_tree_cell $inst]} {
+          foreach out [$inst getITerms] {
+            if {[$out isOutputSignal] && [$out getNet] ne "NULL" && [dict exists $nets [[$out getNet] getName]]} {
+              set below [[$out getNet] getName]
+            }
+          }
+        }
+        if {$below ne ""} {
+          lappend regs {*}[lindex [dict get $nets $below] 3]
+        } else {
+          lappend regs [string map {\\ {}} [$inst getName]]
+        }
+      }
+      dict set nets $name [list $level $driver $loads $regs]
+    }
+    return $nets
+  }
+
+  # The register clock pins that talk to a macro: registers whose outputs reach its inputs, and those
+  # its outputs reach; in a lane only the lane's own. {instance_name pin}
+  proc talkers {macro} {
+    set prefix ""
+    regexp {^(g_lane\\?\[\d+\\?\]\.)} $macro -> prefix
+    set prefix [string map {\\ {}} $prefix]
+    set cell [get_cells $macro]
+    set ins {}
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+      if {[get_name $pin] eq "clk"} continue
+      lappend ins $pin
+    }
+    set outs [get_pins -of_objects $cell -filter "direction == output"]
+    set found {}
+    foreach other [concat [get_fanin -to $ins -startpoints_only -only_cells -flat] \
+                          [get_fanout -from $outs -endpoints_only -only_cells -flat]] {
+      set full [get_full_name $other]
+      if {$prefix ne "" && [string first $prefix $full] != 0} continue
+      if {![catch {get_property $other is_macro} is_macro] && $is_macro} continue
+      foreach pin [get_pins -of_objects $other] {
+        if {[get_property $pin is_register_clock]} { dict set found $full $pin }
+      }
+    }
+    return $found
+  }
+
+  # After the builder: trunk nets get their rule, and each macro's clock arrival is reported against
+  # its registers.
+  proc after_tree {} {
+    estimate_parasitics -placement
+    assign_trunk_rule
+    report_offsets
+  }
+
+  # Trunk nets: tree nets that drive no register or macro. They get the double rule on M5 to M7.
+  proc assign_trunk_rule {} {
+    set block [ord::get_db_block]
+    if {[$block findNonDefaultRule $::nmb_cts::trunk_rule] eq "NULL"} return
+    set nets {}
+    foreach clock [all_clocks] {
+      foreach source [get_property $clock sources] {
+        set bterm [$block findBTerm [get_full_name $source]]
+        if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} continue
+        set nets [dict merge $nets [tree_nets [$bterm getNet]]]
+      }
+    }
+    set count 0
+    dict for {name info} $nets {
+      lassign $info level driver loads
+      if {$driver eq ""} continue
+      set trunk 1
+      foreach iterm [[$block findNet $name] getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock] || ![is_tree_cell $inst] && [[$inst getMaster] findMTerm GCLK] eq "NULL"} { set trunk 0; break }
+      }
+      if {$trunk} {
+        assign_ndr -ndr $::nmb_cts::trunk_rule -net $name
+        incr count
+      }
+    }
+    puts "nmb_cts: $count trunk nets get $::nmb_cts::trunk_rule"
+  }
+}
+
+nmb_cts::prepare
