@@ -66,7 +66,7 @@ ci: bench coverage mutants place check-floorplan check-cells equiv-placed early
 # Each step runs even when an earlier one fails, and the target fails if any did.
 FINAL_RESULTS = $(FLOW_RESULTS)
 
-signoff: final-def
+signoff: final-def handoff-views
 	status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(JOBS) || status=1; \
 	$(MAKE) --no-print-directory x-after-reset X_AFTER_RESET_NETLIST=$(FINAL_RESULTS)/6_final.v || status=1; \

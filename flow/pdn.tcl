@@ -105,18 +105,21 @@ foreach {lx ux} $regions {
 }
 
 # CHANNEL 5
-# The sensor leaves a few microns of rows on either side, too little for a pair, so VDD runs on
-# both sides. No VDD strap crosses the sensor, and the VSS strap over it serves the channel's
-# rows and the sensor's VSS pins. With VSS on the east side instead, the rows east of the
-# sensor drew VDD over 17 um of M2 rail and dropped 4.0%.
+# The sensor leaves too little room beside it for a pair. VDD runs at both edges of the channel,
+# VDD_SNS over the sensor's centre, and VSS halfway between, over the sensor, where it also
+# serves the sensor's VSS pins. No VDD strap crosses the sensor. With a single VSS strap over the
+# sensor, the far row ends drew VSS over 11 um of rail and dropped 2.93%.
+set sensor_center [expr {($sensor_lx + $sensor_ux) / 2.0}]
 foreach {lx ux} $regions {
   if {$sensor_lx > $lx && $sensor_ux < $ux} {
-    if {min($sensor_lx - $lx, $ux - $sensor_ux) < $::strap_width + 0.4} {
+    set step [expr {min($sensor_center - $lx, $ux - $sensor_center) / 2.0 - $::strap_width / 4.0}]
+    if {$step - $::strap_width <= 2.0 || $sensor_center - 2 * $step + $::strap_width / 2.0 > $sensor_lx} {
       utl::error FLW 140 "No room for straps beside the sensor."
     }
-    add_strap M9 VDD [expr {($lx + $sensor_lx) / 2.0}]
-    add_strap M9 VDD [expr {($sensor_ux + $ux) / 2.0}]
-    add_strap M9 VSS [expr {$sensor_lx + 0.7 * ($sensor_ux - $sensor_lx)}]
+    add_strap M9 VDD [expr {$sensor_center - 2 * $step}]
+    add_strap M9 VSS [expr {$sensor_center - $step}]
+    add_strap M9 VSS [expr {$sensor_center + $step}]
+    add_strap M9 VDD [expr {$sensor_center + 2 * $step}]
   }
 }
 
@@ -216,7 +219,7 @@ add_pdn_connect -grid sram -layers {M4 M9} -cut_pitch 0.114 -max_columns 4
 # VDD_SNS has its own M8 and M9 straps over the sensor and joins VDD nowhere.
 define_pdn_grid -name sensor -macro -instances [list $sensor_pattern] -voltage_domains CORE
 add_pdn_stripe -grid sensor -layer M9 -width $::strap_width -pitch [expr {$sensor_ux - $sensor_lx}] \
-  -offset [expr {0.3 * ($sensor_ux - $sensor_lx)}] -number_of_straps 1 -nets VDD_SNS
+  -offset [expr {0.5 * ($sensor_ux - $sensor_lx)}] -number_of_straps 1 -nets VDD_SNS
 add_pdn_stripe -grid sensor -layer M8 -width $::strap_width -pitch [expr {$sensor_uy - $sensor_ly}] \
   -offset [expr {0.5 * ($sensor_uy - $sensor_ly)}] -number_of_straps 1 -nets VDD_SNS
 add_pdn_connect -grid sensor -layers {M4 M9} -cut_pitch 0.114 -max_columns 4

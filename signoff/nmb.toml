@@ -29,8 +29,19 @@ model = ["views/droop_thermal_sensor_pkg.sv", "views/droop_thermal_sensor.sv"]
 # final DEF.
 [power]
 sources.VDD = [["M9", 16.555, 13.020], ["M9", 67.180, 13.020], ["M9", 115.810, 13.020], ["M9", 164.108, 13.020], ["M9", 214.572, 13.020], ["M9", 261.036, 13.020], ["M9", 311.500, 13.020], ["M9", 16.555, 63.020], ["M9", 67.180, 63.020], ["M9", 115.810, 63.020], ["M9", 164.108, 63.020], ["M9", 214.572, 63.020], ["M9", 261.036, 63.020], ["M9", 311.500, 63.020], ["M9", 16.555, 113.020], ["M9", 67.180, 113.020], ["M9", 115.810, 113.020], ["M9", 164.108, 113.020], ["M9", 214.572, 113.020], ["M9", 261.036, 113.020], ["M9", 311.500, 113.020], ["M9", 16.555, 163.020], ["M9", 67.180, 163.020], ["M9", 115.810, 163.020], ["M9", 164.108, 163.020], ["M9", 214.572, 163.020], ["M9", 261.036, 163.020], ["M9", 311.500, 163.020]]
-sources.VSS = [["M9", 39.535, 13.020], ["M9", 90.398, 13.020], ["M9", 139.028, 13.020], ["M9", 183.360, 13.020], ["M9", 237.458, 13.020], ["M9", 285.756, 13.020], ["M9", 334.970, 13.020], ["M9", 39.535, 63.020], ["M9", 90.398, 63.020], ["M9", 139.028, 63.020], ["M9", 183.360, 63.020], ["M9", 237.458, 63.020], ["M9", 285.756, 63.020], ["M9", 334.970, 63.020], ["M9", 39.535, 113.020], ["M9", 90.398, 113.020], ["M9", 139.028, 113.020], ["M9", 183.360, 113.020], ["M9", 237.458, 113.020], ["M9", 285.756, 113.020], ["M9", 334.970, 113.020], ["M9", 39.535, 163.020], ["M9", 90.398, 163.020], ["M9", 139.028, 163.020], ["M9", 183.360, 163.020], ["M9", 237.458, 163.020], ["M9", 285.756, 163.020], ["M9", 334.970, 163.020]]
-sources.VDD_SNS = [["M9", 178.560, 88.176]]
+sources.VSS = [["M9", 39.535, 13.020], ["M9", 90.398, 13.020], ["M9", 139.028, 13.020], ["M9", 184.896, 13.020], ["M9", 237.458, 13.020], ["M9", 285.756, 13.020], ["M9", 334.970, 13.020], ["M9", 39.535, 63.020], ["M9", 90.398, 63.020], ["M9", 139.028, 63.020], ["M9", 184.896, 63.020], ["M9", 237.458, 63.020], ["M9", 285.756, 63.020], ["M9", 334.970, 63.020], ["M9", 39.535, 113.020], ["M9", 90.398, 113.020], ["M9", 139.028, 113.020], ["M9", 184.896, 113.020], ["M9", 237.458, 113.020], ["M9", 285.756, 113.020], ["M9", 334.970, 113.020], ["M9", 39.535, 163.020], ["M9", 90.398, 163.020], ["M9", 139.028, 163.020], ["M9", 184.896, 163.020], ["M9", 237.458, 163.020], ["M9", 285.756, 163.020], ["M9", 334.970, 163.020]]
+sources.VDD_SNS = [["M9", 180.960, 88.176]]
+
+# HAND-OFF VIEWS
+# Written by make handoff from the routed layout; every run holds the committed copies to the
+# ones just built.
+[[rebuilt]]
+committed = "views/nmb.lef"
+built = "build/handoff/nmb.lef"
+
+[[rebuilt]]
+committed = "views/nmb_*.lib"
+built = "build/handoff/nmb_*.lib"
 
 # MODES
 [[mode]]
