@@ -63,12 +63,13 @@ ir-breakdown:
 ci: bench coverage mutants place check-floorplan check-cells equiv-placed early
 
 # The whole sign-off on the routed design, then the project's own checks on the same layout.
+# SIGNOFF_ARGS=--release applies the release bars.
 # Each step runs even when an earlier one fails, and the target fails if any did.
 FINAL_RESULTS = $(FLOW_RESULTS)
 
 signoff: final-def handoff-views
 	status=0; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(JOBS) || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory x-after-reset X_AFTER_RESET_NETLIST=$(FINAL_RESULTS)/6_final.v || status=1; \
 	$(MAKE) --no-print-directory scan-shift SCAN_SHIFT_LAYOUT=$(FINAL_DEF) || status=1; \
 	$(MAKE) --no-print-directory check-power POWER_DEF=$(FINAL_DEF) || status=1; \

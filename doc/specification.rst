@@ -447,13 +447,15 @@ rooted at a BUFx12f beside each clock port, and leaf clusters no wider than a le
 on M5 to M7 under a rule of double width and spacing. Each SRAM's clock gate sits on the
 channel side of the macro's clock pin, at the top corner of the macro (the two beside the
 sensor's halo 15 to 17 um away), with one clock buffer between gate and pin, so that the gated
-branch is a short fixed stage that the builder balances against the registers; the timing repair that follows reads the constraints again
-with the tree built, so port budgets count from the tree's mean arrival. In run cts-2
-(runs/clock_tree.rst) the ``clk`` tree has 320 buffers on 7 levels for 7,480 sinks, with 238
-to 261 ps of latency at the registers and 22 ps of skew (routed, slow corner, derates off),
-and each macro's clock arrives within -11 to +14 ps of the mean at its lane's registers; the
-``hclk`` tree has 20 buffers for 305 sinks, with 165 to 170 ps and 5 ps. Sign-off of that
-layout gave +105.7 ps of setup and +16.2 ps of hold.
+branch is a short fixed stage that the builder balances against the registers. The timing
+repair that follows reads the constraints again with the tree built, so port budgets count
+from the tree's mean arrival. On the released
+layout (commit 4c79cf1, measured by scripts/clock_tree.tcl on the routed wires at the slow
+corner without derates) the ``clk`` tree has 337 buffers on 7 levels for 7,480 sinks, with
+238 to 258 ps of latency at the registers and 20 ps of skew, and each macro's clock arrives
+within -11 to +11 ps of the mean at the registers that talk to it. The ``hclk`` tree has 19
+buffers for 305 sinks, with 169 to 176 ps and 8 ps. The stock tree had 323 to 353 ps on
+``clk`` (runs/clock_tree.rst).
 
 Power
 -----
@@ -471,9 +473,10 @@ The M8 straps run in pairs at a 20 um pitch in bands without rows. The M9 straps
 run in pairs of 1.6 um straps 2.4 um apart: two pairs over each 256x128 column,
 one over each 256x32 column, and over the rows as many pairs as fit at an 8 um
 pitch, never closer, because the grid generator silently drops a strap that
-stands 2 um or less from its neighbour. Every channel therefore has two pairs,
-and no row end is more than 6.5 um of rail from a stack of its own net. Channel 5
-has a ``VDD`` strap on each side of the sensor and one ``VSS`` strap over it.
+stands 2 um or less from its neighbour. Every channel therefore has two pairs.
+Channel 5 has a ``VDD`` strap at each edge, the ``VDD_SNS`` strap over the
+sensor's centre and a ``VSS`` strap on either side of it, 3.9 um apart. No point
+of a rail is more than 8 um from a stack of its own net.
 
 Feed points
 ~~~~~~~~~~~

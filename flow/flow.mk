@@ -7,7 +7,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_CORES) \
   PNR_EXE=$(PNR_EXE) SYNTH_NETLIST=$(abspath $(SYNTH_NETLIST)) SDC_FILE=$(FLOW_SDC) $(FLOW_OVERRIDES)
 
-.PHONY: floorplan place cts route finish final-def check-floorplan placed-picture flow-always
+.PHONY: floorplan place cts route finish final-def check-floorplan placed-picture routed-picture flow-always
 
 # NETLIST IMPORT
 # The stock flow copies a given netlist on every call and then redoes every stage. Copying it here,
@@ -69,4 +69,9 @@ placed-picture: $(FLOW_WORK)/placed.png
 
 # The GUI's save_image writes no file on this machine, so KLayout draws the picture.
 $(FLOW_WORK)/placed.png: $(PLACED_DEF) $(CURDIR)/flow/picture.py
+	PLACED_DEF=$< PICTURE=$@ klayout -zz -r $(CURDIR)/flow/picture.py
+
+routed-picture: $(FLOW_WORK)/routed.png
+
+$(FLOW_WORK)/routed.png: $(FINAL_DEF) $(CURDIR)/flow/picture.py
 	PLACED_DEF=$< PICTURE=$@ klayout -zz -r $(CURDIR)/flow/picture.py

@@ -88,6 +88,43 @@ channel 5, whose only ``VSS`` strap runs over the sensor. There M9 carries 10.7 
 16.5 mV, the rails 5.0, the stacks 3.1 and M8 3.2. The worst ``VDD`` pin is at (129.55, 83.43)
 in channel 4, with 6.2 mV in the rails.
 
+Channel 5
+---------
+
+With the new clock tree and the post-route repair (sign-off run 6, commit 317517e) the ``VSS``
+drop rose to 2.93%, 20.5 mV at ``clkbuf_5_11__f_clk`` (172.91, 53.46), at the west row ends of
+channel 5. The breakdown there (run ir-6, on that run's layout and power)::
+
+    instance                        x        y   drop   rail  stack     m8     m9
+    clkbuf_5_11__f_clk         172.91    53.46  20.50   9.11   3.20   3.30  10.53
+
+Channel 5 still had one ``VSS`` strap, over the sensor at x 183.4, because the sensor leaves
+no room for a pair beside it, so its west row ends drew ``VSS`` over 11 um of rail. The grid now
+puts ``VDD`` at both edges of the channel, ``VDD_SNS`` over the sensor's centre, and ``VSS`` on
+either side of it at 177.03 and 184.90, 3.9 um from their neighbours. The sensor's ``VSS`` and
+``VDD_SNS`` pins are M4 stripes across its whole width, so both nets still reach it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - sign-off run 6 (317517e)
+     - ir-2 (4c79cf1)
+   * - ``VSS`` drop
+     - 2.93% (20.5 mV)
+     - 2.49% (17.4 mV)
+   * - ``VDD`` drop
+     - 2.04% (14.3 mV)
+     - 1.99% (13.9 mV)
+   * - ``VDD_SNS`` drop
+     - 0.42% (2.92 mV)
+     - 0.27% (1.87 mV)
+
+Run ir-2 is ``signoff run --only power,ir`` on the layout of 4c79cf1. The worst ``VSS`` pin
+moved to the west row ends of channel 7 (``clkbuf_leaf_8_clk``, 290.57, 63.18). No point of a
+rail is now more than 8 um from a stack of its own net (7.9 um on ``VDD`` in channel 5, 6.9 um
+on ``VSS`` in the output unit's rows).
+
 Not checked here: the drops rest on the SRAMs' typical-only Liberty, the stated macro power and
 the assumed feed points, so they are estimates. Current density is not judged (the kit states
 no limit).

@@ -287,6 +287,25 @@ The worst hold at FF moved off the SRAM pins in eco-3b, to a scan input
 eco-1. Shift-mode hold equals ``func``'s in every run, although the flow repairs with the
 ``func`` constraints alone.
 
+On the released layout
+----------------------
+
+With the clock tree of cts-2 and the channel 5 grid (commit 4c79cf1), the step's own reports
+read, in ps::
+
+    before route repair
+    corner       setup_ws    setup_tns      hold_ws     hold_tns
+    slow             84.1          0.0         41.6          0.0
+    fast            279.5          0.0          9.4          0.0
+    after route repair
+    slow             84.1          0.0         41.6          0.0
+    fast            279.5          0.0         15.5          0.0
+
+The repair added or resized 242 cells and routed 466 nets again. Sign-off of that layout
+(signoff-7) gave setup +85.1 ps at SS and hold +12.5 ps at FF, both in ``func``, and
+``make timing-corners`` read the same layout at +84.0 ps of setup at SS and +14.6 ps of hold at
+FF in both modes.
+
 Timing by mode and corner
 -------------------------
 

@@ -4,7 +4,8 @@ Runs
 One row for each run that decided something. Slack is at the slow corner (SS, 0.63 V, 100 C)
 with 5% OCV, 10% on the SRAMs and the sensor, and the specification's uncertainty, with ideal
 clocks before the clock tree. Setup slack is for the ``clk`` group unless the note says
-otherwise. Hold is the worst hold slack at the slow corner with ideal clocks. Cells count the
+otherwise. Hold is the worst hold slack at the slow corner with ideal clocks. For a run that
+reached sign-off, both are sign-off's worst over its corners and modes. Cells count the
 synthesized netlist's instances (macros included); placed cells are counted by
 ``scripts/check_cells.tcl`` without fill, decap and tap cells. A dash means the figure was not
 taken in that run.
@@ -192,3 +193,83 @@ taken in that run.
      - -
      - 61,980 die
      - abstract, SPEF and models at SS and FF, read back as two instances; runs/handoff.rst
+   * - ir-0
+     - fd87978, the layout of sign-off run 3 rebuilt
+     - sign-off power and ir
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 61,980 die
+     - VSS 3.25%, VDD 2.83%; scripts/ir_breakdown.py puts the VSS worst pin's drop in M9, rails and stacks; runs/ir_drop.rst
+   * - ir-1
+     - b799045, M9 pairs every 8 um over the rows
+     - GDS, sign-off power and ir
+     - +79.5 (flow, global route)
+     - 0
+     - -
+     - 10
+     - 0
+     - 61,980 die
+     - VSS 2.35%, VDD 1.76%, VDD_SNS 0.42%; adopted
+   * - signoff-5
+     - d18623d, ``make signoff``
+     - GDS, whole sign-off and own checks
+     - +100.1
+     - 0
+     - +4.5
+     - -
+     - 0
+     - 61,980 die
+     - SIGNOFF PASS, 29 passed, stock tree and no post-route repair; VSS 2.35%
+   * - eco-3b
+     - uncommitted, on b799045, post-route repair
+     - GDS, sign-off slack and electrical
+     - +99.2
+     - 0
+     - +14.9
+     - -
+     - 0
+     - 61,980 die
+     - hold +4.5 to +14.9 ps; runs/route_repair.rst
+   * - cts-2
+     - uncommitted, on 9e232af, clock tree hook
+     - GDS, sign-off slack, clocks and electrical
+     - +105.7
+     - 0
+     - +16.2
+     - -
+     - 0
+     - 61,980 die
+     - clk insertion 238 to 261 ps, skew 22 ps; adopted; runs/clock_tree.rst
+   * - signoff-6
+     - 317517e, ``make signoff``
+     - GDS, whole sign-off and own checks
+     - +105.7
+     - 0
+     - +16.2
+     - -
+     - 0
+     - 61,980 die
+     - SIGNOFF PASS, 29 passed; VSS 2.93% at channel 5's west row ends
+   * - ir-2
+     - 4c79cf1, two VSS straps in channel 5
+     - GDS, sign-off power and ir
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - 61,980 die
+     - VSS 2.49%, VDD 1.99%, VDD_SNS 0.27%; adopted
+   * - signoff-7
+     - 4c79cf1, ``make signoff``
+     - GDS, whole sign-off and own checks
+     - +85.1
+     - 0
+     - +12.5
+     - -
+     - 0
+     - 61,980 die
+     - SIGNOFF FAIL on record alone (setup and power moved past the recorded figures of run 3); 29 passed, own checks pass
