@@ -2,17 +2,17 @@ name,figure,value
 nmb,bench_lookup_latency_cycles,22
 nmb,bench_lookup_latency_min_cycles,22
 nmb,bench_tile_cycles,15900
-nmb,cell_area_um2,5217.8
+nmb,cell_area_um2,5143.07
 nmb,core_area_um2,58975.5
 nmb,die_area_um2,61980.2
 nmb,excepted_endpoints,1110
 nmb,exceptions,24
-nmb,hold_slack_ns,0.004476
+nmb,hold_slack_ns,0.012458
 nmb,lookup_latency_spread_cycles,0
 nmb,max_delays_ns,0.889
 nmb,period_ns,0.889
-nmb,power_mw,63.9283
-nmb,setup_slack_ns,0.108708
+nmb,power_mw,65.3726
+nmb,setup_slack_ns,0.08508
 nmb,synth_cells,25930
 nmb,timed_endpoints,35897
-nmb,wire_length_um,427415
+nmb,wire_length_um,419479
