@@ -13,7 +13,7 @@ about 2,100 fewer hold buffers.
 Runs
 ----
 
-All runs used the machine's laypnr through the ORFS make flow at 4 threads, in
+All runs used the router through the ORFS make flow at 4 threads, in
 ``build/exp_cts`` (nothing of the main flow's folder was touched), and ``signoff run ... --only
 slack,clocks,electrical`` on the routed DEF with a copy of ``signoff/nmb.toml`` that names that
 DEF and GDS and nothing else.
@@ -199,7 +199,7 @@ overlap) and the pin channels between them (gaps with a clock pin on an edge): f
 is a BUFx12f_SL at the west edge for ``clk`` and one at the north edge for ``hclk``. Trunk nets (tree nets that reach no register or macro) get
 ``NMB_CLK_TRUNK``, double width and spacing on M5 to M7, after the tree is built, and
 ``set_routing_layers -clock M5-M7`` keeps them up there; ``set_wire_rc -clock -layer M5`` sets
-the estimate, which laypnr ignores for trunks (EST-0326: it prices them by their layers). In
+the estimate, which the router does not use for trunks, since it prices them by their layers. In
 cts-2 the 44 trunk nets have 4,915 um of wire, 4,637 of it on M6 and M7; the other 297 clock
 nets 7,781 um, mostly M2 to M4. Detailed routing ended with no violation.
 
@@ -217,7 +217,7 @@ Sweeps of the builder alone, on ``3_place.odb`` (CTS stage only, a few seconds e
 cells. The stock builder reported 348 to 372 ps; RVT BUFx12f/16f/24 345 to 375; the same in LVT
 270 to 295; in SLVT 218 to 238. A larger cluster size (64), a root BUFx24, a longer buffer
 distance or ``-max_slew 60`` each made latency or skew worse. ``set_wire_rc -clock`` changed
-nothing (EST-0326).
+nothing.
 
 The stock sign-off showed where the tree matters. Setup (+108.7) was a lane's count register
 into its level-6 macro's address, with the macro's clock branching off at the tree's second
