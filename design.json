@@ -59,7 +59,8 @@
       "+test=reset_core",
       "+test=reset_fabric",
       "+test=reset_min",
-      "+test=registers"
+      "+test=registers",
+      "+test=tree"
     ]
   },
   "spec": "doc/specification.rst",

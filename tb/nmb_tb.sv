@@ -962,6 +962,7 @@ module nmb_tb;
       "reset_fabric": run_reset_fabric();
       "reset_min":    run_reset_min();
       "registers":    run_registers();
+      "tree":         run_tree();
       default:        fail({"unknown test ", test_name});
     endcase
     finish_run();
@@ -1157,6 +1158,49 @@ module nmb_tb;
     send_tile({encode(0, 16, 0)});
     wait_idle();
     check_counters("tile pair of R1");
+  endtask
+
+  // LEVEL-2 NODES
+  localparam int SINGLE_OCTANTS[7] = '{0, 1, 3, 4, 5, 6, 7};
+
+  // Voxel of level-2 node p in octant o, at the corner that faces the node's centre, so that
+  // its neighbors fall into the other seven octants of the node
+  function automatic bit [23:0] node_corner(bit [5:0] p, bit [2:0] o);
+    int x = 64 * (2 * p[3] + p[0]) + (o[0] ? 32 : 31);
+    int y = 64 * (2 * p[4] + p[1]) + (o[1] ? 32 : 31);
+    int z = 64 * (2 * p[5] + p[2]) + (o[2] ? 32 : 31);
+    return encode(x, y, z);
+  endfunction
+
+  // Every one of the 64 level-2 nodes, so that node n is prefix n. The child masks rotate
+  // through octant 2 alone, one other octant, octant 2 and one other, and all eight.
+  function automatic void level2_tile(ref bit [23:0] codes[$], input int rotation);
+    codes.delete();
+    for (int p = 0; p < 64; p++) begin
+      bit [7:0] octants;
+      case ((p + rotation) % 4)
+        0:       octants = 8'h04;
+        1:       octants = 8'h01 << SINGLE_OCTANTS[(p / 4) % 7];
+        2:       octants = 8'h04 | (8'h01 << SINGLE_OCTANTS[(p / 4 + 3) % 7]);
+        default: octants = 8'hFF;
+      endcase
+      for (int o = 0; o < 8; o++)
+        if (octants[o])
+          codes.push_back(node_corner(6'(p), 3'(o)));
+    end
+    codes.sort();
+  endfunction
+
+  task automatic run_tree();
+    bit [23:0] codes[$];
+
+    start_up();
+    configure(1'b1, 1'b1, 40, 1'b1);
+    for (int rotation = 0; rotation < 4; rotation++) begin
+      level2_tile(codes, rotation);
+      run_tile(codes);
+      check_counters($sformatf("level-2 nodes, rotation %0d", rotation));
+    end
   endtask
 
   // ERRORS

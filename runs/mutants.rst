@@ -1,0 +1,192 @@
+Mutant survivors
+================
+
+The sign-off mutant check draws 30 mutants over the whole RTL and 20 more in control logic, and
+runs every bench entry on each. The recorded run signoff-8 (layout of commit 4c79cf1) passed
+both bars but left four survivors in the first draw::
+
+    86.667 % (at least 85), 26 of 30 caught (2 others proved equivalent)
+    100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+    survivor 1 (all): rtl/nmb_build.sv:195: u_build.apply_bit[18] inverted in '(apply_opens[2] ? 8'd0 : level2_mask[8*n +: 8]) | apply_bit[2]', ...
+    survivor 11 (all): rtl/nmb_voxel_list.sv:46: u_voxel_list.read_pending stuck at 1
+    survivor 16 (all): rtl/nmb_lane.sv:257: g_lane[2].u_lane.g_level[3].enter_read_q stuck at 1
+    survivor 24 (all): rtl/nmb_control.sv:150: g_lane[0].u_lane.rst_core_n stuck at 1 as the condition of 'strobe_q <= '0;', ...
+
+The RTL is frozen, so we answered each survivor from the specification with a test, or with the
+reason why no legal stimulus shows it. Each mutant was applied by hand to a copy of ``rtl/``
+outside the repository and the bench was run on it and on the clean RTL, built with the
+sign-off's Verilator options through the simulator.
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - what changes
+     - answer
+   * - 1, level-2 mask
+     - bit 2 of level-2 node 49 is inverted whenever the node opens or gains a child
+     - new run ``test=tree``, fails on the mutant
+   * - 11, voxel list read register
+     - the register reloads from the bank every cycle, not only after a read
+     - no legal stimulus, see below
+   * - 16, lane 2 level-3 node register
+     - the register loads the macro output every cycle, not only after a read
+     - no legal stimulus, see below
+   * - 24, level-5 read strobes
+     - the registered strobes lose their reset
+     - shown only by a reset of one edge, which needs scan mode, and listed as a weakness
+
+Level-2 masks (survivor 1)
+--------------------------
+
+The draw lands in the mask register of node 49 alone (the ``$or`` of ``g_level2_node[49]``).
+A wrong bit 2 there sets octant 2 in a node that has no such child, or clears it in a node whose
+only child is octant 2, and it also moves the rank of every child above octant 2, so lookups
+descend to the wrong level-3 node. Node 49 only exists in a tile with at least 50 distinct
+level-2 prefixes, that is 50 occupied cubes of 64 voxels a side. Our random tiles are built
+from boxes of at most 12 voxels a side around random centres and reach few of those cubes, and
+no run caught a wrong mask there.
+
+The new run ``test=tree`` sends four tiles that occupy all 64 level-2 nodes, so node n is prefix
+n. The child masks rotate with the node number through octant 2 alone, one octant other than 2
+(0, 1 and 3 to 7 in turn), octant 2 with one other, and all eight, and the rotation moves by one
+node for each tile, so every node takes every kind. Each voxel sits at the corner of its octant
+that faces the node's centre, so its 26 neighbors reach all eight octants of the node. Every
+tile is followed by the counter check, which compares READS_LEVEL3 to READS_LEVEL7 exactly. A
+tile has 192 voxels, and the run takes about 0.1 s. On the mutant::
+
+    ERROR at 1170.369 ns: edge 1316 slot 0: pair (13, 145, 145) of lookup 3928 issued at edge 1288 never came out
+    ERROR at 1509.198 ns: level-2 nodes, rotation 0, READS_LEVEL3: register 020 reads 00000dd1, expected 00000dce
+
+Because another seed could draw another node or bit, we also inverted bit 2 in each of the 64
+node registers, and each of the other seven bits in node 49, one at a time. ``test=tree`` alone
+failed on all 71 copies and passes on the clean RTL.
+
+Voxel list read register (survivor 11)
+--------------------------------------
+
+With ``read_pending`` stuck, the read register takes the selected bank's output at every edge.
+A bank output changes only at the bank's own edges: at a read, whose word the register takes one
+edge later in any case, and at a write, which returns the old word. Writes come only from the
+build unit, up to the flush at A+4. The offset unit reads word 0 at A+5 and loads voxels 0 and 1
+at A+7, and no code can be accepted from A to C+1, so during issue the banks only read. The
+register is therefore always reloaded by a read after the last write and before its next use,
+and no input sequence separates the mutant from the RTL. The check's proof cuts the macros out
+and treats their outputs as free inputs that may change at any edge. Under that view the mutant
+is observable, which fits its verdict of undecided.
+
+Lane node register (survivor 16)
+--------------------------------
+
+With ``enter_read_q`` stuck, the level-3 node register of lane 2 loads the macro's output at every
+edge. A lookup skips the read only when it shares its level-3 node with the lane's reference,
+which is the lane's previous in-range lookup. That lookup read the same word, or skipped it for
+the same reason, and an out-of-range lookup in between reads nothing. So the macro still holds
+the word of the shared node, and the lookup's own slot selects the same node that the register
+held. The macros are written only while a tile builds, and group 0 clears the reference, so the
+first lookup of a tile that reaches a macro level reads it. The mutant's extra loads change the
+register only while no live lookup uses it.
+
+To back both arguments we ran a copy of the testbench with probes inside the design, outside the
+repository because the bench may not reach into the design. For every lane and macro level, and
+for the voxel list, it counted the edges where an extra load would have changed the register,
+the uses where the mutant's value could differ (a live lookup that skipped the read, or a take by
+the offset unit), and the uses where it did differ. Over the eleven bench runs and
+``test=random`` with seeds 3 to 5:
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - edges where an extra load changes it
+     - uses checked
+     - uses that differ
+   * - lane node registers, 4 lanes, levels 3 to 7
+     - 3,120,581
+     - 2,371,915
+     - 0
+   * - voxel list read register
+     - 38,635
+     - 31,838
+     - 0
+
+Both mutants also passed ``test=random`` with seeds 3 to 6 and ``test=tree``.
+
+Read strobe reset (survivor 24)
+-------------------------------
+
+The level-5 strobes come from the lanes' ``read_q``, which the core reset clears at its first
+edge. Without their own reset the strobe registers take those zeros at the second edge, and the
+sum register and the counter are reset at both edges. The reset synchronizer holds the core
+reset low for at least two ``clk`` edges after any ``rst_n`` pulse, even one with no edge inside
+it, so the stale strobes never reach READS_LEVEL5. Only in scan mode, where ``rst_n`` drives the
+core reset directly, can a reset last a single edge.
+
+We showed this with a copy of the bench that resets the core twelve times in mid-issue of
+150-voxel tiles, while the level-5 macros are read, and then compares the counters:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - clean RTL
+     - mutant
+   * - 9 ``clk`` cycles, the minimum
+     - pass
+     - pass
+   * - 1 ``clk`` cycle
+     - pass
+     - pass
+   * - pulse between two edges
+     - pass
+     - pass
+   * - 9 cycles with ``scan_mode`` high
+     - pass
+     - pass
+   * - 1 edge with ``scan_mode`` high
+     - pass
+     - fail: ``READS_LEVEL5: register 028 reads 00000001, expected 00000000``
+
+``scan_mode`` is held low in functional use, so we added no test for it. This survivor stays as a
+listed weakness of the bench.
+
+Results
+-------
+
+Bench run tb-1 and mutant run mutants-1, uncommitted work tree on top of commit ac471de, which
+adds ``test=tree`` to the bench and to ``design.json``::
+
+    PASS  bench        15 of 15 items passed, 96 s
+    PASS  mutants      2 of 2 items passed, 209 s
+    90 % (at least 85), 27 of 30 caught (2 others proved equivalent)
+    100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - signoff-8
+     - tb-1 and mutants-1
+   * - bench runs
+     - 10
+     - 11
+   * - simulation time of all runs (s)
+     - 3.08
+     - 2.67
+   * - first draw caught
+     - 26 of 30
+     - 27 of 30
+   * - control draw caught
+     - 20 of 20
+     - 20 of 20
+   * - proved equivalent
+     - 2
+     - 2
+   * - survivors
+     - 1, 11, 16, 24
+     - 11, 16, 24
+
+Mutant 1 is now caught by ``test=tree``, with the same first errors as on our hand-made copy.
+Survivors 11 and 16 remain, because no legal stimulus shows them, and 24 remains as a weakness
+that only scan mode could show. The gate-level simulation and coverage checks were not run with
+the new bench entry.
