@@ -273,3 +273,23 @@ taken in that run.
      - 0
      - 61,980 die
      - SIGNOFF FAIL on record alone (setup and power moved past the recorded figures of run 3); 29 passed, own checks pass
+   * - signoff-8
+     - 41f6d13, ``signoff run --record``
+     - GDS, whole sign-off
+     - +85.1
+     - 0
+     - +12.5
+     - -
+     - 0
+     - 61,980 die
+     - SIGNOFF PASS, 29 passed, nothing pending; figures written to runs/signoff.csv
+   * - mutants-1
+     - uncommitted, on ac471de, bench run ``test=tree`` added
+     - sign-off bench and mutants
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 27 of 30 and 20 of 20 caught, three survivors left with reasons; runs/mutants.rst

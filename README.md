@@ -8,58 +8,76 @@ index, output index) pair. It is a flat ASAP7 block at 1.125 GHz (889 ps) with 2
 an AHB-Lite register file on the fabric clock and the power-management team's droop and thermal
 sensor inside.
 
+**Release 1.0.** The block is signed off: the whole sign-off ended in SIGNOFF PASS with
+nothing pending. Every layout figure below comes from the layout that commit 4c79cf1 builds;
+the later commits up to the release change only the testbench, records and documents. The
+release run (`make signoff SIGNOFF_ARGS=--release` on a clean checkout of the release commit)
+is recorded in runs/release.rst once it has run.
+
 ![Layout of the routed block](doc/routed.png)
 
-The picture is the routed design (macros blue, the sensor red in channel 5, standard cells
-grey) of sign-off run 3 at commit 79c30ab.
+The picture is the routed design of commit 4c79cf1 (macros blue, the sensor red in channel 5,
+standard-cell rows dark with the M8 and M9 straps drawn over them).
 
 ## Targets and results
 
-Figures name the run that made them; runs are listed in runs/runs.rst, and sign-off run 3 is
-recorded in runs/signoff.csv and described in runs/signoff_first.rst.
+Runs are listed in runs/runs.rst. The sign-off run of record is recorded in runs/signoff.csv.
 
-| target | limit | measured | run, commit |
+| target | limit | measured | run |
 |---|---|---|---|
-| tile time, full 2,048-voxel tile | 16,500 cycles | 15,900 cycles | sign-off run 3, bench `+test=workload`, 79c30ab |
-| lookup latency, fixed | at most 23 cycles, spread 0 | 22 cycles for every lookup, spread 0 | sign-off run 3, all ten bench runs, 79c30ab |
-| setup at 889 ps, SS with OCV, both modes | slack not negative | +109 ps | sign-off run 3, 79c30ab |
-| hold at SS and FF, both modes | slack not negative | +4.5 ps | sign-off run 3, 79c30ab |
-| DRC, LVS with VDD, VSS and VDD_SNS | clean | clean (DRC on 130 of 648 windows) | sign-off run 3, 79c30ab |
-| static IR drop, VDD | 3% | within 3% | sign-off run 3, 79c30ab |
-| static IR drop, VSS | 3% | **3.27%, open** | sign-off run 3, 79c30ab |
-| static IR drop, VDD_SNS | 2% | 0.42% | `check_power.py` on run 3, 79c30ab |
-| VDD_SNS reaches only the sensor | held | held | `check_power.py`, `check_floorplan.tcl`, 79c30ab |
-| sensor in the middle third, halo, no signal on M1 to M4 over it | held | held | `check_floorplan.tcl`, `check_wires.py`, 79c30ab |
-| starting utilization, outline 2:1 | 53%, 2:1 | 53.00%; die 352.08 x 176.04 um | `check_cells.tcl`, floorplan, 79c30ab |
-| SLVT share | at most 35% of cells | 4.0% | `check_cells.tcl` on run 3, 79c30ab |
-| placed cells | about 50,000 | 34,709 (runs/lane_count.rst) | `check_cells.tcl` on run 3, 79c30ab |
-| scan chains | 16, one clock each | 16, 7,756 flops, shift clean | `scan_shift.py` on run 3, 79c30ab |
-| no unknown control output after reset | held | 0 unknown samples, routed netlist | `x_after_reset` on run 3, 79c30ab |
-| mutants, coverage | 85% and 70%, 90% | pass, pass | sign-off run 3, 79c30ab |
-| power, workload | (figure) | 63.9 mW, an estimate | sign-off run 3, 79c30ab |
+| tile time, full 2,048-voxel tile | 16,500 cycles | 15,900 cycles | signoff-8, bench `+test=workload` |
+| lookup latency, fixed | at most 23 cycles, spread 0 | 22 cycles for every lookup, spread 0 | signoff-8, all bench runs |
+| setup at 889 ps, SS with OCV, both modes | slack not negative | +85.1 ps | signoff-8 |
+| hold at SS and FF, both modes | slack not negative | +12.5 ps | signoff-8 |
+| sensor interface, SS and FF, both modes | slack not negative | setup +480.8 ps, hold +30.5 ps | `make timing-corners`, 4c79cf1 |
+| DRC, LVS with VDD, VSS and VDD_SNS | clean | clean (DRC on 130 of 648 windows) | signoff-8 |
+| static IR drop, VDD | 3% | 1.99% (13.9 mV) | signoff-8 |
+| static IR drop, VSS | 3% | 2.49% (17.4 mV) | signoff-8 |
+| static IR drop, VDD_SNS | 2% | 0.27% (1.87 mV) | signoff-8, `check_power.py` |
+| VDD_SNS reaches only the sensor | held | held | signoff-7: `check_power.py`, `check_floorplan.tcl` |
+| sensor in the middle third, halo, no signal on M1 to M4 over it | held | held | signoff-7: `check_floorplan.tcl`, `check_wires.py` |
+| starting utilization, outline 2:1 | 53%, 2:1 | 53.00%; die 352.08 x 176.04 um (61,980 um2) | signoff-7: `check_cells.tcl`; signoff-8 goal |
+| SLVT share | at most 35% of cells | 5.4% | signoff-7: `check_cells.tcl` |
+| placed cells | about 50,000 | 33,670 (runs/lane_count.rst) | signoff-7: `check_cells.tcl` |
+| scan chains | 16, one clock each | 16, 7,756 flops, shift clean | signoff-7: `scan_shift.py` |
+| no unknown control output after reset | held | 0 unknown samples, RTL and routed netlist | signoff-7: `x_after_reset` |
+| mutants, coverage | 85% and 70%, 90% | 27 of 30 and 20 of 20 caught; lines and branches 100% | mutants-1; coverage signoff-8 |
+| power, workload | (figure) | 65.4 mW, an estimate | signoff-8 |
 
-Not signed off: `make signoff` from a clean checkout of 5c0b505 rebuilt the layout and ended
-SIGNOFF OPEN, with 28 checks passed and the VSS drop, listed in signoff/pending, open; the
-project's own checks passed on the same layout, with the figures above. Figures that rest on the SRAMs' typical-only views (every path through a
-macro, macro power and IR drop) are estimates.
+Runs signoff-7 (`make signoff`, commit 4c79cf1) and signoff-8 (`signoff run --record`,
+commit 41f6d13) are whole sign-off runs on the same layout. signoff-7 failed only its record
+check, because runs/signoff.csv still held an older layout's figures, and signoff-8 recorded
+the new ones. The project's own checks ran in signoff-7. Figures that rest on the SRAMs' typical-only views (every path through a macro, macro
+power and IR drop) are estimates.
 
 ## Status
-
-The RTL is frozen at commit deb3433 (doc/specification.rst, section RTL freeze), with the
-outline fixed at a core of 343.44 x 171.72 um.
 
 Closed:
 
 - Specification, interface and review table (doc/), the reference model and the full RTL at
-  four lanes, with its self-checking testbench of ten runs.
+  four lanes, with its self-checking testbench. The RTL is frozen at commit deb3433.
 - Constraints for `func` and `shift`, synthesis, floorplan, power grid, pins, scan swap and
-  stitching, placement with timing repair, clock trees, routing, fill and the GDS merge.
-- A whole sign-off run in both modes on the routed design, and the project's own checks.
+  stitching, placement with timing repair, a clock tree shaped from the floorplan, routing,
+  timing repair on the extracted routed wires, fill and the GDS merge.
+- The static drop on VSS (runs/ir_drop.rst), the clock tree (runs/clock_tree.rst) and the
+  post-route repair (runs/route_repair.rst).
+- Hand-off views (`make handoff`): GDS, netlist, SPEF, SDC, a LEF abstract and timing models
+  at SS and FF, read back as two instances (runs/handoff.rst). The abstract and models are
+  committed in views/ and sign-off holds them to the rebuilt ones.
+- Integration notes (doc/integration.rst).
+- The whole sign-off (signoff-8, commit 41f6d13 on the layout of 4c79cf1): SIGNOFF PASS,
+  29 checks passed, none pending, and every project check passed (signoff-7, same layout).
 
-Open:
+Open (no check fails; these are weaknesses and limits of what was checked):
 
-- The VSS static drop (signoff/pending).
-- Hand-off views (abstract, timing model) and the integration notes are not written yet.
+- Three mutants survive (runs/mutants.rst): two that no legal stimulus can show, and the read
+  strobes' reset, which only a one-edge reset in scan mode shows.
+- DRC ran on 130 of the die's 648 windows; LVS traced metal to the cells' pins with no device
+  extraction, because the kit has no LVS deck.
+- Every path through an SRAM, the macro power and the drop rest on the SRAMs' typical-only
+  views. Both SPEFs come from the platform's single extraction model.
+- Capture (`scan_mode` high, `scan_en` low) is not timed, and the hand-off has no timing model
+  of `shift`.
 
 ## Building and testing
 
@@ -67,10 +85,12 @@ The test command, which CI runs from a clean checkout:
 
     make ci
 
-It runs the sign-off command's lock, design and bench checks, its mutant check, the flow to
+It runs the sign-off command's lock, design, bench, coverage and mutant checks, the flow to
 placement, the floorplan and cell checks, equivalence of the placed netlist with the RTL, and
-the early sign-off on the placed DEF. `make signoff` runs the flow to GDS and the whole
-sign-off.
+the early sign-off on the placed DEF. `make signoff` runs the flow to GDS, builds the hand-off
+views, runs the whole sign-off and then the project's own checks on the same layout
+(`SIGNOFF_ARGS=--release` applies the release bars). `make handoff` builds and reads back the
+hand-off views in build/handoff/.
 
 The project needs the machine's `signoff` command, the sign-off of record: only its
 `SIGNOFF PASS` counts as signed off. Synthesis, place and route, simulation and equivalence
@@ -83,11 +103,11 @@ OpenROAD-flow-scripts, OpenROAD, Yosys, Verilator and KLayout come with the mach
 |---|---|
 | rtl/ | the RTL, one module per file |
 | model/, tb/ | reference model and testbench |
-| views/ | sensor views (LEF, Liberty, model) and the SRAM simulation models |
+| views/ | the block's committed abstract and timing models, sensor views, SRAM simulation models |
 | constraints/ | SDC for `func` and `shift` |
-| flow/ | flow settings and hooks: outline, floorplan, grid, pins, scan, repair |
+| flow/ | flow settings and hooks: outline, floorplan, grid, pins, scan, clock tree, repair, hand-off |
 | tools/ | the tool layer: make includes, synthesis script, equivalence job |
-| scripts/ | the project's own checks |
+| scripts/ | the project's own checks and measurements |
 | signoff/ | sign-off configuration, the specification's limits, open items |
-| doc/ | specification, interface, review table |
+| doc/ | specification, interface, review table, integration notes |
 | runs/ | run table and run records |
