@@ -767,10 +767,10 @@ Integrators should note the following:
 Sign-off coverage
 -----------------
 
-Sign-off verdict: see the README.
-
-Sign-off run 7 (commit 4c79cf1) ran the whole sign-off on the routed layout in both modes. It
-gave setup slack of +85.1 ps (``func``, slow corner) and hold slack of +12.5 ps (fast corner,
+The block is signed off. The release run (``make signoff`` with the release bars on a clean
+checkout of commit b5438b9, the layout of 4c79cf1) ended in SIGNOFF PASS with 30 checks passed
+and nothing pending, and reproduced the figures of sign-off run 7. That run, on the same layout
+in both modes, gave setup slack of +85.1 ps (``func``, slow corner) and hold slack of +12.5 ps (fast corner,
 both modes). The project's corner timing (``make timing-corners``) on the same layout leaves at
 least +480.8 ps of setup and +30.5 ps of hold at the sensor's pins in ``func``, the tightest
 being hold into ``threshold`` at FF. The following were not covered:

@@ -11,7 +11,8 @@ target took 18 s.
 Views
 -----
 
-Everything is written to ``build/handoff/``. None of it is committed (see Committing below).
+Everything is written to ``build/handoff/``. The abstract and the models of the released layout
+are committed in ``views/`` (see Committing below).
 
 .. list-table::
    :header-rows: 1
@@ -223,16 +224,37 @@ Not checked
 - In ``func``, ``scan_in`` gets setup and hold arcs on the scan flops' SI pins, as in sign-off,
   although ``scan_en`` is low. ``rst_n`` has a setup arc against ``clk`` in place of the block's
   bound of one core period with the clock latency ignored, and no removal arc.
-- The views rest on a layout whose VSS drop is still open (signoff/pending), and will change with
-  its fix.
+- The figures above rest on the layout of handoff-1, whose VSS drop was still open. The
+  released layout's readback follows below.
 
 Committing
 ----------
 
-We leave the abstract and the models out of the repository for now. They belong to one layout
-together with the GDS, the netlist and the SPEF, which are build products, and the layout is
-still to change for the VSS drop, so committed copies would go stale with the next grid change.
-Once the layout is frozen they can be committed and held to the built ones by sign-off's
-``rebuilt`` check. We tried that check on copies outside the tree: it passed on equal files,
-failed on a copy of the LEF with a moved pin, and failed on an SS model with one insertion delay
-raised by 5% (``336.61 against 320.58``).
+The abstract and the models of the released layout (commit 4c79cf1) are committed as
+``views/nmb.lef``, ``views/nmb_ss.lib`` and ``views/nmb_ff.lib``, and listed under
+``[[rebuilt]]`` in signoff/nmb.toml, so every whole sign-off run holds them to the ones that
+``make handoff-views`` has just built (``make signoff`` builds them first). Their first line
+names the make rule that wrote them. Before that, we tried the check on copies outside the
+tree: it passed on equal files, failed on a copy of the LEF with a moved pin, and failed on an
+SS model with one insertion delay raised by 5% (``336.61 against 320.58``). The check passed in
+signoff-7 and signoff-8.
+
+On the released layout
+----------------------
+
+``make handoff`` on the layout of 4c79cf1 (handoff-2) read the views back as before::
+
+    readback_abstract   269 pins, 3 supply
+    readback_model_ss   467 arc sets
+    readback_ss   setup inputs to the blocks: 420.08 ps
+    readback_ss   hold inputs to the blocks: -190.71 ps
+    readback_ss   setup blocks to outputs: -72.52 ps
+    readback_ss   setup u_nmb0 to u_nmb1: 304.51 ps
+    readback_ss   hold u_nmb0 to u_nmb1: 203.85 ps
+    readback_ff   hold inputs to the blocks: -136.25 ps
+    readback_ff   setup blocks to outputs: 135.92 ps
+    readback_ff   hold u_nmb0 to u_nmb1: 87.29 ps
+
+The port figures still carry the parent's ideal clock against the block's tree, as described
+under Readback, and are not judged. The paths from one block to the other, which see both
+trees, meet setup and hold at both corners.

@@ -293,3 +293,13 @@ taken in that run.
      - -
      - -
      - 27 of 30 and 20 of 20 caught, three survivors left with reasons; runs/mutants.rst
+   * - release
+     - b5438b9, clean checkout, ``make signoff SIGNOFF_ARGS=--release`` and ``make handoff``
+     - GDS, whole sign-off with release bars, own checks, hand-off views
+     - +85.1
+     - 0
+     - +12.5
+     - -
+     - 0
+     - 61,980 die
+     - SIGNOFF PASS, 30 passed, record equal to signoff-8; views rebuilt byte for byte; 18 minutes; runs/release.rst

@@ -1,0 +1,76 @@
+Release 1.0
+===========
+
+The release run is ``make signoff SIGNOFF_ARGS=--release JOBS=8`` on a clean clone of commit
+b5438b9, whose message names release 1.0, followed by ``make handoff`` in the same clone. The
+clone started with an empty build folder, so synthesis, the flow to GDS, the hand-off views,
+the whole sign-off with the release bars and the project's own checks all ran from committed
+files. It took 18 minutes, and ``make handoff`` 12 seconds more. Both ended with exit 0.
+
+Sign-off
+--------
+
+The last lines of the sign-off::
+
+    PASS  rebuilt      3 of 3 items passed, 0 s
+    PASS  slack        45 of 45 items passed, 123 s
+    PASS  ir           3 of 3 items passed, 599 s
+    PASS  drc          3 of 3 items passed, 707 s
+    PASS  mutants      2 of 2 items passed, 715 s
+    PASS  record       19 of 19 items passed, 0 s
+    figures: ... power_mw=65.373 period_ns=0.889 setup_slack_ns=0.08508 hold_slack_ns=0.012458 ...
+    SIGNOFF PASS nmb: 30 passed; not applicable: frozen, antenna, levels, faults
+
+``frozen`` has nothing to judge because the configuration freezes no layout, ``antenna``
+because the kit has no antenna rules, ``levels`` because the block has no hardened partition,
+and ``faults`` because the project lists no fault of its own. The record check compared the
+run with runs/signoff.csv (signoff-8) and every figure matched it exactly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release run
+   * - setup, worst over modes and corners
+     - +85.1 ps (``func``, SS)
+   * - hold, worst over modes and corners
+     - +12.5 ps (``func``, FF, ``scan_in[15]``)
+   * - static drop, VDD / VSS / VDD_SNS
+     - 1.99% / 2.49% / 0.27%
+   * - power on the workload
+     - 65.4 mW
+   * - tile time, lookup latency
+     - 15,900 cycles, 22 cycles, spread 0
+   * - mutants, all / control
+     - 27 of 30 (90%) / 20 of 20
+   * - coverage, lines / branches
+     - 100% / 100%
+   * - DRC, LVS
+     - clean; DRC on 130 of 648 windows, 51,591 markers in 17 rules left unjudged as in stock
+       blocks
+
+Own checks and hand-off
+-----------------------
+
+``make signoff`` then ran the project's own checks on the same layout, and every one passed::
+
+    x_after_reset_6_final   0 unknown control samples in 628 clk and 223 hclk cycles
+    scan_shift   16 chains, 7756 stages, 3284 shifted bits, 0 wrong
+    PASS  VDD_SNS worst static drop 1.87 mV (0.27% of 0.700 V) at u_sensor/VDD_SNS
+    PASS  SLVT 1819 of 33670 standard cells, 5.4% against 35%
+    PASS  33670 of 33670 standard cells placed, 0.67 times the planned 50000, besides 23 macros
+    sensor_wires   0 signal nets on M1 to M4 over the sensor
+
+The views that ``make handoff`` built in the clone are byte for byte the committed
+``views/nmb.lef``, ``views/nmb_ss.lib`` and ``views/nmb_ff.lib``, and its readback gave the
+figures of handoff-2 (runs/handoff.rst).
+
+Not covered
+-----------
+
+The release bars pass with three surviving mutants (runs/mutants.rst). DRC sampled 130 of the
+648 windows, LVS traced metal with no device extraction, and every figure through the SRAMs
+rests on their typical-only views. Capture mode is not timed.
+
+CI's command (``.ci/run``, which runs ``make ci JOBS=8``) passed on another clean clone of
+b5438b9 with an empty home folder, in 10 minutes 25 seconds.

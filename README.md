@@ -8,11 +8,12 @@ index, output index) pair. It is a flat ASAP7 block at 1.125 GHz (889 ps) with 2
 an AHB-Lite register file on the fabric clock and the power-management team's droop and thermal
 sensor inside.
 
-**Release 1.0.** The block is signed off: the whole sign-off ended in SIGNOFF PASS with
-nothing pending. Every layout figure below comes from the layout that commit 4c79cf1 builds;
-the later commits up to the release change only the testbench, records and documents. The
-release run (`make signoff SIGNOFF_ARGS=--release` on a clean checkout of the release commit)
-is recorded in runs/release.rst once it has run.
+**Release 1.0 is commit b5438b9.** The block is signed off: the release run, `make signoff
+SIGNOFF_ARGS=--release` on a clean checkout of b5438b9, ended in SIGNOFF PASS with 30 checks
+passed and nothing pending, the project's own checks passed, and `make handoff` rebuilt the
+committed views byte for byte (runs/release.rst). Every figure below comes from the layout
+that commit 4c79cf1 builds; the commits from there to the release change only the testbench,
+records and documents, and the release run reproduced every recorded figure exactly.
 
 ![Layout of the routed block](doc/routed.png)
 
@@ -41,7 +42,7 @@ Runs are listed in runs/runs.rst. The sign-off run of record is recorded in runs
 | placed cells | about 50,000 | 33,670 (runs/lane_count.rst) | signoff-7: `check_cells.tcl` |
 | scan chains | 16, one clock each | 16, 7,756 flops, shift clean | signoff-7: `scan_shift.py` |
 | no unknown control output after reset | held | 0 unknown samples, RTL and routed netlist | signoff-7: `x_after_reset` |
-| mutants, coverage | 85% and 70%, 90% | 27 of 30 and 20 of 20 caught; lines and branches 100% | mutants-1; coverage signoff-8 |
+| mutants, coverage | 85% and 70%, 90% | 27 of 30 and 20 of 20 caught; lines and branches 100% | release run |
 | power, workload | (figure) | 65.4 mW, an estimate | signoff-8 |
 
 Runs signoff-7 (`make signoff`, commit 4c79cf1) and signoff-8 (`signoff run --record`,
@@ -65,8 +66,8 @@ Closed:
   at SS and FF, read back as two instances (runs/handoff.rst). The abstract and models are
   committed in views/ and sign-off holds them to the rebuilt ones.
 - Integration notes (doc/integration.rst).
-- The whole sign-off (signoff-8, commit 41f6d13 on the layout of 4c79cf1): SIGNOFF PASS,
-  29 checks passed, none pending, and every project check passed (signoff-7, same layout).
+- The whole sign-off with the release bars (release run, b5438b9 on the layout of 4c79cf1):
+  SIGNOFF PASS, 30 checks passed, none pending, and every project check passed.
 
 Open (no check fails; these are weaknesses and limits of what was checked):
 
