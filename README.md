@@ -22,34 +22,34 @@ standard-cell rows dark with the M8 and M9 straps drawn over them).
 
 ## Targets and results
 
-Runs are listed in runs/runs.rst. The sign-off run of record is recorded in runs/signoff.csv.
+Runs are listed in runs/runs.rst. The sign-off figures of record are in runs/signoff.csv.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| tile time, full 2,048-voxel tile | 16,500 cycles | 15,900 cycles | signoff-8, bench `+test=workload` |
-| lookup latency, fixed | at most 23 cycles, spread 0 | 22 cycles for every lookup, spread 0 | signoff-8, all bench runs |
-| setup at 889 ps, SS with OCV, both modes | slack not negative | +85.1 ps | signoff-8 |
-| hold at SS and FF, both modes | slack not negative | +12.5 ps | signoff-8 |
+| tile time, full 2,048-voxel tile | 16,500 cycles | 15,900 cycles | release run, bench `+test=workload` |
+| lookup latency, fixed | at most 23 cycles, spread 0 | 22 cycles for every lookup, spread 0 | release run, all bench runs |
+| setup at 889 ps, SS with OCV, both modes | slack not negative | +85.1 ps | release run |
+| hold at SS and FF, both modes | slack not negative | +12.5 ps | release run |
 | sensor interface, SS and FF, both modes | slack not negative | setup +480.8 ps, hold +30.5 ps | `make timing-corners`, 4c79cf1 |
-| DRC, LVS with VDD, VSS and VDD_SNS | clean | clean (DRC on 130 of 648 windows) | signoff-8 |
-| static IR drop, VDD | 3% | 1.99% (13.9 mV) | signoff-8 |
-| static IR drop, VSS | 3% | 2.49% (17.4 mV) | signoff-8 |
-| static IR drop, VDD_SNS | 2% | 0.27% (1.87 mV) | signoff-8, `check_power.py` |
-| VDD_SNS reaches only the sensor | held | held | signoff-7: `check_power.py`, `check_floorplan.tcl` |
-| sensor in the middle third, halo, no signal on M1 to M4 over it | held | held | signoff-7: `check_floorplan.tcl`, `check_wires.py` |
-| starting utilization, outline 2:1 | 53%, 2:1 | 53.00%; die 352.08 x 176.04 um (61,980 um2) | signoff-7: `check_cells.tcl`; signoff-8 goal |
-| SLVT share | at most 35% of cells | 5.4% | signoff-7: `check_cells.tcl` |
-| placed cells | about 50,000 | 33,670 (runs/lane_count.rst) | signoff-7: `check_cells.tcl` |
-| scan chains | 16, one clock each | 16, 7,756 flops, shift clean | signoff-7: `scan_shift.py` |
-| no unknown control output after reset | held | 0 unknown samples, RTL and routed netlist | signoff-7: `x_after_reset` |
+| DRC, LVS with VDD, VSS and VDD_SNS | clean | clean (DRC on 130 of 648 windows) | release run |
+| static IR drop, VDD | 3% | 1.99% (13.9 mV) | release run |
+| static IR drop, VSS | 3% | 2.49% (17.4 mV) | release run |
+| static IR drop, VDD_SNS | 2% | 0.27% (1.87 mV) | release run, `check_power.py` |
+| VDD_SNS reaches only the sensor | held | held | release run: `check_power.py`, `check_floorplan.tcl` |
+| sensor in the middle third, halo, no signal on M1 to M4 over it | held | held | release run: `check_floorplan.tcl`, `check_wires.py` |
+| starting utilization, outline 2:1 | 53%, 2:1 | 53.00%; die 352.08 x 176.04 um (61,980 um2) | release run: `check_cells.tcl` and sign-off goal |
+| SLVT share | at most 35% of cells | 5.4% | release run: `check_cells.tcl` |
+| placed cells | about 50,000 | 33,670 (runs/lane_count.rst) | release run: `check_cells.tcl` |
+| scan chains | 16, one clock each | 16, 7,756 flops, shift clean | release run: `scan_shift.py` |
+| no unknown control output after reset | held | 0 unknown samples, RTL and routed netlist | release run: `x_after_reset` |
 | mutants, coverage | 85% and 70%, 90% | 27 of 30 and 20 of 20 caught; lines and branches 100% | release run |
-| power, workload | (figure) | 65.4 mW, an estimate | signoff-8 |
+| power, workload | (figure) | 65.4 mW, an estimate | release run |
 
-Runs signoff-7 (`make signoff`, commit 4c79cf1) and signoff-8 (`signoff run --record`,
-commit 41f6d13) are whole sign-off runs on the same layout. signoff-7 failed only its record
-check, because runs/signoff.csv still held an older layout's figures, and signoff-8 recorded
-the new ones. The project's own checks ran in signoff-7. Figures that rest on the SRAMs' typical-only views (every path through a macro, macro
-power and IR drop) are estimates.
+The release run is `make signoff SIGNOFF_ARGS=--release` on a clean checkout of b5438b9
+(runs/release.rst). It ran the whole sign-off and then the project's own checks on the same
+layout, and its figures equal those recorded from signoff-8 in runs/signoff.csv. Figures that
+rest on the SRAMs' typical-only views (every path through a macro, macro power and IR drop)
+are estimates.
 
 ## Status
 
