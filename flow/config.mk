@@ -51,8 +51,8 @@ export MACRO_ROWS_HALO_Y     = 2
 export SENSOR_HALO           = 3
 
 # The grid generator drops the second of two 1.6 um straps that stand 2 um or less apart, so M9
-# pairs keep at least 8 um between centres. At 8 um every channel gets two pairs, and no row end
-# lies more than 6.5 um of rail from its own net's stack.
+# pairs keep at least 8 um between centres. At 8 um every channel gets two pairs, and no point of
+# a rail lies more than 8 um from a stack of its own net.
 export POWER_STRAP_WIDTH     = 1.6
 export POWER_STRAP_SPACING   = 2.4
 export POWER_M8_PITCH        = 20

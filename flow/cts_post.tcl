@@ -1,6 +1,6 @@
 # TREE HOOK
-# Where flow/cts_pre.tcl ran before the builder, its second half runs here, before the constraints
-# count port budgets from the tree: trunk rule, SRAM clock gates taken off the tree hung back on it.
+# Where flow/cts_pre.tcl ran before the builder, its second half gives the trunk nets their rule
+# here, before the constraints count port budgets from the tree.
 if {[info commands ::nmb_cts::after_tree] ne ""} {
   ::nmb_cts::after_tree
 }

@@ -117,18 +117,6 @@ namespace eval nmb_cts {
     }
   }
 
-  # Each placed gate's macro clock arrival against the mean of its registers (a report).
-  proc report_offsets {} {
-    if {![info exists ::nmb_cts::placed]} return
-    dict for {gate info} $::nmb_cts::placed {
-      set macro [lindex $info 0]
-      set talk [talkers $macro]
-      set at_macro [arrival [get_pins -quiet "$macro/clk"]]
-      set mean [mean_arrival $talk]
-      puts [format "nmb_cts: %s macro at %.1f ps, its registers %.1f, %+.1f" [string map {\\ {}} $macro] $at_macro $mean [expr {$at_macro - $mean}]]
-    }
-  }
-
   proc prepare {} {
     set gates [find_sram_gates]
     if {![dict size $gates]} {
@@ -170,46 +158,8 @@ namespace eval nmb_cts {
 
     if {[dict size $gates]} {
       place_gates $gates
-      set ::nmb_cts::placed $gates
     }
   }
-
-  # AFTER THE BUILDER
-  # The late arrival of the clock's rising edge at a pin (an STA pin), at the slow scene where there
-  # are several; empty where none arrives.
-  proc arrival {pin} {
-    if {$pin eq ""} { return "" }
-    set scene {}
-    foreach s [sta::scenes] {
-      if {[catch {$s name} name]} { set name $s }
-      if {$name eq "slow"} { set scene [list -scene slow] }
-    }
-    with_output_to_variable text [list report_arrival {*}$scene $pin]
-    foreach line [split $text \n] {
-      if {[regexp {^\s*\((\S+) \^\) r (\S+):(\S+) f} $line -> clock early late] && $late ne "---"} {
-        set rise [sta::time_sta_ui [lindex [[lindex [get_clocks $clock] 0] waveform] 0]]
-        return [expr {$late - $rise}]
-      }
-    }
-    return ""
-  }
-
-  proc iterm_pin {iterm} {
-    return [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-  }
-
-  # Mean arrival over {name pin} pairs, leaving out pins that no edge reaches.
-  proc mean_arrival {pins} {
-    set times {}
-    dict for {name pin} $pins {
-      set t [arrival $pin]
-      if {$t ne ""} { lappend times $t }
-    }
-    if {![llength $times]} { error "nmb_cts: no clock arrival at any of [dict size $pins] registers" }
-    return [mean $times]
-  }
-
-  proc mean {values} { return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}] }
 
   proc center {iterm} {
     set box [$iterm getBBox]
@@ -226,87 +176,28 @@ namespace eval nmb_cts {
     return $kinds($name)
   }
 
-  # The tree below a clock net, walked through buffers and inverters: {net {level driver loads regs}},
-  # with loads the input pins on the net and regs the instances that end the tree below it.
+  # Every net of the tree below a clock net, walked through buffers and inverters.
   proc tree_nets {root} {
     set nets {}
-    set queue [list [list $root 0]]
-    set order {}
+    set queue [list $root]
     while {[llength $queue]} {
-      set queue [lassign $queue item]
-      lassign $item net level
+      set queue [lassign $queue net]
       if {[dict exists $nets [$net getName]]} continue
-      set driver ""
-      set loads {}
+      dict set nets [$net getName] $net
       foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { set driver $iterm; continue }
-        lappend loads $iterm
         set inst [$iterm getInst]
-        if {[is_tree_cell $inst]} {
-          foreach out [$inst getITerms] {
-            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend queue [list [$out getNet] [expr {$level + 1}]] }
-          }
+        if {[$iterm isOutputSignal] || ![is_tree_cell $inst]} continue
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend queue [$out getNet] }
         }
       }
-      dict set nets [$net getName] [list $level $driver $loads {}]
-      lappend order [$net getName]
-    }
-    foreach name [lreverse $order] {
-      lassign [dict get $nets $name] level driver loads
-      set regs {}
-      foreach iterm $loads {
-        set inst [$iterm getInst]
-        set below ""
-        if {[is_tree_cell $inst]} {
-          foreach out [$inst getITerms] {
-            if {[$out isOutputSignal] && [$out getNet] ne "NULL" && [dict exists $nets [[$out getNet] getName]]} {
-              set below [[$out getNet] getName]
-            }
-          }
-        }
-        if {$below ne ""} {
-          lappend regs {*}[lindex [dict get $nets $below] 3]
-        } else {
-          lappend regs [string map {\\ {}} [$inst getName]]
-        }
-      }
-      dict set nets $name [list $level $driver $loads $regs]
     }
     return $nets
   }
 
-  # The register clock pins that talk to a macro: registers whose outputs reach its inputs, and those
-  # its outputs reach; in a lane only the lane's own. {instance_name pin}
-  proc talkers {macro} {
-    set prefix ""
-    regexp {^(g_lane\\?\[\d+\\?\]\.)} $macro -> prefix
-    set prefix [string map {\\ {}} $prefix]
-    set cell [get_cells $macro]
-    set ins {}
-    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
-      if {[get_name $pin] eq "clk"} continue
-      lappend ins $pin
-    }
-    set outs [get_pins -of_objects $cell -filter "direction == output"]
-    set found {}
-    foreach other [concat [get_fanin -to $ins -startpoints_only -only_cells -flat] \
-                          [get_fanout -from $outs -endpoints_only -only_cells -flat]] {
-      set full [get_full_name $other]
-      if {$prefix ne "" && [string first $prefix $full] != 0} continue
-      if {![catch {get_property $other is_macro} is_macro] && $is_macro} continue
-      foreach pin [get_pins -of_objects $other] {
-        if {[get_property $pin is_register_clock]} { dict set found $full $pin }
-      }
-    }
-    return $found
-  }
-
-  # After the builder: trunk nets get their rule, and each macro's clock arrival is reported against
-  # its registers.
+  # AFTER THE BUILDER
   proc after_tree {} {
-    estimate_parasitics -placement
     assign_trunk_rule
-    report_offsets
   }
 
   # Trunk nets: tree nets that drive no register or macro. They get the double rule on M5 to M7.
@@ -322,11 +213,15 @@ namespace eval nmb_cts {
       }
     }
     set count 0
-    dict for {name info} $nets {
-      lassign $info level driver loads
-      if {$driver eq ""} continue
-      set trunk 1
-      foreach iterm [[$block findNet $name] getITerms] {
+    dict for {name net} $nets {
+      set trunk 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set trunk 1
+          break
+        }
+      }
+      foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} continue
         set inst [$iterm getInst]
         if {[[$inst getMaster] isBlock] || ![is_tree_cell $inst] && [[$inst getMaster] findMTerm GCLK] eq "NULL"} { set trunk 0; break }

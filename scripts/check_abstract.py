@@ -4,6 +4,8 @@ import re
 import sys
 from pathlib import Path
 
+from results import finish, report, stop
+
 ROOT = Path(__file__).resolve().parent.parent
 MACRO = "nmb"
 SUPPLIES = {"VDD": "POWER", "VSS": "GROUND", "VDD_SNS": "POWER"}
@@ -11,25 +13,6 @@ SUPPLY_LAYER = "M9"
 BLOCKED_LAYERS = [f"M{number}" for number in range(1, 9)]
 DIRECTIONS = {"in": "INPUT", "out": "OUTPUT", "inout": "INOUT"}
 EDGES = {"west", "east", "north", "south"}
-
-results = []
-
-
-def report(passed, what, figure):
-    print(f"{'PASS' if passed else 'FAIL'}  {what}")
-    results.append((passed, figure))
-
-
-def finish():
-    for _, figure in results:
-        print(figure)
-    sys.exit(0 if results and all(passed for passed, _ in results) else 1)
-
-
-def stop(what, figure):
-    report(False, what, figure)
-    finish()
-
 
 def read(path, what):
     path = Path(path)

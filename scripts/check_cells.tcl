@@ -5,30 +5,7 @@ set cell_range {25000 100000}
 set start_utilization 0.53
 set utilization_margin 0.01
 
-set failures 0
-set figures {}
-
-proc result {passed what figure} {
-  if {$passed} {
-    puts "PASS  $what"
-  } else {
-    puts "FAIL  $what"
-    incr ::failures
-  }
-  lappend ::figures $figure
-}
-
-proc finish {} {
-  foreach figure $::figures {
-    puts $figure
-  }
-  exit [expr {$::failures > 0 || [llength $::figures] == 0 ? 1 : 0}]
-}
-
-proc stop {what figure} {
-  result 0 $what $figure
-  finish
-}
+source [file join [file dirname [file normalize [info script]]] results.tcl]
 
 # INPUTS
 foreach name {CELLS_DEF OUTLINE_REPORT} {

@@ -8,6 +8,8 @@ import sys
 import tomllib
 from pathlib import Path
 
+from results import finish, report, stop
+
 ROOT = Path(__file__).resolve().parent.parent
 PLATFORM = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7"
 TYPICAL_LIBERTY = PLATFORM / "lib" / "NLDM" / "asap7sc7p5t_SIMPLE_RVT_TT_nldm_211120.lib.gz"
@@ -15,28 +17,9 @@ SENSOR = "u_sensor"
 NET = "VDD_SNS"
 DROP_LIMIT_PCT = 2.0
 
-results = []
-
-
-def report(passed, what, figure):
-    print(f"{'PASS' if passed else 'FAIL'}  {what}")
-    results.append((passed, figure))
-
-
-def finish():
-    for _, figure in results:
-        print(figure)
-    sys.exit(0 if results and all(passed for passed, _ in results) else 1)
-
-
 def shown(path):
     path = Path(path).absolute()
     return path.relative_to(ROOT) if path.is_relative_to(ROOT) else path
-
-
-def stop(what, figure):
-    report(False, what, figure)
-    finish()
 
 
 # INPUTS

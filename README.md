@@ -13,7 +13,10 @@ SIGNOFF_ARGS=--release` on a clean checkout of b5438b9, ended in SIGNOFF PASS wi
 passed and nothing pending, the project's own checks passed, and `make handoff` rebuilt the
 committed views byte for byte (runs/release.rst). Every figure below comes from the layout
 that commit 4c79cf1 builds; the commits from there to the release change only the testbench,
-records and documents, and the release run reproduced every recorded figure exactly.
+records and documents, and the release run reproduced every recorded figure exactly. After the
+release, the clock hook lost its report code and the project's checks took a shared result
+module; the flow then rebuilt a final DEF byte for byte equal to the released one, and the
+checks gave the same results.
 
 ![Layout of the routed block](doc/routed.png)
 
