@@ -3,19 +3,22 @@ SHELL := /bin/bash
 
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG = signoff/nmb.toml
+ECO_CONFIG     = signoff/nmb_eco1.toml
 JOBS ?= 4
 
 include tools/tools.mk
 include flow/flow.mk
 include tools/checks.mk
 include flow/handoff.mk
+include flow/eco.mk
 
-.PHONY: help ci bench mutants coverage early signoff check-wires ir-breakdown timing-corners clean
+.PHONY: help ci bench mutants coverage bench-eco mutants-eco coverage-eco early signoff check-wires ir-breakdown timing-corners clean
 
 help:
 	@echo "make ci        what CI runs: bench, coverage, mutants, flow to placement, checks"
 	@echo "make bench     sign-off lock, design and bench checks on the RTL"
 	@echo "make mutants   sign-off mutant check"
+	@echo "make bench-eco, mutants-eco, coverage-eco  the same on the patched RTL of ECO 1"
 	@echo "make coverage  sign-off coverage check"
 	@echo "make synth     synthesis (build/synth/nmb.v)"
 	@echo "make equiv     netlist against RTL"
@@ -34,6 +37,16 @@ mutants:
 
 coverage:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only coverage --out build/signoff/coverage -j $(JOBS)
+
+# FUNCTION OF THE ECO
+bench-eco: eco-sources
+	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench --out build/signoff/bench-eco -j $(JOBS)
+
+mutants-eco: eco-sources
+	$(SIGNOFF) run $(ECO_CONFIG) --only mutants --out build/signoff/mutants-eco -j $(JOBS)
+
+coverage-eco: eco-sources
+	$(SIGNOFF) run $(ECO_CONFIG) --only coverage --out build/signoff/coverage-eco -j $(JOBS)
 
 # LAYOUT CHECKS
 early: $(PLACED_DEF)

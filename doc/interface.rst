@@ -201,8 +201,8 @@ right after a write to the same register returns the new value. While
    * - 0x000
      - ID
      - R
-     - 0x4E4D4214
-     - [31:8] 0x4E4D42, [7:4] version 1, [3:0] LANES
+     - 0x4E4D4224
+     - [31:8] 0x4E4D42, [7:4] version (2; 1 in release 1.0), [3:0] LANES
    * - 0x004
      - CONTROL
      - RW
@@ -249,6 +249,12 @@ right after a write to the same register returns the new value. While
      - R
      - 0
      - [11:0] kept codes N of the last completed tile
+   * - 0x038
+     - DROOP_PEAK
+     - R, write clears
+     - 0x0
+     - [5:0] highest droop code, [15:8] temperature code taken with it
+       (from release 1.1)
 
 Fields:
 
@@ -261,9 +267,13 @@ Fields:
 - ERRORS reads the synchronized sticky levels. Writing 1 to a bit clears it
   once (specification, section Error clears); writing 0 does nothing.
 - Counters are 32 bits and wrap.
-- STATUS[2:3], SENSOR_READOUT, the counters and TILE_VOXELS come from the
-  snapshot and read as reset values while the core is in reset or not yet
-  configured.
+- DROOP_PEAK holds the highest droop code that the sensor reported while it was
+  enabled, since the core reset or the last clear, and the temperature code
+  reported in the same cycle (specification, section Droop peak). A word write
+  to DROOP_PEAK clears it, whatever the data.
+- STATUS[2:3], SENSOR_READOUT, the counters, TILE_VOXELS and DROOP_PEAK come
+  from the snapshot and read as reset values while the core is in reset or not
+  yet configured.
 
 Where requests meet
 -------------------
@@ -323,6 +333,21 @@ Where requests meet
    * - error clear written in the cycles before ``ahb_hresetn``
      - the order is free: the clear acts if its transfer was captured before the
        reset, and is dropped otherwise
+   * - a droop code equal to the peak
+     - the peak and its temperature code stay as they are
+   * - droop codes while the sensor is disabled
+     - ignored; the peak holds its value
+   * - DROOP_PEAK clear and a new peak in one cycle
+     - the new code is kept as the first peak after the clear
+   * - DROOP_PEAK clear while the sensor is disabled
+     - the peak reads 0 until an enabled code above 0 arrives
+   * - DROOP_PEAK clear and an error clear written close together
+     - both go in one clear transfer, or in two back to back; each acts once
+   * - ``rst_n`` with a DROOP_PEAK clear open
+     - the peak is reset; the clear closes without acting
+   * - ``ahb_hresetn`` with a DROOP_PEAK clear pending
+     - the clear is dropped; the core keeps its peak, which reads 0 until the
+       first snapshot after the reset, like the other snapshot fields
    * - both resets together
      - each side as above; the core is configured with the reset values, so
        ``in_ready`` stays low until software sets CONTROL.enable

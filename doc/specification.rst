@@ -379,11 +379,13 @@ pending set as the transfer register takes them, so a bit written again while
 the transfer is open is pending once more and goes with the next transfer. The core applies a received clear once, in
 one cycle. An error set in that same cycle stays set (set wins). A clear is
 never sent again after either reset; ``ahb_hresetn`` drops the pending bits.
+From release 1.1 the transfer has a third bit, set by any word write to
+DROOP_PEAK, which clears the droop peak in the same way (section Droop peak).
 
 Status and counters
 ~~~~~~~~~~~~~~~~~~~
 
-Status, sensor readout and counters cross to ``hclk`` as snapshots. The register
+Status, sensor readout, counters and the droop peak cross to ``hclk`` as snapshots. The register
 file requests a snapshot continuously; the core loads a snapshot register (no
 reset) from its live values when it sees the synchronized request with its
 acknowledge low, and the register file copies it when it sees the acknowledge.
@@ -405,6 +407,37 @@ The sensor draws 0.3 mW from its own supply ``VDD_SNS``.
 
 The sensor model used in simulation raises ``alarm`` at an edge when it is
 enabled and the droop level driven by the testbench is above the threshold.
+
+Droop peak
+~~~~~~~~~~
+
+From release 1.1 the core keeps the highest droop code that the sensor reported
+while it was enabled, with the temperature code reported in the same cycle, for
+register DROOP_PEAK. The sensor drives the codes of edge e under the enable that
+it took at edge e, and the core registers them at e+1. The core delays its own
+sensor enable by two edges to match, so a code *counts* when the enable at the
+sensor's pin was high at edge e. At edge e+2 the peak takes the code and its
+temperature code if the code counts and is above the peak. An equal or lower
+code, or one that does not count, leaves the peak as it is. A code that the
+sensor drives from edge e therefore first reads in the peak register from edge
+e+2.
+
+The core reset sets the peak and its temperature code to 0. A clear is written
+to DROOP_PEAK and crosses to the core with the error clears (section Error
+clears, bit 2 of the same transfer). The core applies it once, at one edge, and
+at that edge the peak restarts from the code being compared then: it takes that
+code and its temperature code if the code counts, and 0 otherwise. A new peak
+that arrives with the clear is therefore kept, and one that arrives at the edge
+before is lost. While the sensor is disabled the peak holds, and a clear sets it
+to 0.
+
+The edge at which a clear acts follows from the crossing. The register file
+raises the clear request at the ``hclk`` edge after the one that ends the
+write's data phase, unless a clear transfer is still open. The first ``clk``
+edge after the request rises takes it into the synchronizer, the second passes
+it on, the third registers the one-cycle clear, and the fourth applies it to
+the peak. In simulation, where no ``clk`` edge meets an ``hclk`` edge, this is
+exact.
 
 Lane count
 ----------
