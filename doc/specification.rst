@@ -456,6 +456,54 @@ scan flop that replaces it, and 26,781.1 um2 of macros give a core of 343.44 x 1
 die of 352.08 x 176.04 um (61,980 um2). From here an RTL change needs a reason from a report,
 a review or a failing test, named in its commit.
 
+ECO 1 (release 1.1)
+-------------------
+
+Release 1.1 adds the droop peak (section Droop peak) and reads ID version 2. It is made as an
+ECO on the routed database of release 1.0, so that the placement, the clock tree and the
+routing of 1.0 stay as they are. The frozen RTL, testbench and flow are unchanged and still
+rebuild the 1.0 database. The change is a patch in eco/ that is applied to copies, and the
+ECO is a scripted stage on the 1.0 final database:
+
+- synthesis of the patched RTL with the frozen script and settings;
+- the endpoints (register and macro inputs, output ports) whose logic differs or is new are
+  found by comparing the two netlists, and their fan-in cones are copied from the patched
+  netlist into the database, reusing the nets of existing gates that already compute a cone's
+  function, after which logic that drives nothing is removed;
+- the new registers become scan flops, join the nearest leaf of their clock tree and a scan
+  chain next to the nearest chained register of their clock;
+- the new cells are placed with every other cell locked, the new and changed nets are routed
+  incrementally, timing is repaired on the extracted wires, and fill and the GDS follow as
+  for 1.0.
+
+The ECO has its own sign-off configuration with the same limits, a table of what must stay
+frozen, and its own bounds on the size of the change, set at twice the estimate below.
+
+Estimate, made from the comparison of the two netlists before the ECO was run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - estimate
+     - derivation
+   * - new registers
+     - 47
+     - peak 14, its enable delay 2, clear pulse 1, snapshot 14, copy 14, pending and
+       transfer bit 2
+   * - changed endpoints
+     - 17
+     - ``ahb_hrdata`` bits 0 to 5 and 8 to 15, the clear request and two clear transfer bits
+   * - cells added
+     - 260
+     - 47 registers and 183 gates of the cones (260 cone gates, 75 outputs taken from
+       existing gates), about 30 buffers for new long paths and hold
+   * - nets rerouted
+     - 400
+     - about 230 new nets, about 100 existing nets that gain or lose pins (cone sources,
+       clock leaves, scan enables, the chain and the swept cells' inputs) and about 70
+       neighbours that the router moves
+
 Floorplan and clocking
 ----------------------
 
