@@ -71,8 +71,8 @@ foreach inst [$block getInsts] {
 set pins_before [route_repair_net_pins $block]
 
 global_route -start_incremental
-repair_timing -setup -setup_margin $::env(ROUTE_REPAIR_SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(ROUTE_REPAIR_HOLD_MARGIN)
+repair_timing -setup -setup_margin $::env(ROUTE_REPAIR_SETUP_MARGIN) {*}[env_var_or_empty ROUTE_REPAIR_SETUP_ARGS]
+repair_timing -hold -hold_margin $::env(ROUTE_REPAIR_HOLD_MARGIN) {*}[env_var_or_empty ROUTE_REPAIR_HOLD_ARGS]
 
 set changed {}
 set unchanged {}

@@ -4,8 +4,53 @@ patience = 3
 
 [files]
 synth = "build/eco1/synth/nmb.v"
-def = "build/eco1/results/final.def"
-gds = "build/eco1/results/6_final.gds"
+def = "build/eco1/flow/results/asap7/nmb/base/final.def"
+gds = "build/eco1/flow/results/asap7/nmb/base/6_final.gds"
+
+# ECO
+# The layout of release 1.0 is the start. Its ports, pins, outline, placement and clock tree stay.
+[frozen]
+start = "build/flow/results/asap7/nmb/base/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+# The 47 new registers join the clock tree's leaves. The 61 removed gates drove only the old logic
+# of the changed endpoints (clear request and transfer, ahb_hrdata bits 0 to 5 and 8 to 15), and
+# nothing after the patch; the ECO's report (eco_patch.rpt) lists them.
+except = [
+  "u_control.droop_peak[0]$_SDFFE_PP0P_", "u_control.droop_peak[1]$_SDFFE_PP0P_", "u_control.droop_peak[2]$_SDFFE_PP0P_",
+  "u_control.droop_peak[3]$_SDFFE_PP0P_", "u_control.droop_peak[4]$_SDFFE_PP0P_", "u_control.droop_peak[5]$_SDFFE_PP0P_",
+  "u_control.droop_peak_temp[0]$_SDFFE_PP0P_", "u_control.droop_peak_temp[1]$_SDFFE_PP0P_", "u_control.droop_peak_temp[2]$_SDFFE_PP0P_",
+  "u_control.droop_peak_temp[3]$_SDFFE_PP0P_", "u_control.droop_peak_temp[4]$_SDFFE_PP0P_", "u_control.droop_peak_temp[5]$_SDFFE_PP0P_",
+  "u_control.droop_peak_temp[6]$_SDFFE_PP0P_", "u_control.droop_peak_temp[7]$_SDFFE_PP0P_", "u_control.peak_enable[0]$_SDFF_PP0_",
+  "u_control.peak_enable[1]$_SDFF_PP0_", "u_regs.clear_pending[2]$_SDFF_PP0_", "u_regs.clear_transfer[2]$_DFFE_PP_",
+  "u_regs.peak_clear$_SDFF_PP0_", "u_regs.status_copy[252]$_SDFFE_PP0P_", "u_regs.status_copy[253]$_SDFFE_PP0P_",
+  "u_regs.status_copy[254]$_SDFFE_PP0P_", "u_regs.status_copy[255]$_SDFFE_PP0P_", "u_regs.status_copy[256]$_SDFFE_PP0P_",
+  "u_regs.status_copy[257]$_SDFFE_PP0P_", "u_regs.status_copy[258]$_SDFFE_PP0P_", "u_regs.status_copy[259]$_SDFFE_PP0P_",
+  "u_regs.status_copy[260]$_SDFFE_PP0P_", "u_regs.status_copy[261]$_SDFFE_PP0P_", "u_regs.status_copy[262]$_SDFFE_PP0P_",
+  "u_regs.status_copy[263]$_SDFFE_PP0P_", "u_regs.status_copy[264]$_SDFFE_PP0P_", "u_regs.status_copy[265]$_SDFFE_PP0P_",
+  "u_regs.status_snapshot[252]$_DFFE_PP_", "u_regs.status_snapshot[253]$_DFFE_PP_", "u_regs.status_snapshot[254]$_DFFE_PP_",
+  "u_regs.status_snapshot[255]$_DFFE_PP_", "u_regs.status_snapshot[256]$_DFFE_PP_", "u_regs.status_snapshot[257]$_DFFE_PP_",
+  "u_regs.status_snapshot[258]$_DFFE_PP_", "u_regs.status_snapshot[259]$_DFFE_PP_", "u_regs.status_snapshot[260]$_DFFE_PP_",
+  "u_regs.status_snapshot[261]$_DFFE_PP_", "u_regs.status_snapshot[262]$_DFFE_PP_", "u_regs.status_snapshot[263]$_DFFE_PP_",
+  "u_regs.status_snapshot[264]$_DFFE_PP_", "u_regs.status_snapshot[265]$_DFFE_PP_",
+  "_28853_", "_28860_", "_28865_", "_28867_", "_28876_", "_28877_", "_28879_", "_28880_",
+  "_28881_", "_28882_", "_28883_", "_28884_", "_28886_", "_28887_", "_28888_", "_28889_",
+  "_28891_", "_28893_", "_28894_", "_28896_", "_28897_", "_28899_", "_28901_", "_28902_",
+  "_28903_", "_28905_", "_28906_", "_28907_", "_28908_", "_28909_", "_28919_", "_28920_",
+  "_28921_", "_28922_", "_28923_", "_28925_", "_28926_", "_28927_", "_28928_", "_28932_",
+  "_28933_", "_28937_", "_28938_", "_28940_", "_28941_", "_28942_", "_28943_", "_28944_",
+  "_28945_", "_28946_", "_28947_", "_28949_", "_28950_", "_28951_", "_28953_", "_28954_",
+  "_28955_", "_28956_", "_43812_", "_43814_", "_46503_",
+]
+reason = "new registers of the droop peak and their clock leaves; gates of the replaced cones, swept as dead logic"
+
+# Twice the estimates of the specification, section ECO 1 (release 1.1).
+[[goal]]
+figure = "cells_added"
+max = 520
+
+[[goal]]
+figure = "nets_rerouted"
+max = 800
 
 # MACROS
 [[macro]]
