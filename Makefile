@@ -12,7 +12,7 @@ include tools/checks.mk
 include flow/handoff.mk
 include flow/eco.mk
 
-.PHONY: help ci bench mutants coverage bench-eco mutants-eco coverage-eco early signoff check-wires ir-breakdown timing-corners clean
+.PHONY: help ci bench mutants coverage bench-eco mutants-eco coverage-eco early own-checks signoff check-wires ir-breakdown timing-corners clean
 
 help:
 	@echo "make ci        what CI runs: bench, coverage, mutants, flow to placement, checks"
@@ -75,20 +75,32 @@ ir-breakdown:
 # CI
 ci: bench coverage mutants place check-floorplan check-cells equiv-placed early
 
-# The whole sign-off on the routed design, then the project's own checks on the same layout.
-# SIGNOFF_ARGS=--release applies the release bars.
+# The whole sign-off of release 1.0 and of ECO 1, each followed by the project's own checks on the
+# same layout. SIGNOFF_ARGS=--release applies the release bars.
 # Each step runs even when an earlier one fails, and the target fails if any did.
-FINAL_RESULTS = $(FLOW_RESULTS)
-
-signoff: final-def handoff-views
+signoff: final-def handoff-views eco-final-def eco-handoff-views
 	status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(JOBS) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory x-after-reset X_AFTER_RESET_NETLIST=$(FINAL_RESULTS)/6_final.v || status=1; \
-	$(MAKE) --no-print-directory scan-shift SCAN_SHIFT_LAYOUT=$(FINAL_DEF) || status=1; \
-	$(MAKE) --no-print-directory check-power POWER_DEF=$(FINAL_DEF) || status=1; \
-	$(MAKE) --no-print-directory check-cells CELLS_DEF=$(FINAL_DEF) || status=1; \
-	$(MAKE) --no-print-directory check-floorplan || status=1; \
-	$(MAKE) --no-print-directory check-wires || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(SIGNOFF) run $(ECO_CONFIG) -j $(JOBS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory own-checks OWN_RESULTS=$(ECO_RESULTS) OWN_IR=build/signoff/nmb_eco1/ir \
+	  X_AFTER_RESET_DESIGN=eco/design.json X_AFTER_RESET_LABEL=eco1_ || status=1; \
+	exit $$status
+
+# OWN CHECKS ON ONE LAYOUT
+OWN_RESULTS ?= $(FLOW_RESULTS)
+OWN_IR      ?= build/signoff/nmb/ir
+OWN_PLACED  ?= $(PLACED_DEF)
+
+own-checks: $(OWN_PLACED)
+	status=0; \
+	$(MAKE) --no-print-directory x-after-reset X_AFTER_RESET_NETLIST=$(OWN_RESULTS)/6_final.v || status=1; \
+	$(MAKE) --no-print-directory scan-shift SCAN_SHIFT_LAYOUT=$(OWN_RESULTS)/final.def || status=1; \
+	$(MAKE) --no-print-directory check-power POWER_IR_DIR=$(OWN_IR) POWER_DEF=$(OWN_RESULTS)/final.def || status=1; \
+	$(MAKE) --no-print-directory check-cells CELLS_DEF=$(OWN_RESULTS)/final.def || status=1; \
+	PLACED_DEF=$(OWN_PLACED) FLOW_CONFIG=$(CURDIR)/flow/config.mk \
+	  openroad -exit -no_init $(CURDIR)/scripts/check_floorplan.tcl || status=1; \
+	python3 scripts/check_wires.py $(OWN_RESULTS)/final.def || status=1; \
 	exit $$status
 
 clean:

@@ -137,7 +137,8 @@ foreach register [dict get $eco_plan registers] {
   if { $master eq "NULL" } {
     error "eco: no scan twin $cell for $name"
   }
-  set inst [odb::dbInst_create $block $master $name]
+  # The database keeps the netlist's escaped brackets in names, and a new name must match them.
+  set inst [odb::dbInst_create $block $master [string map {[ \\[ ] \\]} $name]]
   lappend new_insts $inst
   dict set new_registers $name [list $inst [lindex [dict get $register clock] 1]]
 }
@@ -342,7 +343,7 @@ foreach net [$block getNets] {
 }
 dict for {name entry} $new_registers {
   lassign $entry inst clock
-  lassign [dict get $placed_new $name] x y
+  lassign [dict get $placed_new [$inst getName]] x y
   set best ""
   set best_distance inf
   foreach flop [dict get $leaves $clock] {

@@ -1,12 +1,4 @@
 #!/usr/bin/env python3
-"""Functional ECO patch from two synthesized netlists of the same design.
-
-Endpoints (register and macro inputs, output ports) are matched by name, their logic is compared
-by random simulation over the matched sources (register and macro outputs, input ports), and the
-fan-in cones of every endpoint that differs or is new are written as a Tcl plan that
-flow/eco_patch.tcl applies to the routed database. The final equivalence check proves the result.
-"""
-
 import argparse
 import collections
 import gzip
