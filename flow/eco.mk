@@ -28,7 +28,7 @@ ECO_RTL_FILES = $(addprefix $(ECO_SOURCES)/,$(FROZEN_RTL))
 ECO_SYNTH_DIR = $(ECO_DIR)/synth
 ECO_NETLIST   = $(ECO_SYNTH_DIR)/nmb.v
 
-.PHONY: eco-synth eco-plan eco-route eco-finish eco-final-def
+.PHONY: eco-synth eco-plan eco-route eco-finish eco-final-def eco-picture
 
 eco-synth: eco-sources
 	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(ECO_RTL_FILES)"
@@ -89,3 +89,10 @@ $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.v: $(ECO_RESULTS)/6_final.odb 
 
 $(ECO_FINAL_DEF): $(ECO_RESULTS)/6_final.odb
 	ODB_FILE=$< DEF_FILE=$@ $(PNR_EXE) -exit $(FLOW_HOME)/scripts/write_def.tcl
+
+# PICTURE OF THE CHANGE
+eco-picture: $(ECO_WORK)/eco.png
+
+$(ECO_WORK)/eco.png: $(ECO_FINAL_DEF) flow/eco_picture.py
+	ECO_DEF=$< ECO_REPORT=$(ECO_WORK)/eco_patch.rpt PICTURE=$@ PICTURE_ZOOM=$(ECO_WORK)/eco_zoom.png \
+	  klayout -zz -r $(CURDIR)/flow/eco_picture.py

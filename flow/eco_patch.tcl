@@ -478,6 +478,7 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   if { ![dict exists $start_master $name] } {
     incr added
+    puts $report "  added $name [[$inst getMaster] getName]"
   } elseif { [dict get $start_master $name] ne [[$inst getMaster] getName] } {
     incr resized
     puts $report "  resized $name [dict get $start_master $name] [[$inst getMaster] getName]"
