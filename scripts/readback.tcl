@@ -1,17 +1,18 @@
 source [file join [file dirname [file normalize [info script]]] results.tcl]
 
 # INPUTS
-foreach name {HANDOFF_DIR READBACK_DIR TECH_LEF SC_LEF PLACE_SITE} {
+foreach name {HANDOFF_DIR READBACK_DIR READBACK_MODE TECH_LEF SC_LEF PLACE_SITE} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     stop "$name is not set" "readback   no input"
   }
 }
 set views $::env(HANDOFF_DIR)
+set mode $::env(READBACK_MODE)
 set here [file dirname [file normalize [info script]]]
 set corners {ss ff}
-set inputs [list $::env(TECH_LEF) $::env(SC_LEF) $views/nmb.lef $here/readback_top.v $here/readback_top.sdc]
+set inputs [list $::env(TECH_LEF) $::env(SC_LEF) $views/nmb.lef $here/readback_top.v $here/readback_top_$mode.sdc]
 foreach corner $corners {
-  lappend inputs $views/nmb_$corner.lib
+  lappend inputs $views/nmb_${mode}_$corner.lib
 }
 foreach path $inputs {
   if {![file readable $path]} {
@@ -42,15 +43,16 @@ result [expr {[$master getType] eq "BLOCK" && $pin_count > $supply_pins && $supp
 # MODELS
 define_corners {*}$corners
 foreach corner $corners {
-  if {[catch {read_liberty -corner $corner $views/nmb_$corner.lib} message]} {
-    stop "nmb_$corner.lib does not load: $message" "readback   model nmb_$corner does not load"
+  set library nmb_${mode}_$corner
+  if {[catch {read_liberty -corner $corner $views/$library.lib} message]} {
+    stop "$library.lib does not load: $message" "readback   model $library does not load"
   }
-  set cells [get_lib_cells -quiet nmb_$corner/nmb]
+  set cells [get_lib_cells -quiet $library/nmb]
   if {[llength $cells] != 1} {
-    stop "nmb_$corner.lib has no cell nmb in a library nmb_$corner" "readback   model nmb_$corner has no cell"
+    stop "$library.lib has no cell nmb in a library $library" "readback   model $library has no cell"
   }
   set arcs [llength [[lindex $cells 0] timing_arc_sets]]
-  result [expr {$arcs > 0}] "model nmb_$corner loads with $arcs arc sets" "readback_model_$corner   $arcs arc sets"
+  result [expr {$arcs > 0}] "model $library loads with $arcs arc sets" "readback_model_${mode}_$corner   $arcs arc sets"
 }
 
 # PARENT
@@ -81,19 +83,19 @@ lassign $placed first second
 set apart [expr {[$first xMax] <= [$second xMin] && [$second xMax] <= [[$block getDieArea] xMax]}]
 result $apart "u_nmb0 and u_nmb1 placed apart in a [format %.2f $die_width] x [format %.2f $die_height] um die" \
   "readback_floorplan   [format %.2f $die_width] x [format %.2f $die_height] um"
-write_def $::env(READBACK_DIR)/nmb_pair.def
+write_def $::env(READBACK_DIR)/nmb_pair_$mode.def
 
 # TIMING
 # Slack here is not judged. The parent's clock is ideal up to the blocks' pins, while the blocks' budgets
 # count from their trees' mean arrival, so every port figure is off by about one insertion delay.
-read_sdc $here/readback_top.sdc
+read_sdc $here/readback_top_$mode.sdc
 
 set groups [list \
   "inputs to the blocks" [list -from [all_inputs] -to [get_pins {u_nmb0/* u_nmb1/*}]] \
   "blocks to outputs" [list -from [get_pins {u_nmb0/* u_nmb1/*}] -to [all_outputs]] \
   "u_nmb0 to u_nmb1" [list -from [get_pins u_nmb0/scan_out*] -to [get_pins u_nmb1/scan_in*]]]
 
-set report [open $::env(READBACK_DIR)/readback.rpt w]
+set report [open $::env(READBACK_DIR)/readback_$mode.rpt w]
 foreach corner $corners {
   foreach {title selection} $groups {
     foreach delay {max min} {
@@ -110,9 +112,9 @@ foreach corner $corners {
       set check [expr {$delay eq "max" ? "setup" : "hold"}]
       puts $report "$corner $check, $title\n$text"
       if {$worst eq ""} {
-        result 0 "$corner $check, $title: the report holds no path" "readback_$corner   $check $title: no path"
+        result 0 "$mode $corner $check, $title: the report holds no path" "readback_${mode}_$corner   $check $title: no path"
       } else {
-        result 1 "$corner $check, $title: $worst_line" "readback_$corner   $check $title: $worst ps"
+        result 1 "$mode $corner $check, $title: $worst_line" "readback_${mode}_$corner   $check $title: $worst ps"
       }
     }
   }
