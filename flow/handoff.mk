@@ -10,14 +10,15 @@ HANDOFF_MODES    = func shift
 HANDOFF_CORNERS  = ss ff
 HANDOFF_CASES    = $(foreach mode,$(HANDOFF_MODES),$(addprefix $(mode)_,$(HANDOFF_CORNERS)))
 HANDOFF_VIEWS    = $(addprefix $(HANDOFF_DIR)/,nmb.gds nmb.v nmb.lef $(HANDOFF_CORNERS:%=nmb_%.spef) \
-                     nmb_func.sdc nmb_shift.sdc $(HANDOFF_CASES:%=nmb_%.lib))
+                     $(HANDOFF_CASES:%=nmb_%.lib) $(HANDOFF_CASES:%=nmb_%.sdc))
 READBACK_EXE    ?= $(shell command -v openroad)
 
-.PHONY: handoff handoff-views check-abstract readback
+.PHONY: handoff handoff-views check-abstract check-sdc readback
 
-handoff: handoff-views check-abstract readback
+handoff: handoff-views check-abstract check-sdc readback
 handoff-views: $(HANDOFF_VIEWS)
 check-abstract: $(HANDOFF_WORK)/abstract.pass
+check-sdc: $(HANDOFF_CASES:%=$(HANDOFF_WORK)/sdc_%.pass)
 readback: $(HANDOFF_MODES:%=$(HANDOFF_WORK)/readback_%.pass)
 
 # The finish stage writes these together with the final database.
@@ -36,10 +37,6 @@ $(HANDOFF_DIR)/nmb.gds: $(HANDOFF_RESULTS)/6_final.gds
 	cp $< $@
 
 $(HANDOFF_DIR)/nmb.v: $(HANDOFF_RESULTS)/6_final.v
-	mkdir -p $(@D)
-	cp $< $@
-
-$(HANDOFF_DIR)/nmb_func.sdc $(HANDOFF_DIR)/nmb_shift.sdc: $(HANDOFF_DIR)/%.sdc: constraints/%.sdc
 	mkdir -p $(@D)
 	cp $< $@
 
@@ -95,6 +92,37 @@ $(HANDOFF_DIR)/nmb_%_ss.lib: $(HANDOFF_RESULTS)/6_final.odb $(HANDOFF_DIR)/nmb_s
 
 $(HANDOFF_DIR)/nmb_%_ff.lib: $(HANDOFF_RESULTS)/6_final.odb $(HANDOFF_DIR)/nmb_ff.spef $(HANDOFF_WORK)/nmb_%_model.sdc flow/handoff_corner.tcl
 	$(call write_model,$*,ff)
+
+# CONSTRAINTS
+# The hand-off SDCs stand alone, one for each mode and corner. Their port budgets are resolved to
+# figures from the routed tree in a session of their own on the hand-off netlist and parasitics,
+# which also writes the port slacks of the original SDC for the check below.
+# $(call resolve_sdc,MODE,CORNER)
+define resolve_sdc
+HANDOFF_CORNER=$(call library_corner,$(2)) MODE_SDC=$(CURDIR)/constraints/nmb_$(1).sdc \
+  NETLIST_FILE=$(HANDOFF_DIR)/nmb.v SPEF_FILE=$(HANDOFF_DIR)/nmb_$(2).spef \
+  RESOLVED_SDC=$(HANDOFF_WORK)/nmb_$(1)_$(2).sdc SLACKS_FILE=$(HANDOFF_WORK)/slacks_$(1)_$(2).tsv \
+  $(ORFS) run OPENROAD_EXE=$(READBACK_EXE) RUN_SCRIPT=$(CURDIR)/flow/handoff_sdc.tcl LOG_DIR=$(HANDOFF_WORK) \
+  RUN_LOG_NAME_STEM=resolve_$(1)_$(2) > /dev/null || { tail -20 $(HANDOFF_WORK)/resolve_$(1)_$(2).log; exit 1; }
+{ echo '# $(VIEW_HEADER)'; cat $(HANDOFF_WORK)/nmb_$(1)_$(2).sdc; } > $(HANDOFF_DIR)/nmb_$(1)_$(2).sdc
+endef
+
+$(HANDOFF_DIR)/nmb_%_ss.sdc: constraints/nmb_%.sdc $(HANDOFF_DIR)/nmb.v $(HANDOFF_DIR)/nmb_ss.spef \
+                             flow/handoff_sdc.tcl scripts/port_slacks.tcl
+	$(call resolve_sdc,$*,ss)
+
+$(HANDOFF_DIR)/nmb_%_ff.sdc: constraints/nmb_%.sdc $(HANDOFF_DIR)/nmb.v $(HANDOFF_DIR)/nmb_ff.spef \
+                             flow/handoff_sdc.tcl scripts/port_slacks.tcl
+	$(call resolve_sdc,$*,ff)
+
+# Each resolved SDC is read alone in a fresh session and must give the original's port slacks.
+$(HANDOFF_WORK)/sdc_%.pass: $(HANDOFF_DIR)/nmb_%.sdc scripts/check_sdc.tcl scripts/port_slacks.tcl
+	rm -f $@
+	CHECK_SDC=$< CHECK_REFERENCE=$(HANDOFF_WORK)/slacks_$*.tsv CHECK_CORNER=$(call library_corner,$(lastword $(subst _, ,$*))) \
+	  NETLIST_FILE=$(HANDOFF_DIR)/nmb.v SPEF_FILE=$(HANDOFF_DIR)/nmb_$(lastword $(subst _, ,$*)).spef \
+	  $(ORFS) run OPENROAD_EXE=$(READBACK_EXE) RUN_SCRIPT=$(CURDIR)/scripts/check_sdc.tcl LOG_DIR=$(HANDOFF_WORK) \
+	  RUN_LOG_NAME_STEM=check_sdc_$* | grep -E '^(PASS|FAIL|check_sdc)'; test $${PIPESTATUS[0]} -eq 0
+	touch $@
 
 # READBACK
 # The parent's view of two blocks is read in OpenROAD itself, as an integrator without the router

@@ -1,0 +1,89 @@
+source [file join [file dirname [file dirname [file normalize [info script]]]] scripts port_slacks.tcl]
+
+set corner $::env(HANDOFF_CORNER)
+foreach lib $::env([string toupper $corner]_LIB_FILES) {
+  read_liberty $lib
+}
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
+  read_lef $lef
+}
+read_verilog $::env(NETLIST_FILE)
+link_design nmb
+read_spef $::env(SPEF_FILE)
+
+# CONSTRAINTS
+# The budgets measure the routed tree, so the parasitics come first. The SDC's set_load is only
+# counted once they are read again.
+set ::clock_tree_built 1
+read_sdc $::env(MODE_SDC)
+set_propagated_clock [all_clocks]
+read_spef $::env(SPEF_FILE)
+
+# PORT SLACKS
+set stream [open $::env(SLACKS_FILE) w]
+foreach row [port_slacks] {
+  puts $stream [join $row \t]
+}
+close $stream
+
+# REFERENCE REGISTERS
+# read_sdc runs the file at global level, so each budget variable still holds the words that
+# at_mean_arrival gave it.
+set stream [open $::env(MODE_SDC)]
+set lines [split [string trimright [read $stream] \n] \n]
+close $stream
+
+set references {}
+foreach line $lines {
+  if {![regexp {^set (\w+) \[at_mean_arrival (\w+)\]$} [string trim $line] -> name clock]} {
+    continue
+  }
+  set words [set ::$name]
+  if {[llength $words] != 4 || [lindex $words 2] ne "-reference_pin"} {
+    error "$name is '$words', without a reference register"
+  }
+  set pin [get_full_name [lindex $words 3]]
+  with_output_to_variable text [list report_arrival -digits 4 [lindex $words 3]]
+  if {![regexp "\\($clock \\^\\) r (\[0-9.\]+):(\[0-9.\]+)" $text -> early late]} {
+    error "no rising arrival of $clock at $pin in: $text"
+  }
+  dict set references $name [list $clock $pin $early $late]
+}
+if {![dict size $references]} {
+  error "$::env(MODE_SDC) has no budget from at_mean_arrival"
+}
+
+# RESOLVED SDC
+# Input budgets get the reference register's arrival added and output budgets have it taken off,
+# the late arrival for -max and the early one for -min, as the timer counts a reference pin.
+set labels {slow SS fast FF}
+set stream [open $::env(RESOLVED_SDC) w]
+foreach line $lines {
+  set trimmed [string trim $line]
+  if {$trimmed eq "source /opt/signoff/sdc.tcl"} {
+    set mode_sdc [file tail $::env(MODE_SDC)]
+    puts $stream "# The budgets are resolved at [dict get $labels $corner] and count from the clock ports. Each holds the budget of"
+    puts $stream "# $mode_sdc with the routed tree's arrival at a reference register added on an input and"
+    puts $stream "# taken off on an output, late for -max and early for -min (ps):"
+    dict for {name reference} $references {
+      lassign $reference clock pin early late
+      puts $stream [format "#   %-5s %-50s early %8.2f  late %8.2f" $clock $pin $early $late]
+    }
+    puts $stream "# The figures hold the tree's delay, so the clocks must be propagated."
+    puts $stream "set_propagated_clock \[all_clocks\]"
+  } elseif {[regexp {^set (\w+) \[at_mean_arrival} $trimmed -> name] && [dict exists $references $name]} {
+    continue
+  } elseif {[regexp {^(set_input_delay|set_output_delay) \{\*\}\$(\w+) -(max|min) ([0-9.]+) (.+)$} $trimmed \
+               -> command name side budget ports] && [dict exists $references $name]} {
+    lassign [dict get $references $name] clock pin early late
+    set arrival [expr {$side eq "max" ? $late : $early}]
+    set figure [expr {$command eq "set_input_delay" ? $budget + $arrival : $budget - $arrival}]
+    puts $stream "$command -clock $clock -$side [format %.2f $figure] $ports"
+  } elseif {[regexp {^source |at_mean_arrival|\{\*\}\$} $trimmed]} {
+    error "not resolved: $line"
+  } else {
+    puts $stream $line
+  }
+}
+close $stream
