@@ -33,15 +33,19 @@ sources.VSS = [["M9", 39.535, 13.020], ["M9", 90.398, 13.020], ["M9", 139.028, 1
 sources.VDD_SNS = [["M9", 180.960, 88.176]]
 
 # HAND-OFF VIEWS
-# Written by make handoff from the routed layout; every run holds the committed copies to the
-# ones just built.
+# Written by make handoff from the routed layout; every run holds the committed views of release
+# 1.0 to the ones just built.
 [[rebuilt]]
-committed = "views/nmb.lef"
+committed = "views/1.0/nmb.lef"
 built = "build/handoff/nmb.lef"
 
 [[rebuilt]]
-committed = "views/nmb_*.lib"
+committed = "views/1.0/nmb_*.lib"
 built = "build/handoff/nmb_*.lib"
+
+[[rebuilt]]
+committed = "views/1.0/nmb_*.sdc"
+built = "build/handoff/nmb_*.sdc"
 
 # MODES
 [[mode]]
