@@ -16,10 +16,14 @@ READBACK_EXE    ?= $(shell command -v openroad)
 .PHONY: handoff handoff-views check-abstract check-sdc readback
 
 handoff: handoff-views check-abstract check-sdc readback
-handoff-views: $(HANDOFF_VIEWS)
 check-abstract: $(HANDOFF_WORK)/abstract.pass
 check-sdc: $(HANDOFF_CASES:%=$(HANDOFF_WORK)/sdc_%.pass)
 readback: $(HANDOFF_MODES:%=$(HANDOFF_WORK)/readback_%.pass)
+
+# Views that the rules no longer write are removed, because sign-off's rebuilt check fails on a
+# built file that has no committed copy.
+handoff-views: $(HANDOFF_VIEWS)
+	rm -f $(filter-out $(HANDOFF_VIEWS),$(wildcard $(HANDOFF_DIR)/nmb*))
 
 # The finish stage writes these together with the final database.
 $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.v: $(FLOW_RESULTS)/6_final.odb ;
