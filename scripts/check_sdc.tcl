@@ -22,7 +22,7 @@ set text [read $stream]
 close $stream
 set outside [regexp -all -inline -line {^\s*source\s.*$|^[^#]*at_mean_arrival.*$} $text]
 result [expr {[llength $outside] == 0}] \
-  "$case sources no file and calls no helper[expr {[llength $outside] ? ": [join $outside {; }]" : ""}]" \
+  "$case sources no file and calls no at_mean_arrival[expr {[llength $outside] ? ": [join $outside {; }]" : ""}]" \
   "check_sdc_$case   [llength $outside] lines outside the SDC"
 
 # REFERENCE
