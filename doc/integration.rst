@@ -711,11 +711,13 @@ Hand-off views
 
 ``make handoff`` (flow/handoff.mk) builds the views below into ``build/handoff/`` from the routed
 layout. It then checks the abstract against the DEF and the interface document
-(scripts/check_abstract.py) and reads two instances back into an empty parent
-(scripts/readback.tcl with scripts/readback_top.v and scripts/readback_top.sdc), which times
-their port paths at both corners without judging slack. The abstract and the models are
-committed in ``views/``, and sign-off holds them to the rebuilt copies. In sign-off run 7 the
-abstract was equal to its rebuilt copy and no entry of either model differed.
+(scripts/check_abstract.py), reads each stand-alone SDC alone and compares its port slacks with
+those of the original constraints (scripts/check_sdc.tcl), and reads two instances back into an
+empty parent in each mode (scripts/readback.tcl with scripts/readback_top.v and a parent SDC for
+each mode), which times their port paths at both corners without judging slack. The abstract,
+the models and the SDCs of release 1.0 are committed in ``views/1.0/``, and sign-off holds them
+to the rebuilt copies. Sign-off's rebuilt check alone (run rebuilt-dev) found all nine equal to
+the copies rebuilt from the layout of 4c79cf1.
 
 .. list-table::
    :header-rows: 1
@@ -730,39 +732,53 @@ abstract was equal to its rebuilt copy and no entry of either model differed.
    * - ``nmb.v``
      - final netlist without physical-only cells, scan chains included
      - copy of the flow's final netlist
-   * - ``nmb_func.sdc``, ``nmb_shift.sdc``
-     - constraints of both modes
-     - copies of ``constraints/``
    * - ``nmb_ss.spef``, ``nmb_ff.spef``
      - parasitics at SS and FF
      - extracted from the final database with the platform's single extraction model, one
        session a corner
-   * - ``nmb.lef``, committed as ``views/nmb.lef``
+   * - ``nmb.lef``
      - abstract: outline, 266 signal pins, the M9 supply straps as pins, obstructions on M1 to M8
        over the whole block
      - written from the final database, with the covers of M9 and the implant layers dropped
-   * - ``nmb_ss.lib``, ``nmb_ff.lib``, committed in ``views/``
-     - timing models of ``func``, one cell ``nmb``, in ps and fF
-     - written from the final database and its SPEF with constraints/nmb_func.sdc less its
-       driving cell, one session a corner
+   * - ``nmb_func_ss.lib``, ``nmb_func_ff.lib``, ``nmb_shift_ss.lib``, ``nmb_shift_ff.lib``
+     - timing models of ``func`` and ``shift``, one cell ``nmb`` in a library of the file's
+       name, in ps and fF
+     - written from the final database and its SPEF with the mode's SDC less its driving cell,
+       one session for each mode and corner
+   * - ``nmb_func_ss.sdc``, ``nmb_func_ff.sdc``, ``nmb_shift_ss.sdc``, ``nmb_shift_ff.sdc``
+     - constraints of each mode for timing the block at one corner, with no file sourced
+     - the mode's SDC with every port budget resolved to a figure from the routed tree at that
+       corner
+
+The resolved SDCs give the budgets of section Port budgets as delays from the clock ports. Each
+input budget has the clock's arrival at a reference register added, and each output budget has
+it taken off, the late arrival for ``-max`` and the early one for ``-min``. The register is the
+one nearest the tree's mean arrival, as in sign-off, and the SDC names it with its arrivals. The
+clocks are propagated by the SDC itself. Read with the netlist and the SPEF of the same corner,
+each SDC gave every port's setup and hold slack within 0.005 ps of the original constraints in
+run handoff-3 (run record Hand-off views, section Shift models and stand-alone SDCs).
 
 Integrators should note the following:
 
 - The setup and hold arcs of the models carry the block's 5% OCV and the macros' 10%, but the
   clock-to-output arcs carry no derate. The parent must derate the models' cell delays by 5%
-  (0.95 early, 1.05 late), as scripts/readback_top.sdc does. A cell-delay derate leaves the
+  (0.95 early, 1.05 late), as the parent SDCs of the readback do. A cell-delay derate leaves the
   check arcs as they are.
 - The budgets count from the block's own tree, so the readback reports every port path off by
   about one insertion delay until the parent's registers see the clock as late as the block's
   (section Insertion delay).
-- The SDC copies source ``/opt/signoff/sdc.tcl``, the SDC helper of the sign-off command, which
-  is installed with that command. An integrator who reads them needs that file.
+- The figures of a resolved SDC hold only for its corner and for the layout it was written from.
+  An SDC of one corner must not be used at the other.
+- The SDCs set the output loads. Where the SPEF is read before the SDC, OpenROAD counts those
+  loads only once the SPEF is read again.
 - Both SPEFs come from the one extraction model of the platform, so wire delay does not change
   between SS and FF.
-- There is no model of ``shift``. In ``func`` the models give ``scan_in`` setup and hold arcs on
-  the scan flops, and ``rst_n`` a setup arc against ``clk`` only. ``scan_en``, ``scan_mode``,
-  ``sns_test_en`` and ``sns_atb`` have a capacitance and no arc, and the constant outputs
-  ``ahb_hreadyout`` and ``ahb_hresp`` have no arc.
+- The models of both modes hold the same cell ``nmb``, so a session loads one mode. In ``func``
+  the models give ``scan_in`` setup and hold arcs on the scan flops, and ``rst_n`` a setup arc
+  against ``clk`` only. In ``shift``, ``rst_n`` has setup and hold arcs against ``clk`` and a
+  combinational arc to ``in_ready`` and every ``out_*`` pin, which it gates. ``scan_en``,
+  ``scan_mode``, ``sns_test_en`` and ``sns_atb`` have a capacitance and no arc in either mode,
+  and the constant outputs ``ahb_hreadyout`` and ``ahb_hresp`` have no arc.
 
 Sign-off coverage
 -----------------

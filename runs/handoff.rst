@@ -258,3 +258,147 @@ On the released layout
 The port figures still carry the parent's ideal clock against the block's tree, as described
 under Readback, and are not judged. The paths from one block to the other, which see both
 trees, meet setup and hold at both corners.
+
+Shift models and stand-alone SDCs
+---------------------------------
+
+The views of 1.0 had two gaps. The SDCs were copies of ``constraints/``, which source the
+sign-off command's SDC procedures from a path of this machine and set every port budget with
+``at_mean_arrival``, so a parent could not read them. And there were timing models of ``func``
+only. We also made the rules take the layout as a parameter, because the
+block is to get a second layout.
+
+- ``HANDOFF_RESULTS`` names the folder of the routed layout (``6_final.odb``, ``6_final.gds``,
+  ``6_final.v``, ``final.def``) and defaults to the flow's results. With it and ``HANDOFF_DIR``
+  on the command line the same rules build another layout's views into another folder.
+- Each mode and corner has its own model, written in a session of its own from the mode's SDC
+  less its driving cell: ``nmb_func_ss``, ``nmb_func_ff``, ``nmb_shift_ss`` and
+  ``nmb_shift_ff``, with library names alike. The SPEFs are extracted in a session for each
+  corner, and every model session must extract the same bytes.
+- Each mode and corner also has its own SDC, ``nmb_MODE_CORNER.sdc``. A session on the
+  hand-off netlist and the corner's SPEF reads the original SDC, writes the port slacks it gives,
+  and writes the SDC again with each budget resolved to a figure. The reference register that
+  ``at_mean_arrival`` chose has its late arrival added to an input's ``-max`` and taken off an
+  output's, and its early arrival likewise for ``-min``, which is how the timer counts a
+  reference pin. The SDC propagates the clocks itself and sources nothing.
+- ``make check-sdc`` (part of ``make handoff``) reads each resolved SDC alone in a fresh session
+  and fails when it sources a file or calls ``at_mean_arrival``, leaves a clock ideal, or gives
+  any port's worst setup or hold slack more than 1 ps from the original's.
+- The readback runs once for each mode, with a parent SDC for ``shift`` beside the functional
+  one, because the models of both modes hold the same cell.
+
+The figures are from run handoff-3, ``make handoff`` on the layout of commit f6ca920, which is
+the 1.0 layout (``final.def`` rebuilt by ``make final-def``, sha256
+44b0ba17651480483bc956a58c910d10d79824c2303a87ccf6e984c644f0a6aa).
+The rules were those of commit b684b2c, and the views it built are committed in ``views/1.0/``.
+Run handoff-4, ``make handoff HANDOFF_RESULTS=build/layout-1.0 HANDOFF_DIR=build/handoff-copy``
+on commit b191359, built every view again from an empty folder, through a folder of links to
+the same layout given by relative paths. All 13 views came out byte for byte the same as
+handoff-3's, and its checks gave the same figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, handoff-3
+     - ``func`` SS
+     - ``func`` FF
+     - ``shift`` SS
+     - ``shift`` FF
+   * - ``clk`` reference register, early and late arrival (ps)
+     - 223.89, 261.30
+     - 148.54, 171.54
+     - 223.89, 261.30
+     - 148.54, 171.54
+   * - ``hclk`` reference register, early and late arrival (ps)
+     - 156.66, 182.09
+     - 105.30, 121.51
+     - 156.66, 182.09
+     - 105.30, 121.51
+   * - port slacks compared
+     - 459
+     - 459
+     - 460
+     - 460
+   * - largest difference from the original SDC (ps)
+     - 0.003
+     - 0.005
+     - 0.004
+     - 0.005
+   * - worst port setup slack, original SDC (ps)
+     - +149.20 (``in_valid``)
+     - +280.93 (``in_valid``)
+     - +1416.06 (``out_in_index[12]``)
+     - +1663.02 (``out_out_index[7]``)
+   * - worst port hold slack, original SDC (ps)
+     - +52.50 (``in_code[9]``)
+     - +14.63 (``scan_in[15]``)
+     - +52.50 (``in_code[9]``)
+     - +14.63 (``scan_in[15]``)
+   * - model arc sets
+     - 467
+     - 467
+     - 696
+     - 696
+
+The reference registers are ``u_build.g_word[4].counts[8]$_DFFE_PP_`` and
+``u_regs.status_copy[66]$_SDFFE_PP0P_`` at SS, and
+``g_lane[1].u_lane.g_octant[7].pipe[2]$_DFF_P_`` and ``u_regs.status_copy[118]$_SDFFE_PP0P_``
+at FF. The SS input budget of the voxelizer stream, for example, reads::
+
+    set_input_delay -clock clk -max 661.30 [get_ports {in_valid in_code[*] in_last}]
+    set_input_delay -clock clk -min 223.89 [get_ports {in_valid in_code[*] in_last}]
+
+A port slack is the worst over the paths from an input or to an output. Ports without a path
+(the clock ports, the constant and unread pins, ``sns_atb``) must have none in both. The shift
+models add hold on ``rst_n``, which is a synchronous input in that mode, and combinational arcs
+from it to ``in_ready`` and the 113 ``out_*`` pins. The func models equal release 1.0's byte for
+byte but for the library name, and the abstract is unchanged. The readback in ``func`` gave the
+figures of handoff-2 again, and in ``shift``::
+
+    readback_model_shift_ss   696 arc sets
+    readback_shift_ss   setup inputs to the blocks: 5378.47 ps
+    readback_shift_ss   hold inputs to the blocks: -190.71 ps
+    readback_shift_ss   setup u_nmb0 to u_nmb1: 9415.51 ps
+    readback_shift_ff   hold inputs to the blocks: -136.25 ps
+    readback_shift_ff   hold u_nmb0 to u_nmb1: 87.29 ps
+
+As in ``func``, the port figures carry the parent's ideal clock against the block's tree and are
+not judged. The chains from one block to the other meet setup and hold at both corners.
+
+``signoff run signoff/nmb.toml --only rebuilt`` (rebuilt-dev) held the nine committed views of
+``views/1.0/`` to the built ones and passed 9 of 9 items. The whole of ``make handoff`` took
+5 min 11 s from an empty folder at 4 threads in handoff-4, most of it in the eight SDC sessions.
+
+Failures seen
+~~~~~~~~~~~~~
+
+- A copy of ``nmb_func_ss.sdc`` with the ``out_*`` output figure raised by 2 ps, from 94.70 to
+  96.70, failed the SDC check::
+
+      FAIL  nmb_func_ss_altered: 459 port slacks against the original SDC's, largest difference
+            1.998 ps, 113 over 1 ps apart or missing: out_in_index[0] setup 206.233 against 208.230, ...
+
+- ``constraints/nmb_func.sdc`` itself failed the same check, for its ``source`` and
+  ``at_mean_arrival`` lines, its ideal clocks and 421 slacks up to 50.6 ps apart.
+- The resolving session stopped on a copy of the functional SDC with ``-add_delay`` in one
+  budget line (``not resolved: set_output_delay {*}$core -add_delay -max 356 ...``), and make
+  failed.
+- The shift readback failed on a folder without ``nmb_shift_ff.lib``.
+- ``signoff``'s rebuilt check failed on the same raised figure in ``views/1.0/nmb_func_ss.sdc``
+  (rebuilt-dev-altered, ``differs from build/handoff/nmb_func_ss.sdc``). The file was restored.
+- It also failed on a ``build/handoff/`` that still held a model under the old name
+  (rebuilt-dev-stale, ``4 files are committed and 5 built: nmb_ss.lib``). ``make handoff-views``
+  now removes every file there that is not one of its views, and with a stale model and SDC
+  planted it removed both, after which the check passed again.
+
+Not checked
+~~~~~~~~~~~
+
+- The resolved SDCs were compared on port slacks only. Paths between registers do not depend on
+  the budgets, and were not compared.
+- The resolved figures were timed in OpenROAD on the hand-off netlist and SPEF, not in a whole
+  sign-off run.
+- No second layout was built. The parameter was tried on a folder of links to the 1.0 layout.
+- The model sessions time the block without the driver on its inputs, and at FF their own
+  reports give hold on ``in_code[9]`` as -0.58 ps in both modes, as the rules of 1.0 did. With
+  the driver the worst port hold at FF is +14.63 ps (table above). It was not judged further.

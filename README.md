@@ -65,9 +65,10 @@ Closed:
   timing repair on the extracted routed wires, fill and the GDS merge.
 - The static drop on VSS (runs/ir_drop.rst), the clock tree (runs/clock_tree.rst) and the
   post-route repair (runs/route_repair.rst).
-- Hand-off views (`make handoff`): GDS, netlist, SPEF, SDC, a LEF abstract and timing models
-  at SS and FF, read back as two instances (runs/handoff.rst). The abstract and models are
-  committed in views/ and sign-off holds them to the rebuilt ones.
+- Hand-off views (`make handoff`): GDS, netlist, SPEF, a LEF abstract, and for `func` and
+  `shift` at SS and FF a timing model and an SDC that stands alone, read back as two instances
+  (run record Hand-off views). The release 1.0 abstract, models and SDCs are committed in
+  views/1.0/ and sign-off holds them to the rebuilt ones.
 - Integration notes (doc/integration.rst).
 - The whole sign-off with the release bars (release run, b5438b9 on the layout of 4c79cf1):
   SIGNOFF PASS, 30 checks passed, none pending, and every project check passed.
@@ -80,8 +81,7 @@ Open (no check fails; these are weaknesses and limits of what was checked):
   extraction, because the kit has no LVS deck.
 - Every path through an SRAM, the macro power and the drop rest on the SRAMs' typical-only
   views. Both SPEFs come from the platform's single extraction model.
-- Capture (`scan_mode` high, `scan_en` low) is not timed, and the hand-off has no timing model
-  of `shift`.
+- Capture (`scan_mode` high, `scan_en` low) is not timed.
 
 ## Building and testing
 
@@ -107,7 +107,7 @@ OpenROAD-flow-scripts, OpenROAD, Yosys, Verilator and KLayout come with the mach
 |---|---|
 | rtl/ | the RTL, one module per file |
 | model/, tb/ | reference model and testbench |
-| views/ | the block's committed abstract and timing models, sensor views, SRAM simulation models |
+| views/ | the block's committed hand-off views by release (views/1.0/), sensor views, SRAM simulation models |
 | constraints/ | SDC for `func` and `shift` |
 | flow/ | flow settings and hooks: outline, floorplan, grid, pins, scan, clock tree, repair, hand-off |
 | tools/ | the tool layer: make includes, synthesis script, equivalence job |
