@@ -9,13 +9,13 @@ JOBS ?= 4
 include tools/tools.mk
 include flow/flow.mk
 include tools/checks.mk
-include flow/handoff.mk
 include flow/eco.mk
+include flow/handoff.mk
 
 .PHONY: help ci bench mutants coverage bench-eco mutants-eco coverage-eco early own-checks signoff check-wires ir-breakdown timing-corners clean
 
 help:
-	@echo "make ci        what CI runs: bench, coverage, mutants, flow to placement, checks"
+	@echo "make ci        what CI runs: bench, coverage, mutants, the ECO's bench, flow to placement, checks"
 	@echo "make bench     sign-off lock, design and bench checks on the RTL"
 	@echo "make mutants   sign-off mutant check"
 	@echo "make bench-eco, mutants-eco, coverage-eco  the same on the patched RTL of ECO 1"
@@ -25,7 +25,8 @@ help:
 	@echo "make place     floorplan, scan swap, global and detailed placement"
 	@echo "make early     sign-off --early on the placed DEF"
 	@echo "make signoff   the whole sign-off run"
-	@echo "make handoff   hand-off views of the routed block, checked and read back (build/handoff)"
+	@echo "make handoff   hand-off views of release 1.1 (the ECO layout), checked and read back (build/handoff)"
+	@echo "make handoff-1.0  the same for release 1.0 (build/handoff-1.0)"
 	@echo "make timing-corners  setup and hold by mode and corner, and the sensor pins"
 
 # FUNCTION
@@ -72,13 +73,25 @@ ir-breakdown:
 	python3 scripts/ir_breakdown.py --def $(IR_RUN)/layout/final.def --power $(IR_RUN)/power/instances.tsv --net VSS --out build/ir_breakdown
 	python3 scripts/ir_breakdown.py --def $(IR_RUN)/layout/final.def --power $(IR_RUN)/power/instances.tsv --net VDD --out build/ir_breakdown
 
+# HAND-OFF OF RELEASE 1.0
+# The default views are release 1.1's, from the ECO layout; these come from the frozen layout.
+HANDOFF_1_0 = HANDOFF_RESULTS=$(FLOW_RESULTS) HANDOFF_DIR=$(CURDIR)/build/handoff-1.0
+
+.PHONY: handoff-1.0 handoff-views-1.0
+
+handoff-1.0:
+	$(MAKE) --no-print-directory handoff $(HANDOFF_1_0)
+
+handoff-views-1.0:
+	$(MAKE) --no-print-directory handoff-views $(HANDOFF_1_0)
+
 # CI
-ci: bench coverage mutants place check-floorplan check-cells equiv-placed early
+ci: bench coverage mutants bench-eco place check-floorplan check-cells equiv-placed early
 
 # The whole sign-off of release 1.0 and of ECO 1, each followed by the project's own checks on the
 # same layout. SIGNOFF_ARGS=--release applies the release bars.
 # Each step runs even when an earlier one fails, and the target fails if any did.
-signoff: final-def handoff-views eco-final-def eco-handoff-views
+signoff: final-def eco-final-def handoff-views handoff-views-1.0
 	status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \

@@ -1,9 +1,9 @@
 # HAND-OFF VIEWS
 # The views are built from one routed layout, the folder HANDOFF_RESULTS with its 6_final.odb,
-# 6_final.gds, 6_final.v and final.def, into HANDOFF_DIR. Another layout of the block gets its own
-# views from the same rules with both set on the command line, for example
-#   make handoff HANDOFF_RESULTS=build/eco/results HANDOFF_DIR=build/handoff-eco
-HANDOFF_RESULTS ?= $(FLOW_RESULTS)
+# 6_final.gds, 6_final.v and final.def, into HANDOFF_DIR. The default is the layout of ECO 1,
+# release 1.1. Another layout gets its own views from the same rules with both set on the command
+# line, as the Makefile's handoff-1.0 does for the frozen layout.
+HANDOFF_RESULTS ?= $(ECO_RESULTS)
 HANDOFF_DIR     ?= $(CURDIR)/build/handoff
 HANDOFF_WORK     = $(HANDOFF_DIR)/work
 HANDOFF_MODES    = func shift

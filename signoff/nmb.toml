@@ -37,15 +37,15 @@ sources.VDD_SNS = [["M9", 180.960, 88.176]]
 # 1.0 to the ones just built.
 [[rebuilt]]
 committed = "views/1.0/nmb.lef"
-built = "build/handoff/nmb.lef"
+built = "build/handoff-1.0/nmb.lef"
 
 [[rebuilt]]
 committed = "views/1.0/nmb_*.lib"
-built = "build/handoff/nmb_*.lib"
+built = "build/handoff-1.0/nmb_*.lib"
 
 [[rebuilt]]
 committed = "views/1.0/nmb_*.sdc"
-built = "build/handoff/nmb_*.sdc"
+built = "build/handoff-1.0/nmb_*.sdc"
 
 # MODES
 [[mode]]

@@ -77,6 +77,21 @@ sources.VDD = [["M9", 16.555, 13.020], ["M9", 67.180, 13.020], ["M9", 115.810, 1
 sources.VSS = [["M9", 39.535, 13.020], ["M9", 90.398, 13.020], ["M9", 139.028, 13.020], ["M9", 184.896, 13.020], ["M9", 237.458, 13.020], ["M9", 285.756, 13.020], ["M9", 334.970, 13.020], ["M9", 39.535, 63.020], ["M9", 90.398, 63.020], ["M9", 139.028, 63.020], ["M9", 184.896, 63.020], ["M9", 237.458, 63.020], ["M9", 285.756, 63.020], ["M9", 334.970, 63.020], ["M9", 39.535, 113.020], ["M9", 90.398, 113.020], ["M9", 139.028, 113.020], ["M9", 184.896, 113.020], ["M9", 237.458, 113.020], ["M9", 285.756, 113.020], ["M9", 334.970, 113.020], ["M9", 39.535, 163.020], ["M9", 90.398, 163.020], ["M9", 139.028, 163.020], ["M9", 184.896, 163.020], ["M9", 237.458, 163.020], ["M9", 285.756, 163.020], ["M9", 334.970, 163.020]]
 sources.VDD_SNS = [["M9", 180.960, 88.176]]
 
+# HAND-OFF VIEWS
+# Release 1.1's views, written by make handoff from the ECO layout; every run holds the committed
+# copies to the ones just built.
+[[rebuilt]]
+committed = "views/nmb.lef"
+built = "build/handoff/nmb.lef"
+
+[[rebuilt]]
+committed = "views/nmb_*.lib"
+built = "build/handoff/nmb_*.lib"
+
+[[rebuilt]]
+committed = "views/nmb_*.sdc"
+built = "build/handoff/nmb_*.sdc"
+
 # MODES
 [[mode]]
 name = "func"
