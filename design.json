@@ -59,6 +59,7 @@
       "+test=reset_core",
       "+test=reset_fabric",
       "+test=reset_min",
+      "+test=reset_scan",
       "+test=registers",
       "+test=tree"
     ]

@@ -961,6 +961,7 @@ module nmb_tb;
       "reset_core":   run_reset_core();
       "reset_fabric": run_reset_fabric();
       "reset_min":    run_reset_min();
+      "reset_scan":   run_reset_scan();
       "registers":    run_registers();
       "tree":         run_tree();
       default:        fail({"unknown test ", test_name});
@@ -1799,6 +1800,90 @@ module nmb_tb;
       minimum_reset(RESET_FABRIC, step);
     for (int step = 0; step < 14; step++)
       minimum_reset(RESET_BOTH, step);
+  endtask
+
+  // CORE RESET IN SCAN MODE
+  // Each 16-cube holds a 2 x 2 x 2 block across its centre, so the neighbors of every voxel lie
+  // in eight occupied 8-cubes and most lookups read the level-5 macros.
+  function automatic void centre_blocks(ref bit [23:0] codes[$], input int blocks);
+    bit present[bit [23:0]];
+    bit used[int];
+    codes.delete();
+    while (used.num() < blocks) begin
+      int cube = random_below(4096);
+      if (used.exists(cube))
+        continue;
+      used[cube] = 1'b1;
+      for (int i = 0; i < 8; i++)
+        present[encode(16 * (cube % 16) + 7 + i[0], 16 * ((cube / 16) % 16) + 7 + i[1],
+                       16 * (cube / 256) + 7 + i[2])] = 1'b1;
+    end
+    foreach (present[code])
+      codes.push_back(code);
+  endfunction
+
+  // With scan_mode high rst_n is the core reset itself, so it is held low over exactly edges
+  // clk edges. scan_mode falls again only once the synchronizer has released.
+  task automatic scan_reset(int edges, bit [23:0] next_tile[$] = {});
+    @(negedge clk);
+    scan_mode = 1'b1;
+    @(posedge clk);
+    #(random_between(20, clk_period_ps - 20) * 1ps);
+    rst_n = 1'b0;
+    #2ps;
+    if (next_tile.size() > 0)
+      send_tile(next_tile);
+    repeat (edges)
+      @(posedge clk);
+    #(random_between(20, clk_period_ps - 40) * 1ps);
+    rst_n = 1'b1;
+    wait_clk(4);
+    @(negedge clk);
+    scan_mode = 1'b0;
+  endtask
+
+  task automatic run_reset_scan();
+    bit [23:0] codes[$];
+    bit [23:0] next[$];
+    int lengths[3] = '{1, 2, CORE_RESET_CYCLES};
+
+    start_up();
+    configure(1'b1, 1'b1, 19, 1'b1);
+    centre_blocks(codes, 4);
+    run_tile(codes);
+    check_counters("before the scan-mode resets");
+
+    // Single edges in mid-issue, while the level-5 macros are read
+    for (int i = 0; i < 10; i++) begin
+      int groups = random_between(10, 400);
+      centre_blocks(codes, 16);
+      send_tile(codes);
+      while (groups_issued() < groups)
+        @(negedge clk);
+      random_tile(next, random_between(2, 20));
+      scan_reset(1, next);
+      release_core($sformatf("scan-mode reset of one edge after %0d groups", groups));
+    end
+
+    // One edge, two edges and the minimum length, during ingest, issue and drain
+    foreach (lengths[i])
+      for (int phase = 0; phase < 3; phase++) begin
+        random_tile(codes, 150);
+        send_tile(codes, 20);
+        if (phase == 0)
+          while (ingest_age() < 40)
+            @(negedge clk);
+        else
+          while (groups_issued() < 100)
+            @(negedge clk);
+        if (phase == 2)
+          while (issuing())
+            @(negedge clk);
+        random_tile(next, random_between(2, 20));
+        scan_reset(lengths[i], next);
+        release_core($sformatf("scan-mode reset of %0d edges in tile phase %0d", lengths[i],
+                               phase));
+      end
   endtask
 
   // REGISTERS
