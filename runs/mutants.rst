@@ -34,7 +34,8 @@ sign-off's Verilator options through the simulator.
      - no legal stimulus, see below
    * - 24, level-5 read strobes
      - the registered strobes lose their reset
-     - shown only by a reset of one edge, which needs scan mode, and listed as a weakness
+     - shown only by a reset of one edge, which needs scan mode; new run ``test=reset_scan``,
+       fails on the mutant
 
 Level-2 masks (survivor 1)
 --------------------------
@@ -147,8 +148,29 @@ We showed this with a copy of the bench that resets the core twelve times in mid
      - pass
      - fail: ``READS_LEVEL5: register 028 reads 00000001, expected 00000000``
 
-``scan_mode`` is held low in functional use, so we added no test for it. This survivor stays as a
-listed weakness of the bench.
+``scan_mode`` is held low in functional use, so at first we added no test for it and listed the
+survivor as a weakness. Because the specification defines the bypass (section Reset of the core),
+the bench now has a run for it.
+
+The new run ``test=reset_scan`` raises ``scan_mode`` a cycle before each core reset and lowers it
+four edges after release, with ``scan_en`` low throughout. Ten resets hold ``rst_n`` low over
+exactly one ``clk`` edge in mid-issue of 128-voxel tiles, at a random point of the cycle for both
+edges of ``rst_n``. Each tile is made of 2 x 2 x 2 blocks across the centre of 16 random 16-cubes,
+so the neighbors of every voxel lie in eight occupied 8-cubes and most lookups of all four lanes
+read the level-5 macros. Nine more resets of one edge, two edges and nine cycles fall during
+ingest, issue and drain of random 150-voxel tiles. Every reset is followed by the configuration,
+a short tile and the counter check, which compares READS_LEVEL3 to READS_LEVEL7, TILE_COUNT,
+ALARM_HOLD_CYCLES, TILE_VOXELS, ERRORS and STATUS with the model exactly.
+
+We applied the stuck-at by hand to the level-5 instance of a copy of ``rtl/`` outside the
+repository and built the bench on it as before. The run passes on the clean RTL and fails on the
+copy at all ten mid-issue resets, with the first errors::
+
+    ERROR at 1090.533 ns: scan-mode reset of one edge after 369 groups, READS_LEVEL5: register 028 reads 00000028, expected 00000025
+    ERROR at 1540.533 ns: scan-mode reset of one edge after 60 groups, READS_LEVEL5: register 028 reads 00000065, expected 00000061
+
+The stale strobes of all four lanes reach the counter, so it reads three or four too many. With
+seeds 2 to 7 the run also passed on the clean RTL and failed on the copy, with 10 or 11 errors.
 
 Results
 -------
@@ -190,3 +212,41 @@ Mutant 1 is now caught by ``test=tree``, with the same first errors as on our ha
 Survivors 11 and 16 remain, because no legal stimulus shows them, and 24 remains as a weakness
 that only scan mode could show. The gate-level simulation and coverage checks were not run with
 the new bench entry.
+
+Bench run tb-2 and mutant run mutants-2, ``make bench`` and ``make mutants`` with ``JOBS=4`` on
+commit 35b601f, which adds ``test=reset_scan`` to the bench and to ``design.json``::
+
+    PASS  bench        16 of 16 items passed, 69 s
+    PASS  mutants      2 of 2 items passed, 154 s
+    93.333 % (at least 85), 28 of 30 caught (2 others proved equivalent)
+    100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - tb-1 and mutants-1
+     - tb-2 and mutants-2
+   * - bench runs
+     - 11
+     - 12, the most that the bench may have
+   * - simulation time of all runs (s)
+     - 2.67
+     - 2.43
+   * - first draw caught
+     - 27 of 30
+     - 28 of 30
+   * - control draw caught
+     - 20 of 20
+     - 20 of 20
+   * - proved equivalent
+     - 2
+     - 2
+   * - survivors
+     - 11, 16, 24
+     - 11, 16
+
+Mutant 24 is now caught by ``test=reset_scan``, and its
+log in the mutant run starts with the same two errors as our hand-made copy. Survivors 11 and 16
+remain, because no legal stimulus shows them. The gate-level simulation and coverage checks were
+not run with the new bench entry.
