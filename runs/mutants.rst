@@ -248,5 +248,6 @@ commit 35b601f, which adds ``test=reset_scan`` to the bench and to ``design.json
 
 Mutant 24 is now caught by ``test=reset_scan``, and its
 log in the mutant run starts with the same two errors as our hand-made copy. Survivors 11 and 16
-remain, because no legal stimulus shows them. The gate-level simulation and coverage checks were
-not run with the new bench entry.
+remain, because no legal stimulus shows them. The coverage check, ``make coverage`` on the same
+commit, passed with 486 of 486 lines and 218 of 218 branches. The gate-level simulation was not
+run with the new bench entry.
