@@ -71,14 +71,15 @@ $(ECO_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/6_final.odb $(ECO_PLAN) flow/eco_p
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
 	cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/5_1_grt.odb
 	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_1_grt.sdc
-	ECO_PLAN=$(abspath $(ECO_PLAN)) ECO_TAG=eco1 ECO_REPORT=$(ECO_WORK)/eco_patch.rpt \
+	ECO_PLAN=$(abspath $(ECO_PLAN)) ECO_TAG=eco1 ECO_REPORT=$(ECO_WORK)/eco_patch.rpt ECO_KEEP=$(ECO_WORK)/start_cells.txt \
 	  $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_patch.tcl RUN_LOG_NAME_STEM=5_2_eco > /dev/null \
 	  || { tail -30 $(ECO_LOGS)/5_2_eco.log; exit 1; }
 	test -f $@
 
-# The repair on the extracted wires changes only the cells of ends that miss its margins, and
-# moves no cell of the start.
-ECO_REPAIR = ROUTE_REPAIR_SETUP_ARGS="-few_cells -skip_cell_moves -skip_placing_again -skip_last_gasp" \
+# The repair on the extracted wires also mends slew and load, changes only the cells of ends that
+# miss its margins, and leaves every cell of the start as it is.
+ECO_REPAIR = ROUTE_REPAIR_DESIGN=1 ROUTE_REPAIR_KEEP=$(ECO_WORK)/start_cells.txt \
+  ROUTE_REPAIR_SETUP_ARGS="-few_cells -skip_cell_moves -skip_placing_again -skip_last_gasp" \
   ROUTE_REPAIR_HOLD_ARGS="-hold_missed_only -skip_cell_moves -skip_placing_again"
 
 $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/5_2_route.odb flow/route_repair.tcl

@@ -442,25 +442,13 @@ set ::clock_tree_built 1
 read_sdc $::env(NMB_SDC)
 set_propagated_clock [all_clocks]
 
-# REPAIR
-# Only endpoints that now miss are repaired, so the start's cells change only where a new path
-# needs it.
+# LEGALIZATION
+# Only the new cells may move. Slew, load and timing are repaired after routing, on extracted
+# wires, because estimates of the start's routed nets would call for changes that they do not need.
 foreach inst [$block getInsts] {
   if { [dict exists $start_status [$inst getName]] } {
     $inst setPlacementStatus LOCKED
   }
-}
-detailed_placement
-estimate_parasitics -placement
-repair_design
-report_worst_slack -max
-report_worst_slack -min
-# The repair would otherwise size the whole design for slack in hand, and move cells of the start.
-if { [worst_slack -max] < 0 } {
-  repair_timing -setup -setup_margin -1 -few_cells -skip_cell_moves -skip_placing_again -skip_last_gasp
-}
-if { [worst_slack -min] < 0 } {
-  repair_timing -hold -hold_margin 0 -hold_missed_only -skip_cell_moves -skip_placing_again
 }
 detailed_placement
 foreach inst [$block getInsts] {
@@ -525,5 +513,12 @@ if { ![design_is_routed] } {
 }
 
 close $report
+set stream [open $::env(ECO_KEEP) w]
+foreach inst [$block getInsts] {
+  if { [dict exists $start_master [$inst getName]] && ![[$inst getMaster] isFiller] } {
+    puts $stream [$inst getName]
+  }
+}
+close $stream
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
 write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc

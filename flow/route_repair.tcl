@@ -70,9 +70,24 @@ foreach inst [$block getInsts] {
 }
 set pins_before [route_repair_net_pins $block]
 
+# ROUTE_REPAIR_KEEP names a file of cells that the repair must leave as they are (an ECO's start).
+set kept {}
+if { [env_var_exists_and_non_empty ROUTE_REPAIR_KEEP] } {
+  set stream [open $::env(ROUTE_REPAIR_KEEP)]
+  set kept [get_cells [split [string trim [read $stream]] \n]]
+  close $stream
+  set_dont_touch $kept
+}
+
 global_route -start_incremental
+if { [env_var_equals ROUTE_REPAIR_DESIGN 1] } {
+  repair_design {*}[env_var_or_empty ROUTE_REPAIR_DESIGN_ARGS]
+}
 repair_timing -setup -setup_margin $::env(ROUTE_REPAIR_SETUP_MARGIN) {*}[env_var_or_empty ROUTE_REPAIR_SETUP_ARGS]
 repair_timing -hold -hold_margin $::env(ROUTE_REPAIR_HOLD_MARGIN) {*}[env_var_or_empty ROUTE_REPAIR_HOLD_ARGS]
+if { [llength $kept] } {
+  unset_dont_touch $kept
+}
 
 set changed {}
 set unchanged {}

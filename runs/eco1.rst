@@ -1,0 +1,166 @@
+ECO 1: droop peak and ID version 2
+==================================
+
+Release 1.1 adds the DROOP_PEAK register and reads ID version 2 (specification, sections Droop
+peak and ECO 1). We made it as an ECO on the routed database of release 1.0: the frozen RTL,
+bench and flow are untouched, the RTL change is ``eco/rtl.patch`` and the ECO is the make
+stage ``eco-final-def`` (``flow/eco.mk``). The runs below are on commit d90963a and its
+successors, whose ECO stage is unchanged up to the report lines and the picture.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - what it does
+     - time at 8 threads
+   * - ``eco-synth``
+     - the frozen synthesis script on the patched copy of the RTL
+     - a few seconds
+   * - ``eco-plan``
+     - ``scripts/eco_cones.py`` compares the frozen and the patched netlist and writes the
+       cones to copy
+     - 3 min
+   * - ``eco-route``
+     - ``flow/eco_patch.tcl`` on a copy of the 1.0 ``6_final.odb``: cells, sweep, places,
+       clock leaves, scan, legalization with the start locked, repair of failing ends,
+       incremental global and detailed routing
+     - 15 s
+   * - ``eco-finish``
+     - the flow's fill-cell stage with the post-route repair on extracted wires, the
+       finish stage and the GDS, in a work area of its own
+     - 25 s
+
+The comparison matched 18,449 endpoints by name. Random patterns found 15 that differ. Every
+endpoint that they left equal was then decided exactly, 17,932 by all patterns of their
+sources (18 at most) and 502 by the solver, which found two more: ``ahb_hrdata[12]`` and
+``ahb_hrdata[14]``, whose new word decode no random pattern had opened. From
+``build/eco1/plan/cones.rpt``::
+
+    endpoints decided by all patterns 17932, by the solver 502 (2 different, 0 undecided and taken as changed)
+    changed endpoints 17, new endpoints 94, new registers 47
+    cone gates 260, of whose outputs 75 are taken from old gates; gates to add 183
+
+The changed endpoints are ``ahb_hrdata`` bits 0 to 5 and 8 to 15, the clear request and clear
+transfer bits 0 and 1. The new endpoints are the D, SE and SI inputs of the 47 new registers.
+
+Failed attempts
+---------------
+
+Run eco-1 stopped because two read-data ports are driven through an inverter pair and a delay
+cell that repair had added in 1.0, not a port buffer. The stage now follows the port's chain of
+buffers and inverters back to its first cell and adds an inverter where the chain inverts.
+
+Run eco-2 reached the routed layout but its repair before routing resized 187 cells, took out
+43 buffers and inserted 157 across the whole design, and timed the new snapshot bits as plain
+``clk`` to ``hclk`` paths (-347 ps). The start's SDC lists the crossing registers by name, so
+the new ones had no exception. We now read the project's SDC again after the edits, run
+setup and hold repair only when an end fails, with the options that keep it to failing paths
+and move no cell, and give the post-route repair the same options through
+``ROUTE_REPAIR_SETUP_ARGS`` and ``ROUTE_REPAIR_HOLD_ARGS``. The 1.0 flow leaves them unset and
+rebuilt a final DEF byte for byte equal to the released one.
+
+Run eco-3 was clean in the flow, but the first whole sign-off of the ECO (eco-so-1) failed
+``parasitics`` on 109 nets and ``hold`` by 1.6 ps on a new scan hop. The new registers had
+been created with plain brackets in their names, where the database keeps the netlist's
+escaped ones, so the extracted nets did not reach their pins::
+
+    fail SS: 109 of 36504 loaded nets have no or partial parasitics (unrouted or open?): _00210_, _00509_, clknet_leaf_0_hclk, ...
+    fail hold/func/FF: -0.001581 ns (at least 0), u_regs.clear_pending[2]$_SDFF_PP0_/QN to u_regs.status_copy[81]$_SDFFE_PP0P_/SI
+
+With escaped names (eco-4, sign-off eco-so-2 on parasitics, slack, frozen, equiv, power and ir)
+all of these passed, and the hold miss was gone.
+
+Result
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - specification's estimate
+     - bound (goal)
+     - eco-4
+   * - cells added
+     - 260
+     - 520
+     - 266 (47 scan flops, 183 cone gates, 25 buffers from the repair of slew and load,
+       inverters and ties)
+   * - cells removed
+     - 
+     - listed in [frozen] except
+     - 61
+   * - cells moved, resized
+     - 0
+     - 
+     - 0, 0
+   * - nets rerouted
+     - 400
+     - 800
+     - 599
+
+Nets rerouted came out half as high again as the estimate, because the router also rewired
+neighbours of the new pins. The post-route repair found nothing to do::
+
+    route repair, before route repair: slow             84.1          0.0         40.4          0.0
+    route repair, before route repair: fast            275.2          0.0         14.0          0.0
+    route repair: 0 cells added or resized
+
+The legalizer moved 102 new cells over 12 rows, at most 36.8 um, because the channel beside
+the register file is full. Timing after routing shows no cost from it.
+
+The [frozen] check on eco-so-2::
+
+    PASS  frozen       7 of 7 items passed, 66 s
+            note: placement: frozen.except allows 61 changes
+            note: clock_tree: frozen.except allows 47 changes
+
+Ports, pins, pin order and outline have no change. The 61 placement changes are the removed
+gates, and the 47 clock-tree changes the new registers on existing leaves.
+
+Timing and supply, sign-off of release 1.0 (signoff-8) against the ECO (eco-so-2):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - ECO 1
+   * - setup, func, SS / TT / FF (ps)
+     - +85.1 / +235.3 / +280.3
+     - +85.1 / +235.2 / +280.1
+   * - hold, func, SS / TT / FF (ps)
+     - +41.2 / +26.7 / +12.5
+     - +39.6 / +23.1 / +13.0
+   * - setup, shift, SS / TT / FF (ps)
+     - +531.3 / +647.0 / +708.2
+     - +531.4 / +647.2 / +708.2
+   * - hold, shift, SS / TT / FF (ps)
+     - +41.2 / +26.7 / +12.5
+     - +39.6 / +23.1 / +13.0
+   * - static drop VDD / VSS / VDD_SNS
+     - 1.99% / 2.49% / 0.27%
+     - 2.02% / 2.49% / 0.27%
+   * - power, workload (estimate)
+     - 65.4 mW
+     - 65.4 mW
+
+Picture
+-------
+
+.. image:: ../doc/eco1.png
+
+The ECO's cells in yellow on the routed layout (``make eco-picture``, eco-4), zoomed to the box
+of all added cells. Most sit in the channel of level 6 (x 235 to 245 um), where the register
+file's snapshot, copy and read multiplexer are, near the north edge. The peak registers
+(240, 128 um) sit about 20 um above the core's registered sensor codes in the same channel.
+The few cells further out are inverters and buffers beside the leaves that they read.
+
+Not checked here
+----------------
+
+- The estimate of nets rerouted counted only pins, not the router's rewiring of neighbours.
+- The cone comparison is only the ECO's means of finding what to copy. The proof is sign-off's
+  equivalence of the routed netlist with the resynthesized patched netlist.
