@@ -95,5 +95,5 @@ $(ECO_FINAL_DEF): $(ECO_RESULTS)/6_final.odb
 eco-picture: $(ECO_WORK)/eco.png
 
 $(ECO_WORK)/eco.png: $(ECO_FINAL_DEF) flow/eco_picture.py
-	ECO_DEF=$< ECO_REPORT=$(ECO_WORK)/eco_patch.rpt PICTURE=$@ PICTURE_ZOOM=$(ECO_WORK)/eco_zoom.png \
+	ECO_DEF=$< ECO_START=$(ECO_WORK)/start_cells.txt PICTURE=$@ PICTURE_ZOOM=$(ECO_WORK)/eco_zoom.png \
 	  klayout -zz -r $(CURDIR)/flow/eco_picture.py

@@ -7,14 +7,11 @@ platform = os.environ["FLOW_HOME"] + "/platforms/asap7"
 project = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sensor_lef = os.environ.get("SENSOR_LEF", project + "/views/droop_thermal_sensor.lef")
 
-# CELLS OF THE ECO
-added = set()
-with open(os.environ["ECO_REPORT"]) as report:
-    for line in report:
-        if line.startswith("  added "):
-            added.add(line.split()[1].replace("\\", ""))
-if not added:
-    raise SystemExit("eco_picture: the ECO report lists no added cells")
+# CELLS OF THE START
+with open(os.environ["ECO_START"]) as stream:
+    start = {line.strip().replace("\\", "") for line in stream if line.strip()}
+if not start:
+    raise SystemExit("eco_picture: the list of start cells is empty")
 
 options = pya.LoadLayoutOptions()
 lefdef = options.lefdef_config
@@ -43,7 +40,11 @@ area = pya.Box()
 for instance in top.each_inst():
     name = instance.cell.name
     instance_name = str(instance.property("name") or "").replace("\\", "")
-    if instance_name in added:
+    if name.startswith(("FILLER", "TAPCELL", "DECAP")) or "FILL" in name or "TAP" in name:
+        continue
+    if "_ASAP7_75t_" not in name and not name.startswith(("fakeram", "droop_thermal_sensor")):
+        continue
+    if instance_name not in start and not name.startswith(("fakeram", "droop_thermal_sensor")):
         layer = "eco"
         found += 1
         area += instance.bbox()
@@ -51,13 +52,11 @@ for instance in top.each_inst():
         layer = "srams"
     elif name.startswith("droop_thermal_sensor"):
         layer = "sensor"
-    elif name.startswith(("FILLER", "TAPCELL", "DECAP")) or "FILL" in name or "TAP" in name:
-        continue
     else:
         layer = "cells"
     canvas.shapes(layers[layer]).insert(instance.bbox())
-if found != len(added):
-    raise SystemExit(f"eco_picture: {found} of the {len(added)} added cells found in the layout")
+if not found:
+    raise SystemExit("eco_picture: no cell of the layout is new")
 
 # VIEWS
 view = pya.LayoutView()
@@ -83,4 +82,4 @@ view.save_image(os.environ["PICTURE"], 2400, 1240)
 margin = 20000
 view.zoom_box(pya.DBox(area.enlarged(margin, margin)) * layout.dbu)
 view.save_image(os.environ["PICTURE_ZOOM"], 1600, 1200)
-print(f"eco_picture: {found} cells of the ECO drawn, area {area.width() * layout.dbu:.1f} x {area.height() * layout.dbu:.1f} um")
+print(f"eco_picture: {found} cells that the start lacks drawn, area {area.width() * layout.dbu:.1f} x {area.height() * layout.dbu:.1f} um")

@@ -34,44 +34,44 @@ set_timing_derate -late -cell_delay 1.10 $typical_only
 # The budgets are resolved at FF and count from the clock ports. Each holds the budget of
 # nmb_func.sdc with the routed tree's arrival at a reference register added on an input and
 # taken off on an output, late for -max and early for -min (ps):
-#   clk   u_build.g_word[6].counts[18]$_DFFE_PP_/CLK         early   148.43  late   171.68
-#   hclk  u_regs.status_copy[168]$_SDFFE_PP0P_/CLK           early   105.63  late   122.13
+#   clk   u_control.read_counts[130]$_SDFF_PP0_/CLK          early   148.66  late   171.44
+#   hclk  u_regs.status_copy[40]$_SDFFE_PP0P_/CLK            early   105.57  late   122.05
 # The figures hold the tree's delay, so the clocks must be propagated.
 set_propagated_clock [all_clocks]
 
 # West, voxelizer stream
-set_input_delay -clock clk -max 571.68 [get_ports {in_valid in_code[*] in_last}]
-set_input_delay -clock clk -min 148.43 [get_ports {in_valid in_code[*] in_last}]
-set_output_delay -clock clk -max 228.32 [get_ports in_ready]
-set_output_delay -clock clk -min -148.43 [get_ports in_ready]
+set_input_delay -clock clk -max 571.44 [get_ports {in_valid in_code[*] in_last}]
+set_input_delay -clock clk -min 148.66 [get_ports {in_valid in_code[*] in_last}]
+set_output_delay -clock clk -max 228.56 [get_ports in_ready]
+set_output_delay -clock clk -min -148.66 [get_ports in_ready]
 
 # East, pair bus and tile credit
-set_output_delay -clock clk -max 184.32 [get_ports out_*]
-set_output_delay -clock clk -min -148.43 [get_ports out_*]
+set_output_delay -clock clk -max 184.56 [get_ports out_*]
+set_output_delay -clock clk -min -148.66 [get_ports out_*]
 
 # North, AHB-Lite
-set_input_delay -clock hclk -max 1372.13 [get_ports -filter "direction == input" ahb_*]
-set_input_delay -clock hclk -min 105.63 [get_ports -filter "direction == input" ahb_*]
-set_output_delay -clock hclk -max 1127.87 [get_ports -filter "direction == output" ahb_*]
-set_output_delay -clock hclk -min -105.63 [get_ports -filter "direction == output" ahb_*]
+set_input_delay -clock hclk -max 1372.05 [get_ports -filter "direction == input" ahb_*]
+set_input_delay -clock hclk -min 105.57 [get_ports -filter "direction == input" ahb_*]
+set_output_delay -clock hclk -max 1127.95 [get_ports -filter "direction == output" ahb_*]
+set_output_delay -clock hclk -min -105.57 [get_ports -filter "direction == output" ahb_*]
 
 # South, test ports at 40% of their clock
-set_input_delay -clock clk -max 527.68 [get_ports {scan_en scan_mode sns_test_en}]
-set_input_delay -clock clk -min 148.43 [get_ports {scan_en scan_mode sns_test_en}]
+set_input_delay -clock clk -max 527.44 [get_ports {scan_en scan_mode sns_test_en}]
+set_input_delay -clock clk -min 148.66 [get_ports {scan_en scan_mode sns_test_en}]
 
 # Chains 0 to 14 hold the core's flops and chain 15 the register file's, so chain 15 is timed on hclk.
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]
                              scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]
                               scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
-set_input_delay -clock clk -max 527.68 $core_scan_in
-set_input_delay -clock clk -min 148.43 $core_scan_in
-set_output_delay -clock clk -max 184.32 $core_scan_out
-set_output_delay -clock clk -min -148.43 $core_scan_out
-set_input_delay -clock hclk -max 1122.13 [get_ports scan_in[15]]
-set_input_delay -clock hclk -min 105.63 [get_ports scan_in[15]]
-set_output_delay -clock hclk -max 877.87 [get_ports scan_out[15]]
-set_output_delay -clock hclk -min -105.63 [get_ports scan_out[15]]
+set_input_delay -clock clk -max 527.44 $core_scan_in
+set_input_delay -clock clk -min 148.66 $core_scan_in
+set_output_delay -clock clk -max 184.56 $core_scan_out
+set_output_delay -clock clk -min -148.66 $core_scan_out
+set_input_delay -clock hclk -max 1122.05 [get_ports scan_in[15]]
+set_input_delay -clock hclk -min 105.57 [get_ports scan_in[15]]
+set_output_delay -clock hclk -max 877.95 [get_ports scan_out[15]]
+set_output_delay -clock hclk -min -105.57 [get_ports scan_out[15]]
 
 # CROSSINGS
 # A one-bit synchronizer's first stage is named meta, a wider one's meta[N]. Either kind may be absent.

@@ -34,44 +34,44 @@ set_timing_derate -late -cell_delay 1.10 $typical_only
 # The budgets are resolved at SS and count from the clock ports. Each holds the budget of
 # nmb_func.sdc with the routed tree's arrival at a reference register added on an input and
 # taken off on an output, late for -max and early for -min (ps):
-#   clk   u_build.g_index[3].current[4]$_DFFE_PP_/CLK        early   224.40  late   260.91
-#   hclk  u_regs.status_copy[168]$_SDFFE_PP0P_/CLK           early   157.22  late   182.81
+#   clk   u_build.g_word[4].g_wide.written_counts[25]$_DFF_P_/CLK early   223.92  late   261.36
+#   hclk  u_regs.status_copy[200]$_SDFFE_PP0P_/CLK           early   157.25  late   182.84
 # The figures hold the tree's delay, so the clocks must be propagated.
 set_propagated_clock [all_clocks]
 
 # West, voxelizer stream
-set_input_delay -clock clk -max 660.91 [get_ports {in_valid in_code[*] in_last}]
-set_input_delay -clock clk -min 224.40 [get_ports {in_valid in_code[*] in_last}]
-set_output_delay -clock clk -max 139.09 [get_ports in_ready]
-set_output_delay -clock clk -min -224.40 [get_ports in_ready]
+set_input_delay -clock clk -max 661.36 [get_ports {in_valid in_code[*] in_last}]
+set_input_delay -clock clk -min 223.92 [get_ports {in_valid in_code[*] in_last}]
+set_output_delay -clock clk -max 138.64 [get_ports in_ready]
+set_output_delay -clock clk -min -223.92 [get_ports in_ready]
 
 # East, pair bus and tile credit
-set_output_delay -clock clk -max 95.09 [get_ports out_*]
-set_output_delay -clock clk -min -224.40 [get_ports out_*]
+set_output_delay -clock clk -max 94.64 [get_ports out_*]
+set_output_delay -clock clk -min -223.92 [get_ports out_*]
 
 # North, AHB-Lite
-set_input_delay -clock hclk -max 1432.81 [get_ports -filter "direction == input" ahb_*]
-set_input_delay -clock hclk -min 157.22 [get_ports -filter "direction == input" ahb_*]
-set_output_delay -clock hclk -max 1067.19 [get_ports -filter "direction == output" ahb_*]
-set_output_delay -clock hclk -min -157.22 [get_ports -filter "direction == output" ahb_*]
+set_input_delay -clock hclk -max 1432.84 [get_ports -filter "direction == input" ahb_*]
+set_input_delay -clock hclk -min 157.25 [get_ports -filter "direction == input" ahb_*]
+set_output_delay -clock hclk -max 1067.16 [get_ports -filter "direction == output" ahb_*]
+set_output_delay -clock hclk -min -157.25 [get_ports -filter "direction == output" ahb_*]
 
 # South, test ports at 40% of their clock
-set_input_delay -clock clk -max 616.91 [get_ports {scan_en scan_mode sns_test_en}]
-set_input_delay -clock clk -min 224.40 [get_ports {scan_en scan_mode sns_test_en}]
+set_input_delay -clock clk -max 617.36 [get_ports {scan_en scan_mode sns_test_en}]
+set_input_delay -clock clk -min 223.92 [get_ports {scan_en scan_mode sns_test_en}]
 
 # Chains 0 to 14 hold the core's flops and chain 15 the register file's, so chain 15 is timed on hclk.
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]
                              scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]
                               scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
-set_input_delay -clock clk -max 616.91 $core_scan_in
-set_input_delay -clock clk -min 224.40 $core_scan_in
-set_output_delay -clock clk -max 95.09 $core_scan_out
-set_output_delay -clock clk -min -224.40 $core_scan_out
-set_input_delay -clock hclk -max 1182.81 [get_ports scan_in[15]]
-set_input_delay -clock hclk -min 157.22 [get_ports scan_in[15]]
-set_output_delay -clock hclk -max 817.19 [get_ports scan_out[15]]
-set_output_delay -clock hclk -min -157.22 [get_ports scan_out[15]]
+set_input_delay -clock clk -max 617.36 $core_scan_in
+set_input_delay -clock clk -min 223.92 $core_scan_in
+set_output_delay -clock clk -max 94.64 $core_scan_out
+set_output_delay -clock clk -min -223.92 $core_scan_out
+set_input_delay -clock hclk -max 1182.84 [get_ports scan_in[15]]
+set_input_delay -clock hclk -min 157.25 [get_ports scan_in[15]]
+set_output_delay -clock hclk -max 817.16 [get_ports scan_out[15]]
+set_output_delay -clock hclk -min -157.25 [get_ports scan_out[15]]
 
 # CROSSINGS
 # A one-bit synchronizer's first stage is named meta, a wider one's meta[N]. Either kind may be absent.

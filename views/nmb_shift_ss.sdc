@@ -37,8 +37,8 @@ set_timing_derate -late -cell_delay 1.10 $typical_only
 # The budgets are resolved at SS and count from the clock ports. Each holds the budget of
 # nmb_shift.sdc with the routed tree's arrival at a reference register added on an input and
 # taken off on an output, late for -max and early for -min (ps):
-#   clk   u_build.g_index[3].current[4]$_DFFE_PP_/CLK        early   224.40  late   260.91
-#   hclk  u_regs.status_copy[168]$_SDFFE_PP0P_/CLK           early   157.22  late   182.81
+#   clk   u_build.g_word[4].g_wide.written_counts[25]$_DFF_P_/CLK early   223.92  late   261.36
+#   hclk  u_regs.status_copy[200]$_SDFFE_PP0P_/CLK           early   157.25  late   182.84
 # The figures hold the tree's delay, so the clocks must be propagated.
 set_propagated_clock [all_clocks]
 
@@ -48,18 +48,18 @@ set core_inputs [get_ports {rst_n in_valid in_code[*] in_last scan_en scan_mode 
 set core_outputs [get_ports {in_ready out_*
                              scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]
                              scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
-set_input_delay -clock clk -max 4260.91 $core_inputs
-set_input_delay -clock clk -min 224.40 $core_inputs
-set_output_delay -clock clk -max 3739.09 $core_outputs
-set_output_delay -clock clk -min -224.40 $core_outputs
+set_input_delay -clock clk -max 4261.36 $core_inputs
+set_input_delay -clock clk -min 223.92 $core_inputs
+set_output_delay -clock clk -max 3738.64 $core_outputs
+set_output_delay -clock clk -min -223.92 $core_outputs
 
 # Chain 15 holds the register file's flops.
 set fabric_inputs [get_ports -filter "direction == input" {ahb_* scan_in[15]}]
 set fabric_outputs [get_ports -filter "direction == output" {ahb_* scan_out[15]}]
-set_input_delay -clock hclk -max 4182.81 $fabric_inputs
-set_input_delay -clock hclk -min 157.22 $fabric_inputs
-set_output_delay -clock hclk -max 3817.19 $fabric_outputs
-set_output_delay -clock hclk -min -157.22 $fabric_outputs
+set_input_delay -clock hclk -max 4182.84 $fabric_inputs
+set_input_delay -clock hclk -min 157.25 $fabric_inputs
+set_output_delay -clock hclk -max 3817.16 $fabric_outputs
+set_output_delay -clock hclk -min -157.25 $fabric_outputs
 
 # CROSSINGS
 # A one-bit synchronizer's first stage is named meta, a wider one's meta[N]. Either kind may be absent.
