@@ -55,10 +55,11 @@
       "+test=random +seed=2",
       "+test=edges",
       "+test=errors",
-      "+test=alarm",
-      "+test=reset_core",
+      "+test=alarm +then=droop",
+      "+test=reset_core +then=droop_resets",
       "+test=reset_fabric",
       "+test=reset_min",
+      "+test=reset_scan",
       "+test=registers",
       "+test=tree"
     ]
