@@ -138,7 +138,7 @@
      monitor_outputs(clk_edge - 1);
      check_ready(clk_edge - 1);
      if (in_valid === 1'b1 && in_ready === 1'b1)
-@@ -519,9 +561,127 @@
+@@ -519,9 +561,129 @@
                       in_ready, out_valid, out_tile_credit));
    end
  
@@ -172,6 +172,8 @@
 +    clear_loose_ps = (time_ps() > clear_busy_ps ? time_ps() : clear_busy_ps) + 8 * HCLK_PERIOD_PS;
 +  endfunction
 +
++  // A core reset cancels the armed clear. The core holds its acknowledge in reset, so the
++  // handshake may stay open for a while after it.
 +  function automatic void count_clear();
 +    if (core_in_reset) begin
 +      if (clear_countdown > 0)
@@ -266,7 +268,7 @@
  
      if (droop_schedule.exists(clk_edge + 1)) begin
        droop_thermal_sensor_pkg::droop_level = droop_schedule[clk_edge + 1];
-@@ -535,7 +695,13 @@
+@@ -535,7 +697,13 @@
          random_alarm_left = 1 + next_random(alarm_state) % 9;
          droop_thermal_sensor_pkg::droop_level = DROOP_HIGH;
        end
@@ -280,7 +282,7 @@
  
      if (!manual_ingest)
        drive_ingest();
-@@ -587,6 +753,8 @@
+@@ -587,6 +755,8 @@
      end else if (!hresetn_before && checking && ahb_hrdata !== 32'd0) begin
        fail($sformatf("hrdata %08h while ahb_hresetn is low", ahb_hrdata));
      end
@@ -289,7 +291,7 @@
      hresetn_before = ahb_hresetn;
    end
  
-@@ -628,6 +796,11 @@
+@@ -628,6 +798,11 @@
          allowed_pins[{held_sensor[8], held_sensor[5:0]}] = 1'b1;
          config_known = 1'b0;
        end
@@ -301,7 +303,7 @@
        default: ;
      endcase
    endfunction
-@@ -784,6 +957,30 @@
+@@ -784,6 +959,30 @@
      ahb_read(STATUS_ADDRESS, status);
      if (status[2:0] !== 3'b011)
        fail($sformatf("%s: STATUS %08h, expected applied and ready, not busy", what, status));
@@ -332,7 +334,7 @@
    endtask
  
    // Writes clear bits of ERRORS and waits until they read clear
-@@ -949,6 +1146,7 @@
+@@ -949,6 +1148,7 @@
  
    // RUNS
    initial begin
@@ -340,7 +342,7 @@
      wait (clocks_started);
      if (self_test() != 0)
        fail("reference model self-test");
-@@ -964,8 +1162,17 @@
+@@ -964,8 +1164,17 @@
        "reset_scan":   run_reset_scan();
        "registers":    run_registers();
        "tree":         run_tree();
@@ -358,7 +360,7 @@
      finish_run();
    end
  
-@@ -1017,6 +1224,7 @@
+@@ -1017,6 +1226,7 @@
      random_alarms = 1'b0;
      random_alarm_left = 0;
      droop_schedule.delete();
@@ -366,7 +368,7 @@
      droop_thermal_sensor_pkg::droop_level = DROOP_QUIET;
      wait_clk(4);
    endtask
-@@ -1429,6 +1637,7 @@
+@@ -1429,6 +1639,7 @@
    task automatic check_readout(bit [5:0] droop, bit [7:0] temperature);
      bit alarm;
      bit [31:0] status;
@@ -374,7 +376,7 @@
      droop_thermal_sensor_pkg::droop_level = droop;
      droop_thermal_sensor_pkg::temperature = temperature;
      alarm = held_sensor[8] && droop > held_sensor[5:0];
-@@ -1451,6 +1660,7 @@
+@@ -1451,6 +1662,7 @@
      check_readout(6'd21, 8'd70);
      check_readout(6'd20, 8'd10);
      check_readout(6'd63, 8'd255);
@@ -382,7 +384,7 @@
      droop_thermal_sensor_pkg::droop_level = DROOP_QUIET;
  
      for (int hold = 1; hold >= 0; hold--) begin
-@@ -1467,11 +1677,13 @@
+@@ -1467,11 +1679,13 @@
      random_tile(codes, 50);
      alarm_tile(codes, ALARM_MID_SEVERAL, 1'b0);
      check_readout(6'd40, 8'd44);
@@ -396,7 +398,7 @@
      droop_thermal_sensor_pkg::droop_level = 6'd63;
      run_tile(codes);
      droop_thermal_sensor_pkg::droop_level = DROOP_QUIET;
-@@ -1886,12 +2098,379 @@
+@@ -1886,12 +2100,405 @@
        end
    endtask
  
@@ -408,15 +410,20 @@
 +  endtask
 +
 +  // Returns at an hclk edge from which a write to DROOP_PEAK raises its request at an hclk edge
-+  // that meets no clk edge, and the edge at which that write will clear the peak
-+  task automatic timed_clear(output longint at_edge);
++  // that meets no clk edge, and the edge at which that write will clear the peak. With a phase
++  // bin, the first clk edge after the request falls in that eighth of the clk cycle.
++  task automatic timed_clear(output longint at_edge, input int phase_bin = -1);
 +    longint request_ps;
++    longint to_edge_ps;
 +    wait_clear_idle();
 +    @(posedge hclk);
 +    request_ps = time_ps() + 3 * HCLK_PERIOD_PS;
-+    while ((request_ps - first_rise_ps()) % clk_period_ps == 0) begin
++    to_edge_ps = clk_period_ps - (request_ps - first_rise_ps()) % clk_period_ps;
++    while (to_edge_ps == clk_period_ps ||
++           (phase_bin >= 0 && to_edge_ps * 8 / clk_period_ps != phase_bin)) begin
 +      @(posedge hclk);
 +      request_ps += HCLK_PERIOD_PS;
++      to_edge_ps = clk_period_ps - (request_ps - first_rise_ps()) % clk_period_ps;
 +    end
 +    at_edge = (request_ps - first_rise_ps()) / clk_period_ps + 1 + 4;
 +  endtask
@@ -598,6 +605,27 @@
 +      check_counters($sformatf("peak and error after both clears, order %0d", order));
 +      clear_errors(2'b01, "order error after both clears");
 +    end
++
++    // Both errors and the peak are cleared with the first clk edge at each eighth of the cycle
++    // after the request, so a transfer register that holds a bit for too short a time is seen
++    for (int bin = 0; bin < 8; bin++) begin
++      bit [23:0] codes_both[$];
++      codes_both.push_back(24'd0);
++      for (int i = 0; i < MAX_VOXELS; i++)
++        codes_both.push_back(24'(i) << 2);
++      codes_both.push_back(24'h900000);
++      run_tile(codes_both);
++      droop_codes({6'(20 + bin), 6'd3});
++      check_counters($sformatf("both errors and a peak before the clears at phase %0d", bin));
++      timed_clear(at, bin);
++      ahb_write(ERRORS_ADDRESS, 32'd3);
++      poll_errors(2'b00, $sformatf("clear of both errors at phase %0d", bin));
++      expected_errors = '0;
++      timed_clear(at, bin);
++      ahb_write(DROOP_PEAK_ADDRESS, 32'd0);
++      expect_clear_at(at, "clear of the peak at a phase");
++      check_peak($sformatf("clear of the peak at phase %0d", bin));
++    end
 +    check_counters("after the droop peak");
 +  endtask
 +
@@ -777,7 +805,7 @@
      bit [11:0] read_only[6] = '{ID_ADDRESS, STATUS_ADDRESS, SENSOR_READOUT_ADDRESS,
                                  TILE_COUNT_ADDRESS, READS_ADDRESS + 12'd8, TILE_VOXELS_ADDRESS};
  
-@@ -1913,6 +2492,7 @@
+@@ -1913,6 +2520,7 @@
      for (int level = 3; level < LEVELS; level++)
        expect_read(READS_ADDRESS + 12'(4 * (level - 3)), 32'd0, "READS reset");
      expect_read(TILE_VOXELS_ADDRESS, 32'd0, "TILE_VOXELS reset");
