@@ -422,7 +422,9 @@ code, or one that does not count, leaves the peak as it is. A code that the
 sensor drives from edge e therefore first reads in the peak register from edge
 e+2.
 
-The core reset sets the peak and its temperature code to 0. A clear is written
+The core reset sets the peak and its temperature code to 0 and clears the enable delay, and
+the core's copy of the sensor enable is 0 until the configuration is applied again, so no code
+driven before or during a reset of any length counts after it. A clear is written
 to DROOP_PEAK and crosses to the core with the error clears (section Error
 clears, bit 2 of the same transfer). The core applies it once, at one edge, and
 at that edge the peak restarts from the code being compared then: it takes that
