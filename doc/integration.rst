@@ -10,7 +10,8 @@ handshakes and registers in the interface document. These notes give what the pa
 provide around the block.
 
 The outline is frozen. Every figure that depends on the routed layout is read from the layout
-of commit 4c79cf1, the final one, or from sign-off run 7 (commit 4c79cf1) on that layout.
+of release 1.0 (commit 4c79cf1) or from sign-off run 7 on that layout, unless section Release
+1.1 gives it anew.
 
 Placement
 ---------
@@ -626,8 +627,8 @@ are specified in the interface document, section Register file.
    * - 0x000
      - ID
      - R
-     - 0x4E4D4214
-     - identifier, version 1, LANES
+     - 0x4E4D4224
+     - identifier, version 2 (1 in release 1.0), LANES
    * - 0x004
      - CONTROL
      - RW
@@ -673,6 +674,12 @@ are specified in the interface document, section Register file.
      - R
      - 0
      - [11:0] kept codes of the last completed tile
+   * - 0x038
+     - DROOP_PEAK
+     - R, write clears
+     - 0
+     - [5:0] highest droop code while the sensor was enabled, [15:8] temperature code with it,
+       since core reset or the last clear (release 1.1)
 
 Handshakes
 ~~~~~~~~~~
@@ -697,7 +704,10 @@ waits, and the last write wins. Software follows these rules:
   applied once. An error set in the cycle of its clear stays set, a configuration write clears
   nothing, and ``ahb_hresetn`` drops clears still pending. Read ERRORS back before relying on the
   clear.
-- STATUS[2:3], SENSOR_READOUT, the counters and TILE_VOXELS are snapshots no older than 16
+- To restart the droop peak, write any word to DROOP_PEAK. The clear goes with the error
+  clears, acts once, and keeps a peak that arrives in its own cycle. While the sensor is
+  disabled the peak holds and a clear sets it to 0.
+- STATUS[2:3], SENSOR_READOUT, the counters, TILE_VOXELS and DROOP_PEAK are snapshots no older than 16
   ``hclk`` cycles, and read as reset values while the core is in reset or not yet configured.
   The counters are 32 bits and wrap.
 
@@ -810,3 +820,21 @@ Open items
 ----------
 
 None remain.
+
+Release 1.1
+-----------
+
+Release 1.1 is an ECO of release 1.0 (specification, section ECO 1). It adds DROOP_PEAK and reads
+ID version 2. Ports, pins, outline, supplies, the placement of every 1.0 cell and the clock tree
+are those of release 1.0, and sign-off's frozen check holds them to the 1.0 layout. For the
+parent this means:
+
+- The abstract ``views/nmb.lef`` is byte for byte that of release 1.0 (``views/1.0/nmb.lef``).
+- The timing models and the stand-alone SDCs of release 1.1 are in ``views/``, those of release
+  1.0 in ``views/1.0/``. They differ by the ECO's new read paths on ``ahb_hrdata`` and by the
+  reference registers' arrivals, which the new registers move by under 1 ps.
+- The 31 new ``clk`` registers are in one scan chain and the 16 new ``hclk`` registers in chain
+  15, so those two chains are longer than in the table of section Chains. The scan shift check
+  on the ECO layout gives the lengths.
+- Software reads ID to tell the releases apart and uses DROOP_PEAK only where ID reads version 2.
+

@@ -303,3 +303,63 @@ taken in that run.
      - 0
      - 61,980 die
      - SIGNOFF PASS, 30 passed, record equal to signoff-8; views rebuilt byte for byte; 18 minutes; runs/release.rst
+   * - signoff-9
+     - 73a6efd with ``test=reset_scan`` (4eebce8), ``signoff run signoff/nmb.toml --record``
+     - GDS, whole sign-off of release 1.0
+     - +85.1
+     - 0
+     - +12.5
+     - -
+     - 0
+     - 61,980 die
+     - SIGNOFF PASS, 29 passed; figures equal to signoff-8, runs/signoff.csv unchanged
+   * - eco-1
+     - 088102c, ``make eco-route``
+     - ECO stage
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - stopped: ``ahb_hrdata[11]`` driven through repair's chain, not a port buffer; runs/eco1.rst
+   * - eco-2
+     - 088102c with the chain followed, ``make eco-final-def``
+     - ECO to GDS
+     - -347 (estimate)
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - new snapshot bits without their crossing exception, repair before routing changed 387 cells
+   * - eco-3, eco-so-1
+     - d90963a before the name fix, whole sign-off of ``nmb_eco1``
+     - ECO to GDS, sign-off
+     - +85.1
+     - 0
+     - -1.6
+     - -
+     - 0
+     - 61,980 die
+     - parasitics failed on 109 nets (unescaped register names), hold missed on a new scan hop
+   * - eco-4, eco-so-2
+     - d90963a
+     - ECO to GDS, sign-off of layout groups
+     - +85.1
+     - 0
+     - +13.0
+     - -
+     - 0
+     - 61,980 die
+     - 266 added, 61 removed, 599 nets rerouted; 25 of the added buffers on old nets
+   * - eco-5, eco-dev4
+     - f359d5f
+     - ECO to GDS, sign-off of layout groups
+     - +85.1
+     - 0
+     - +13.0
+     - -
+     - 0
+     - 61,980 die
+     - repair only after routing, start cells kept: 248 added, 61 removed, 0 resized or moved, 561 rerouted
