@@ -4,8 +4,8 @@ ECO 1: droop peak and ID version 2
 Release 1.1 adds the DROOP_PEAK register and reads ID version 2 (specification, sections Droop
 peak and ECO 1). We made it as an ECO on the routed database of release 1.0: the frozen RTL,
 bench and flow are untouched, the RTL change is ``eco/rtl.patch`` and the ECO is the make
-stage ``eco-final-def`` (``flow/eco.mk``). The runs below are on commit d90963a and its
-successors, whose ECO stage is unchanged up to the report lines and the picture.
+stage ``eco-final-def`` (``flow/eco.mk``). The runs below are on commits 088102c to
+b53c032; the layout of record is that of f359d5f, which every later commit rebuilds.
 
 Stages
 ------
@@ -25,12 +25,13 @@ Stages
      - 3 min
    * - ``eco-route``
      - ``flow/eco_patch.tcl`` on a copy of the 1.0 ``6_final.odb``: cells, sweep, places,
-       clock leaves, scan, legalization with the start locked, repair of failing ends,
-       incremental global and detailed routing
+       clock leaves, scan, legalization with the start locked, incremental global and
+       detailed routing
      - 15 s
    * - ``eco-finish``
-     - the flow's fill-cell stage with the post-route repair on extracted wires, the
-       finish stage and the GDS, in a work area of its own
+     - the flow's fill-cell stage with the post-route repair on extracted wires (slew, load,
+       setup and hold, every start cell kept as it is), the finish stage and the GDS, in a
+       work area of its own
      - 25 s
 
 The comparison matched 18,449 endpoints by name. Random patterns found 15 that differ. Every
@@ -71,10 +72,20 @@ escaped ones, so the extracted nets did not reach their pins::
     fail hold/func/FF: -0.001581 ns (at least 0), u_regs.clear_pending[2]$_SDFF_PP0_/QN to u_regs.status_copy[81]$_SDFFE_PP0P_/SI
 
 With escaped names (eco-4, sign-off eco-so-2 on parasitics, slack, frozen, equiv, power and ir)
-all of these passed, and the hold miss was gone.
+all of these passed, and the hold miss was gone. But eco-4 had 25 buffers from the slew repair
+before routing, some on old nets in the west logic far from the change, because estimates of the
+start's routed nets read slews that the routed nets do not have. Moving that repair behind the
+routing, on extracted wires, then resized seven old NAND2 gates whose nets the patch loads,
+and the resizing moved three of them by up to 0.3 um (frozen placement failed on them). The
+post-route repair now gets the list of the start's cells (``ROUTE_REPAIR_KEEP``), leaves them
+as they are, and buffered those seven nets instead (eco-5).
 
 Result
 ------
+
+The layout of record is eco-5, signed off in run signoff-eco-1 (``signoff run
+signoff/nmb_eco1.toml --record`` on b53c032): SIGNOFF PASS, 30 checks passed, antenna, levels,
+faults and record not applicable, figures written to runs/signoff.csv.
 
 .. list-table::
    :header-rows: 1
@@ -82,15 +93,15 @@ Result
    * - figure
      - specification's estimate
      - bound (goal)
-     - eco-4
+     - signoff-eco-1
    * - cells added
      - 260
      - 520
-     - 266 (47 scan flops, 183 cone gates, 25 buffers from the repair of slew and load,
-       inverters and ties)
+     - 248 (47 scan flops, 183 cone gates, inverters and ties of the stage, 7 buffers of the
+       post-route repair)
    * - cells removed
      - 
-     - listed in [frozen] except
+     - listed under [frozen] except
      - 61
    * - cells moved, resized
      - 0
@@ -99,28 +110,27 @@ Result
    * - nets rerouted
      - 400
      - 800
-     - 599
+     - 561
 
-Nets rerouted came out half as high again as the estimate, because the router also rewired
-neighbours of the new pins. The post-route repair found nothing to do::
+Nets rerouted came out 40% above the estimate, because the router also rewired neighbours of
+the new pins. The post-route repair of eco-5::
 
-    route repair, before route repair: slow             84.1          0.0         40.4          0.0
-    route repair, before route repair: fast            275.2          0.0         14.0          0.0
-    route repair: 0 cells added or resized
+    route repair, before route repair: slow             84.1          0.0         39.8          0.0
+    route repair, before route repair: fast            276.1          0.0         13.6          0.0
+    [INFO RSZ-0034] Found 7 slew violations.
+    [INFO RSZ-0038] Inserted 7 buffers in 7 nets.
+    route repair: 7 cells added or resized
 
-The legalizer moved 102 new cells over 12 rows, at most 36.8 um, because the channel beside
-the register file is full. Timing after routing shows no cost from it.
+The [frozen] check of signoff-eco-1::
 
-The [frozen] check on eco-so-2::
-
-    PASS  frozen       7 of 7 items passed, 66 s
+    PASS  frozen       7 of 7 items passed, 84 s
             note: placement: frozen.except allows 61 changes
             note: clock_tree: frozen.except allows 47 changes
 
 Ports, pins, pin order and outline have no change. The 61 placement changes are the removed
 gates, and the 47 clock-tree changes the new registers on existing leaves.
 
-Timing and supply, sign-off of release 1.0 (signoff-8) against the ECO (eco-so-2):
+Timing and supply, sign-off of release 1.0 (signoff-9) against the ECO (signoff-eco-1):
 
 .. list-table::
    :header-rows: 1
@@ -130,33 +140,46 @@ Timing and supply, sign-off of release 1.0 (signoff-8) against the ECO (eco-so-2
      - ECO 1
    * - setup, func, SS / TT / FF (ps)
      - +85.1 / +235.3 / +280.3
-     - +85.1 / +235.2 / +280.1
+     - +85.1 / +234.2 / +280.5
    * - hold, func, SS / TT / FF (ps)
      - +41.2 / +26.7 / +12.5
-     - +39.6 / +23.1 / +13.0
+     - +38.7 / +23.1 / +13.0
    * - setup, shift, SS / TT / FF (ps)
      - +531.3 / +647.0 / +708.2
-     - +531.4 / +647.2 / +708.2
+     - +531.5 / +647.2 / +708.2
    * - hold, shift, SS / TT / FF (ps)
      - +41.2 / +26.7 / +12.5
-     - +39.6 / +23.1 / +13.0
+     - +38.7 / +23.1 / +13.0
    * - static drop VDD / VSS / VDD_SNS
      - 1.99% / 2.49% / 0.27%
      - 2.02% / 2.49% / 0.27%
    * - power, workload (estimate)
      - 65.4 mW
      - 65.4 mW
+   * - placed cells, SLVT
+     - 33,670, 5.4%
+     - 33,857, 5.3%
+   * - mutants (patched RTL for the ECO)
+     - 28 of 30, 20 of 20
+     - 28 of 30, 20 of 20
+
+The project's own checks on the ECO layout (``make own-checks`` with the ECO's results) all
+passed: no unknown control output after reset in the patched RTL and the routed netlist, 16
+chains with 7,803 stages shifting clean (chain 11 grew from 496 to 527 stages, chain 15 from
+305 to 321), VDD_SNS 0.27% and reaching only the sensor, the floorplan check, and no signal
+wire above M7 or on M1 to M4 over the sensor.
 
 Picture
 -------
 
 .. image:: ../doc/eco1.png
 
-The ECO's cells in yellow on the routed layout (``make eco-picture``, eco-4), zoomed to the box
-of all added cells. Most sit in the channel of level 6 (x 235 to 245 um), where the register
+Every cell that the start lacks, in yellow on the routed layout (``make eco-picture``, eco-5),
+zoomed to the box of those cells. Most sit in the channel of level 6 (x 235 to 245 um), where the register
 file's snapshot, copy and read multiplexer are, near the north edge. The peak registers
 (240, 128 um) sit about 20 um above the core's registered sensor codes in the same channel.
-The few cells further out are inverters and buffers beside the leaves that they read.
+The cells further out are mostly inverters of register outputs at the east edge of channel 5,
+beside the registers that they read.
 
 Not checked here
 ----------------

@@ -363,3 +363,13 @@ taken in that run.
      - 0
      - 61,980 die
      - repair only after routing, start cells kept: 248 added, 61 removed, 0 resized or moved, 561 rerouted
+   * - signoff-eco-1
+     - b53c032, ``signoff run signoff/nmb_eco1.toml --record``, then ``make own-checks`` on the ECO layout
+     - whole sign-off of ECO 1
+     - +85.1
+     - 0
+     - +13.0
+     - -
+     - 0
+     - 61,980 die
+     - SIGNOFF PASS, 30 passed, nothing pending; 248 added, 561 rerouted; own checks pass; runs/eco1.rst

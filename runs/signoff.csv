@@ -16,3 +16,20 @@ nmb,setup_slack_ns,0.08508
 nmb,synth_cells,25930
 nmb,timed_endpoints,35897
 nmb,wire_length_um,419479
+nmb_eco1,bench_lookup_latency_cycles,22
+nmb_eco1,bench_lookup_latency_min_cycles,22
+nmb_eco1,bench_tile_cycles,15900
+nmb_eco1,cell_area_um2,5171.12
+nmb_eco1,core_area_um2,58975.5
+nmb_eco1,die_area_um2,61980.2
+nmb_eco1,excepted_endpoints,1170
+nmb_eco1,exceptions,24
+nmb_eco1,hold_slack_ns,0.01299
+nmb_eco1,lookup_latency_spread_cycles,0
+nmb_eco1,max_delays_ns,0.889
+nmb_eco1,period_ns,0.889
+nmb_eco1,power_mw,65.4352
+nmb_eco1,setup_slack_ns,0.08508
+nmb_eco1,synth_cells,25832
+nmb_eco1,timed_endpoints,36085
+nmb_eco1,wire_length_um,423796
