@@ -59,10 +59,13 @@ check-wires: $(FINAL_DEF)
 
 # TIMING BY MODE AND CORNER
 # The final report's SPEF comes from the one model of the extraction rules, so it serves both corners.
-timing-corners: $(FINAL_DEF)
-	TIMING_DEF=$(FINAL_DEF) TIMING_NETLIST=$(FLOW_RESULTS)/6_final.v \
-	  TIMING_SPEF_SLOW=$(FLOW_RESULTS)/6_final.spef TIMING_SPEF_FAST=$(FLOW_RESULTS)/6_final.spef \
-	  TIMING_OUT=$(FLOW_WORK)/timing_corners TIMING_THREADS=$(FLOW_CORES) \
+# TIMING_RESULTS=$(ECO_RESULTS) reads the ECO layout.
+TIMING_RESULTS ?= $(FLOW_RESULTS)
+
+timing-corners: $(TIMING_RESULTS)/final.def
+	TIMING_DEF=$(TIMING_RESULTS)/final.def TIMING_NETLIST=$(TIMING_RESULTS)/6_final.v \
+	  TIMING_SPEF_SLOW=$(TIMING_RESULTS)/6_final.spef TIMING_SPEF_FAST=$(TIMING_RESULTS)/6_final.spef \
+	  TIMING_OUT=$(TIMING_RESULTS)/timing_corners TIMING_THREADS=$(FLOW_CORES) \
 	  $(PNR_EXE) -exit -no_init -threads $(FLOW_CORES) scripts/timing_corners.tcl
 
 # SUPPLY DROP BY LAYER

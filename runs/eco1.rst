@@ -156,6 +156,9 @@ Timing and supply, sign-off of release 1.0 (signoff-9) against the ECO (signoff-
    * - power, workload (estimate)
      - 65.4 mW
      - 65.4 mW
+   * - sensor interface, worst setup / hold, both modes (ps)
+     - +480.8 / +30.5 (4c79cf1)
+     - +481.1 / +30.7 (``make timing-corners`` on eco-5)
    * - placed cells, SLVT
      - 33,670, 5.4%
      - 33,857, 5.3%
