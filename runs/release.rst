@@ -1,3 +1,39 @@
+Release 1.1
+===========
+
+The release run of 1.1 is ``make signoff SIGNOFF_ARGS=--release JOBS=8`` on a clean clone of
+commit d38a30f, whose message names release 1.1. The clone started with an empty build folder,
+so synthesis, the 1.0 flow to GDS, ECO 1 on its routed database, the hand-off views of both
+releases, both whole sign-offs with the release bars and the project's own checks on both
+layouts all ran from committed files. The release run took 42 minutes, on a machine that ran CI beside it for the first 12.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - result
+   * - sign-off of release 1.0 (signoff/nmb.toml)
+     - SIGNOFF PASS, 29 passed; record 19 of 19 equal to runs/signoff.csv; rebuilt 9 of 9
+       (views/1.0)
+   * - own checks on the 1.0 layout
+     - pass: 0 unknown control samples (RTL and netlist), 16 chains of 7,756 stages shift clean,
+       VDD_SNS 0.27%, 33,670 placed cells, floorplan and wiring checks
+   * - sign-off of ECO 1 (signoff/nmb_eco1.toml)
+     - SIGNOFF PASS, 30 passed; frozen 7 of 7; goals 7 of 7 (cells added and nets rerouted
+       within their bounds); record 19 of 19 equal to signoff-eco-1; rebuilt 9 of 9 (views/)
+   * - own checks on the ECO layout
+     - pass: 0 unknown control samples (patched RTL and netlist), 16 chains of 7,803 stages,
+       VDD_SNS 0.27%, 33,857 placed cells, floorplan and wiring checks
+   * - figures of ECO 1
+     - setup +85.1 ps, hold +13.0 ps, power 65.4 mW, figures as in signoff-eco-1
+
+``lock`` was not applicable in both sign-offs, because the clone lay outside the project's folder
+and the command found no locked limits beside it to compare. The lock check passed in the work
+tree's runs signoff-9 and signoff-eco-1, and signoff/nmb.limits.toml is the same file in the
+clone.
+
+CI (``.ci/run`` with an empty ``HOME``) passed on a clean clone of d38a30f in 12 minutes.
+
 Release 1.0
 ===========
 

@@ -373,3 +373,13 @@ taken in that run.
      - 0
      - 61,980 die
      - SIGNOFF PASS, 30 passed, nothing pending; 248 added, 561 rerouted; own checks pass; runs/eco1.rst
+   * - release-1.1
+     - d38a30f, clean checkout, ``make signoff SIGNOFF_ARGS=--release JOBS=8``
+     - both layouts to GDS, both whole sign-offs with release bars, own checks on both
+     - +85.1
+     - 0
+     - +13.0
+     - -
+     - 0
+     - 61,980 die
+     - SIGNOFF PASS for 1.0 (29) and ECO 1 (30), records and views equal; 42 minutes; runs/release.rst

@@ -8,10 +8,12 @@ index, output index) pair. It is a flat ASAP7 block at 1.125 GHz (889 ps) with 2
 an AHB-Lite register file on the fabric clock and the power-management team's droop and thermal
 sensor inside.
 
-**Release 1.1 is the ECO of release 1.0 that adds the DROOP_PEAK register.** It is signed
-off: `signoff run signoff/nmb_eco1.toml` (run signoff-eco-1, commit b53c032) ended in SIGNOFF
-PASS with 30 checks passed and nothing pending, and the project's own checks passed on its
-layout. The release run on a clean checkout is recorded in runs/release.rst.
+**Release 1.1 is commit d38a30f**, the ECO of release 1.0 that adds the DROOP_PEAK register.
+It is signed off: the release run, `make signoff SIGNOFF_ARGS=--release` on a clean checkout of
+d38a30f, ended in SIGNOFF PASS for release 1.0 (29 passed) and for ECO 1 (30 passed), with
+nothing pending, records and rebuilt views equal, and the project's own checks passing on both
+layouts (runs/release.rst). Its figures equal those of run signoff-eco-1 (commit b53c032), which
+the tables below quote.
 
 Changed since release 1.0 (specification, sections Droop peak and ECO 1):
 
