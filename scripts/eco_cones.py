@@ -533,26 +533,26 @@ def main():
             source_bits[key] = generator.getrandbits(args.width)
         return source_bits[key]
 
-    shared = {key: net for key, net in new_points.items() if key in old_points}
+    common = {key: net for key, net in new_points.items() if key in old_points}
     old_nets, new_nets = {}, {}
-    old_values = simulate(old, functions, source_values, args.width, {k: old_points[k] for k in shared}, old_nets)
-    new_values = simulate(new, functions, source_values, args.width, shared, new_nets)
-    changed = {key for key in shared if old_values[key] != new_values[key]}
+    old_values = simulate(old, functions, source_values, args.width, {k: old_points[k] for k in common}, old_nets)
+    new_values = simulate(new, functions, source_values, args.width, common, new_nets)
+    changed = {key for key in common if old_values[key] != new_values[key]}
 
     # Random patterns rarely open a wide decoder, so every endpoint that they leave equal is decided
     # exactly: by all patterns of its sources where they are few, and by the solver where not.
     old_support, new_support = Supports(old), Supports(new)
     to_solve = []
     small = 0
-    for key in sorted(set(shared) - changed):
-        sources = old_support.of(old_points[key]) | new_support.of(shared[key])
+    for key in sorted(set(common) - changed):
+        sources = old_support.of(old_points[key]) | new_support.of(common[key])
         if len(sources) <= args.exhaustive:
             small += 1
-            if not exhaustive_equal(old, new, functions, old_points[key], shared[key], sorted(sources)):
+            if not exhaustive_equal(old, new, functions, old_points[key], common[key], sorted(sources)):
                 changed.add(key)
         else:
             to_solve.append(key)
-    solved = solve(old, new, functions, {k: old_points[k] for k in to_solve}, {k: shared[k] for k in to_solve},
+    solved = solve(old, new, functions, {k: old_points[k] for k in to_solve}, {k: common[k] for k in to_solve},
                    args.solver, args.timeout)
     different = sorted(key for key, verdict in solved.items() if verdict == 'sat')
     undecided = sorted(key for key, verdict in solved.items() if verdict == 'unknown')
