@@ -27,6 +27,31 @@ layouts all ran from committed files. The release run took 42 minutes, on a mach
    * - figures of ECO 1
      - setup +85.1 ps, hold +13.0 ps, power 65.4 mW, figures as in signoff-eco-1
 
+The last lines of the ECO's sign-off in the release run::
+
+    PASS  rebuilt      9 of 9 items passed, 1 s
+    PASS  frozen       7 of 7 items passed, 83 s
+    PASS  slack        45 of 45 items passed, 95 s
+    PASS  ir           3 of 3 items passed, 608 s
+    PASS  mutants      2 of 2 items passed, 716 s
+    PASS  drc          3 of 3 items passed, 729 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    figures: ... power_mw=65.435 period_ns=0.889 setup_slack_ns=0.08508 hold_slack_ns=0.01299 ...
+    SIGNOFF PASS nmb_eco1: 30 passed; not applicable: lock, antenna, levels, faults
+
+and of the own checks on the ECO layout::
+
+    x_after_reset_eco1_rtl   0 unknown control samples in 628 clk and 223 hclk cycles
+    x_after_reset_eco1_6_final   0 unknown control samples in 628 clk and 223 hclk cycles
+    scan_shift   16 chains, 7803 stages, 3717 shifted bits, 0 wrong
+    vdd_sns_drop   0.27% against 2%
+    placed_cells   33857, 0.68 times the planned 50000
+    sensor_wires   0 signal nets on M1 to M4 over the sensor
+
+The picture of the change, doc/eco1.png, is of the same layout (eco-5, commit f359d5f, which
+the release commit rebuilds byte for byte at four threads as at eight).
+
 ``lock`` was not applicable in both sign-offs, because the clone lay outside the project's folder
 and the command found no locked limits beside it to compare. The lock check passed in the work
 tree's runs signoff-9 and signoff-eco-1, and signoff/nmb.limits.toml is the same file in the
