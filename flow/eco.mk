@@ -94,6 +94,7 @@ $(ECO_FINAL_DEF): $(ECO_RESULTS)/6_final.odb
 # PICTURE OF THE CHANGE
 eco-picture: $(ECO_WORK)/eco.png
 
-$(ECO_WORK)/eco.png: $(ECO_FINAL_DEF) flow/eco_picture.py
-	ECO_DEF=$< ECO_START=$(ECO_WORK)/start_cells.txt PICTURE=$@ PICTURE_ZOOM=$(ECO_WORK)/eco_zoom.png \
-	  klayout -zz -r $(CURDIR)/flow/eco_picture.py
+# The floorplan picture's script, with the ECO's new cells on a layer of their own.
+$(ECO_WORK)/eco.png: $(ECO_FINAL_DEF) flow/picture.py
+	PLACED_DEF=$< ECO_START=$(ECO_WORK)/start_cells.txt PICTURE=$@ PICTURE_ZOOM=$(ECO_WORK)/eco_zoom.png \
+	  klayout -zz -r $(CURDIR)/flow/picture.py

@@ -16,10 +16,21 @@ lefdef.lef_files = (
     + sorted(glob.glob(platform + "/lef/asap7sc7p5t_28_*_1x_220121a.lef"))
     + [platform + "/lef/fakeram_256x128.lef", platform + "/lef/fakeram7_256x32.lef", sensor_lef]
 )
+lefdef.instance_property_name = "name"
 options.lefdef_config = lefdef
 placed = pya.Layout()
 placed.read(os.environ["PLACED_DEF"], options)
 top = placed.top_cell()
+
+# CELLS OF AN ECO'S START
+# With ECO_START (one instance name a line) every standard cell that the start lacks is drawn on a
+# layer of its own, and PICTURE_ZOOM gets a view of those cells.
+start = None
+if os.environ.get("ECO_START"):
+    with open(os.environ["ECO_START"]) as stream:
+        start = {line.strip().replace("\\", "") for line in stream if line.strip()}
+    if not start:
+        raise SystemExit("picture: the list of start cells is empty")
 
 # SUMMARY LAYOUT
 # The picture is drawn from boxes, one layer each for cells, SRAMs, the sensor, its halo and the
@@ -28,15 +39,20 @@ summary = pya.Layout()
 summary.dbu = placed.dbu
 canvas = summary.create_cell("placed")
 layers = {name: summary.layer(index, 0, name) for index, name in
-          enumerate(["die", "cells", "srams", "sensor", "halo", "M8", "M9"], start=1)}
+          enumerate(["die", "cells", "srams", "sensor", "halo", "M8", "M9", "eco"], start=1)}
 
 canvas.shapes(layers["die"]).insert(top.bbox())
+eco_area = pya.Box()
 for instance in top.each_inst():
     name = instance.cell.name
     if name.startswith("fakeram"):
         layer = "srams"
     elif name.startswith("droop_thermal_sensor"):
         layer = "sensor"
+    elif start is not None and "_ASAP7_75t_" in name and not any(kind in name for kind in ("FILL", "TAP", "DECAP")) \
+            and str(instance.property("name") or "").replace("\\", "") not in start:
+        layer = "eco"
+        eco_area += instance.bbox()
     else:
         layer = "cells"
     canvas.shapes(layers[layer]).insert(instance.bbox())
@@ -57,7 +73,7 @@ view.set_config("grid-visible", "false")
 view.show_layout(summary, False)
 style = {"die": (0x808080, 1, False), "cells": (0xc8c8c8, 0, False), "srams": (0x3070b0, 0, False),
          "sensor": (0xe04040, 0, False), "halo": (0xe04040, 1, True), "M8": (0x50c050, 1, True),
-         "M9": (0xe0a030, 1, True)}
+         "M9": (0xe0a030, 1, True), "eco": (0xffe020, 0, False)}
 node = view.begin_layers()
 while not node.at_end():
     name = node.current().source.split()[0]
@@ -73,3 +89,8 @@ while not node.at_end():
 view.max_hier()
 view.zoom_fit()
 view.save_image(os.environ["PICTURE"], 2400, 1240)
+if start is not None:
+    if eco_area.empty():
+        raise SystemExit("picture: no cell of the layout is missing from the start")
+    view.zoom_box(pya.DBox(eco_area.enlarged(20000, 20000)) * placed.dbu)
+    view.save_image(os.environ["PICTURE_ZOOM"], 1600, 1200)
