@@ -55,7 +55,7 @@ $(PLACED_EQUIV)/pass: $(PLACED_V) $(EQUIV_DIR)/pass
 	rm -rf $(PLACED_EQUIV)
 	mkdir -p $(PLACED_EQUIV)/in
 	cp $(EQUIV_DIR)/in/ref.v $(EQUIV_DIR)/in/ref.v.boxes $(PLACED_EQUIV)/in/
-	cp -r $(EQUIV_DIR)/in/stages $(PLACED_EQUIV)/in/stages
+	cp -r $(EQUIV_DIR)/in/hints $(PLACED_EQUIV)/in/hints
 	python3 scripts/drop_port.py nmb scan_out $(PLACED_V) $(PLACED_EQUIV)/in/nmb.v
 	cp $(EQUIV_DIR)/job.yaml $(PLACED_EQUIV)/job.yaml
 	cd $$(realpath $(PLACED_EQUIV)) && $(EQUIV) job.yaml > run.log 2>&1 || { tail -20 run.log; exit 1; }

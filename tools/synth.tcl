@@ -62,8 +62,19 @@ set_dont_touch [get_cells *.u_icg]
 # The reset synchronizer's scan bypass stays as written, so that case analysis on scan_mode cuts rst_n.
 set_dont_touch [get_cells {u_reset_sync.u_mode u_reset_sync.u_*_select}]
 
+# CLOCK GATING
+# CLOCK_GATE_BITS holds the fewest and the most register bits behind one inferred gate. The gates'
+# test enables are tied low here and joined to scan_en by the scan swap after the floorplan.
+if {[info exists env(CLOCK_GATE_BITS)]} {
+  lassign $env(CLOCK_GATE_BITS) least_bits most_bits
+  set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits $least_bits -max_bits $most_bits
+}
+
 # SYNTHESIS
 synthesize -stages $out_dir/stages
+if {[info exists env(CLOCK_GATE_BITS)]} {
+  write_hints $out_dir/hints
+}
 
 write_netlist $out_dir/nmb.v
 report_results > $out_dir/nmb_results.txt

@@ -29,12 +29,12 @@ SYNTH_INPUTS   = tools/synth.tcl $(SYNTH_SDC) $(RTL_FILES) views/droop_thermal_s
 # file has the shell's process number, so that flows started side by side do not race on it.
 $(SYNTH_DIR)/inputs.sha256: synth_input_hash
 	@mkdir -p $(@D)
-	@{ $(SYNTH) --version; echo LANES=$(LANES); sha256sum $(SYNTH_INPUTS); } > $@.$$$$; \
+	@{ $(SYNTH) --version; echo LANES=$(LANES); $(if $(CLOCK_GATE_BITS),echo CLOCK_GATE_BITS=$(CLOCK_GATE_BITS);) sha256sum $(SYNTH_INPUTS); } > $@.$$$$; \
 	  if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	rm -f $@
-	$(if $(LANES),LANES=$(LANES)) $(SYNTH) tools/synth.tcl $(SYNTH_DIR) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
+	$(if $(LANES),LANES=$(LANES)) $(if $(CLOCK_GATE_BITS),CLOCK_GATE_BITS='$(CLOCK_GATE_BITS)') $(SYNTH) tools/synth.tcl $(SYNTH_DIR) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	@cat $(SYNTH_DIR)/nmb_summary.txt
 
@@ -42,7 +42,8 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 # eqcheck refuses paths through a link and inputs in its own folder, so it runs in the resolved folder
 # with its inputs one level below. scan_out leaves both sides, because the chains end on it and the RTL
 # ties it low.
-EQUIV_DIR = $(SYNTH_DIR)/equiv
+EQUIV_DIR   = $(SYNTH_DIR)/equiv
+EQUIV_HINTS = $(if $(CLOCK_GATE_BITS),hints,stages)
 
 $(EQUIV_DIR)/pass: $(SYNTH_NETLIST) tools/eqcheck.yaml
 	rm -rf $(EQUIV_DIR)
@@ -51,8 +52,9 @@ $(EQUIV_DIR)/pass: $(SYNTH_NETLIST) tools/eqcheck.yaml
 	  -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1 || { cat $(EQUIV_DIR)/ref.log; exit 1; }
 	sed -e '/^module/,/);/ s/\<scan_out\>, *//' -e 's/^\( *\)output\( *\[[0-9:]*\]\)\? *scan_out;/\1wire\2 scan_out;/' \
 	  $(SYNTH_NETLIST) > $(EQUIV_DIR)/in/nmb.v
-	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
-	sed "s|@LIBERTY@|$$(sed "s/.*/'&'/" $(SYNTH_DIR)/liberty.txt | paste -sd,)|" tools/eqcheck.yaml > $(EQUIV_DIR)/job.yaml
+	cp -r $(SYNTH_DIR)/$(EQUIV_HINTS) $(EQUIV_DIR)/in/hints
+	sed -e "s|@LIBERTY@|$$(sed "s/.*/'&'/" $(SYNTH_DIR)/liberty.txt | paste -sd,)|" tools/eqcheck.yaml > $(EQUIV_DIR)/job.yaml
+	sed -n 's/^# the job needs //p' $(EQUIV_DIR)/in/hints/hints.lec >> $(EQUIV_DIR)/job.yaml
 	cd $$(realpath $(EQUIV_DIR)) && $(EQUIV) job.yaml > run.log 2>&1 || { tail -20 run.log; exit 1; }
 	@grep -h Verdict $(EQUIV_DIR)/run.log || true
 	touch $@
