@@ -10,6 +10,7 @@ include tools/tools.mk
 include flow/flow.mk
 include tools/checks.mk
 include flow/eco.mk
+include flow/r12.mk
 include flow/handoff.mk
 
 .PHONY: help ci bench mutants coverage bench-eco mutants-eco coverage-eco early own-checks signoff check-wires ir-breakdown timing-corners clean

@@ -3,7 +3,7 @@
 # in eco/ applied. A copy is rewritten only when its contents change, so later steps follow contents.
 ECO_DIR      = build/eco1
 ECO_SOURCES  = $(ECO_DIR)/src
-ECO_PATCHES  = $(sort $(wildcard eco/*.patch))
+ECO_PATCHES  = eco/bench.patch eco/rtl.patch
 FROZEN_RTL  := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 ECO_ORIGINAL = $(FROZEN_RTL) tb/nmb_tb.sv model/nmb_model.sv
 

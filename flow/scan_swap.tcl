@@ -44,6 +44,23 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 
+# CLOCK GATE TEST ENABLES
+# Gates that synthesis inferred have their test enable tied low. Each is joined to scan_en, so
+# that every gate is open in shift.
+set joined 0
+foreach inst [$block getInsts] {
+  set test_enable [$inst findITerm SE]
+  if {![string match ICG* [[$inst getMaster] getName]] || [$test_enable getNet] eq $scan_enable} {
+    continue
+  }
+  $test_enable disconnect
+  $test_enable connect $scan_enable
+  incr joined
+}
+if {$joined} {
+  utl::info FLW 133 "Joined the test enables of $joined clock gates to scan_en."
+}
+
 # Exceptions through pins of a destroyed flop are dropped with it, so the constraints are read again
 # now that the scan flops carry the same names.
 read_sdc $::env(RESULTS_DIR)/1_synth.sdc
