@@ -28,6 +28,7 @@ help:
 	@echo "make handoff   hand-off views of release 1.1 (the ECO layout), checked and read back (build/handoff)"
 	@echo "make handoff-1.0  the same for release 1.0 (build/handoff-1.0)"
 	@echo "make timing-corners  setup and hold by mode and corner, and the sensor pins"
+	@echo "make hold-buffers  hold buffers by cause and stage against HOLD_BUFFERS_MAX (hold-buffers-eco for ECO 1)"
 
 # FUNCTION
 bench:
@@ -75,6 +76,32 @@ IR_RUN ?= build/signoff/nmb
 ir-breakdown:
 	python3 scripts/ir_breakdown.py --def $(IR_RUN)/layout/final.def --power $(IR_RUN)/power/instances.tsv --net VSS --out build/ir_breakdown
 	python3 scripts/ir_breakdown.py --def $(IR_RUN)/layout/final.def --power $(IR_RUN)/power/instances.tsv --net VDD --out build/ir_breakdown
+
+# HOLD BUFFERS BY CAUSE AND STAGE
+# The stage DEFs are written from the databases in HOLD_BUFFERS_RESULTS, and a buffer counts for the
+# first stage whose DEF names it. The bound is release 1.2's, half of ECO 1's 3,873 hold buffers.
+HOLD_BUFFERS_RESULTS ?= $(FLOW_RESULTS)
+HOLD_BUFFERS_DEF     ?= $(HOLD_BUFFERS_RESULTS)/final.def
+HOLD_BUFFERS_STAGES  ?= cts=$(HOLD_BUFFERS_RESULTS)/4_cts.def grt=$(HOLD_BUFFERS_RESULTS)/5_1_grt.def \
+                        route=$(HOLD_BUFFERS_RESULTS)/5_3_fillcell.def
+HOLD_BUFFERS_MAX     ?= 1936
+HOLD_BUFFERS_TSV     ?= build/hold_buffers/hold_buffers.tsv
+HOLD_BUFFERS_INPUTS   = $(HOLD_BUFFERS_DEF) $(foreach stage,$(HOLD_BUFFERS_STAGES),$(lastword $(subst =, ,$(stage))))
+
+.PHONY: hold-buffers hold-buffers-eco
+
+hold-buffers: $(HOLD_BUFFERS_INPUTS)
+	mkdir -p $(dir $(HOLD_BUFFERS_TSV))
+	python3 scripts/hold_buffers.py $(addprefix --stage ,$(HOLD_BUFFERS_STAGES)) --max $(HOLD_BUFFERS_MAX) \
+	  --tsv $(HOLD_BUFFERS_TSV) $(HOLD_BUFFERS_DEF)
+
+$(addprefix $(HOLD_BUFFERS_RESULTS)/,4_cts.def 5_1_grt.def 5_3_fillcell.def): $(HOLD_BUFFERS_RESULTS)/%.def: $(HOLD_BUFFERS_RESULTS)/%.odb
+	ODB_FILE=$< DEF_FILE=$@ $(PNR_EXE) -exit $(FLOW_HOME)/scripts/write_def.tcl
+
+# ECO 1 starts from the 1.0 layout, so its stages are those of 1.0 and the ECO itself.
+hold-buffers-eco:
+	$(MAKE) --no-print-directory hold-buffers HOLD_BUFFERS_DEF=$(ECO_FINAL_DEF) \
+	  HOLD_BUFFERS_STAGES="$(HOLD_BUFFERS_STAGES) eco=$(ECO_FINAL_DEF)" HOLD_BUFFERS_TSV=build/hold_buffers/hold_buffers_eco1.tsv
 
 # HAND-OFF OF RELEASE 1.0
 # The default views are release 1.1's, from the ECO layout; these come from the frozen layout.
