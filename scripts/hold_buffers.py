@@ -111,7 +111,7 @@ class Layout:
                 close = start
             group = words[start + 1:close]
             if words[start] != "(" or len(group) not in (2, 4) or group[2:] not in ([], ["+", "SYNTHESIZED"]):
-                fail(f"{self.path}:{number}: connection of {net} not parsed: {' '.join(words[start:start + 6])}")
+                fail(f"{self.path}:{number}: connection of {net} not parsed: {' '.join(words[start:max(close + 1, start + 4)])}")
             pin = (unescape(group[0]), unescape(group[1]))
             self.net_pins[net].append(pin)
             self.net_of[pin] = net
@@ -183,9 +183,11 @@ def cause_of(layout, sinks):
 def leaf_split(layout):
     connections = defaultdict(Counter)
     kind_of = {}
+    leaves = set()
     for instance, cell in layout.cells.items():
         if not cell.startswith("SDF") or (instance, "SI") not in layout.net_of:
             continue
+        leaves.add(layout.net_of.get((instance, "CLK")))
         source, passed = source_of(layout, instance, "SI")
         launch = layout.net_of.get((source, "CLK"))
         if source == "PIN":
@@ -200,7 +202,7 @@ def leaf_split(layout):
         connections[kind]["buffered" if buffered else "unbuffered"] += 1
         for name in passed:
             kind_of[name] = kind
-    return connections, kind_of
+    return connections, kind_of, leaves
 
 
 # Functional buffers whose loads are a buffer or an inverter that feeds SRAM or SI pins.
@@ -276,8 +278,9 @@ if gaps:
     print(f"named again later  {len(gaps)}, first {gaps[0]}")
 
 # SCAN SI BY CLOCK LEAF
-connections, kind_of = leaf_split(final)
+connections, kind_of, leaves = leaf_split(final)
 scan_buffers = Counter(kind_of.get(buffer, "not traced") for buffer in buffers if cause[buffer] == "scan SI")
+print(f"scan flops         {sum(sum(counts.values()) for counts in connections.values()):,} on {len(leaves):,} clock leaf nets")
 print("scan SI connections, buffered of all  " + "  ".join(
     f"{kind} {counts['buffered']:,} of {sum(counts.values()):,}" for kind, counts in sorted(connections.items())))
 print("scan SI buffers    " + "  ".join(f"{kind} {count:,}" for kind, count in sorted(scan_buffers.items())))
