@@ -383,3 +383,13 @@ taken in that run.
      - 0
      - 61,980 die
      - SIGNOFF PASS for 1.0 (29) and ECO 1 (30), records and views equal; 42 minutes; runs/release.rst
+   * - hold-1
+     - 4bbf315, ``make hold-buffers`` and ``make hold-buffers-eco`` on the release 1.1 results
+     - hold buffer count of 1.0 and ECO 1
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 3,873 hold buffers in both, FAIL against release 1.2's bound; 2,053 on scan SI, 1,109 of them across clock leaves; run record Hold buffers by cause and stage

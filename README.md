@@ -138,7 +138,10 @@ routed database, the hand-off views of both releases, then the whole sign-off of
 (signoff/nmb_eco1.toml) and the own checks on the ECO layout. `SIGNOFF_ARGS=--release` applies
 the release bars. `make handoff` builds and reads back release 1.1's views in build/handoff/,
 `make handoff-1.0` release 1.0's in build/handoff-1.0/. The ECO's stages are `eco-sources`,
-`eco-synth`, `eco-plan`, `eco-route` and `eco-final-def` (flow/eco.mk).
+`eco-synth`, `eco-plan`, `eco-route` and `eco-final-def` (flow/eco.mk). `make hold-buffers` counts
+the hold buffers of a layout by cause and by the stage that added them, and fails above
+`HOLD_BUFFERS_MAX`, release 1.2's bound. It fails on both released layouts (run record Hold
+buffers by cause and stage).
 
 The project needs the machine's `signoff` command, the sign-off of record: only its
 `SIGNOFF PASS` counts as signed off. Synthesis, place and route, simulation and equivalence
