@@ -5,6 +5,12 @@ if {[info commands ::nmb_cts::after_tree] ne ""} {
   ::nmb_cts::after_tree
 }
 
+# SCAN CHAINS BY LEAF
+# NMB_SCAN_RESTITCH names the script that orders each chain again by clock leaf, once leaves exist.
+if {[env_var_exists_and_non_empty NMB_SCAN_RESTITCH]} {
+  source $::env(NMB_SCAN_RESTITCH)
+}
+
 # TIMING REPAIR AFTER THE TREE
 # Port budgets count from the tree's mean arrival, so the constraints are read again once the
 # tree exists, and setup and hold are repaired against them.

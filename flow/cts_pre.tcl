@@ -197,7 +197,48 @@ namespace eval nmb_cts {
 
   # AFTER THE BUILDER
   proc after_tree {} {
+    if {[env_var_exists_and_non_empty NMB_SRAM_CLOCK_ADVANCE]} {
+      advance_sram_gates $::env(NMB_SRAM_CLOCK_ADVANCE)
+    }
     assign_trunk_rule
+  }
+
+  # Each SRAM's clock gate is moved up the tree by so many buffers, so that the macro is clocked
+  # that much ahead of the registers that drive it. Its inputs then need fewer hold buffers, at
+  # the cost of setup slack on the paths into it, which have the most to spare.
+  proc advance_sram_gates {levels} {
+    set block [ord::get_db_block]
+    set moved 0
+    foreach buffer [$block getInsts] {
+      if {![string match nmb_sram_clkbuf_* [$buffer getName]]} continue
+      set gate [driver [[$buffer findITerm A] getNet]]
+      set clock_pin [$gate findITerm CLK]
+      for {set level 0} {$level < $levels} {incr level} {
+        set tree_buffer [driver [$clock_pin getNet]]
+        if {$tree_buffer eq "NULL" || ![is_tree_cell $tree_buffer]} break
+        set upper [[$tree_buffer findITerm A] getNet]
+        set lower [$clock_pin getNet]
+        $clock_pin disconnect
+        $clock_pin connect $upper
+        if {[llength [$lower getITerms]] == 1} {
+          odb::dbInst_destroy $tree_buffer
+          odb::dbNet_destroy $lower
+        }
+      }
+      puts [format "nmb_cts: gate %s clocked %d buffers up the tree, from %s" \
+        [string map {\\ {}} [$gate getName]] $level [[$clock_pin getNet] getName]]
+      incr moved
+    }
+    puts "nmb_cts: $moved SRAM clock gates moved up the tree"
+  }
+
+  proc driver {net} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        return [$iterm getInst]
+      }
+    }
+    return "NULL"
   }
 
   # Trunk nets: tree nets that drive no register or macro. They get the double rule on M5 to M7.

@@ -34,7 +34,21 @@ $(R12_PIN_FILE): $(ECO_FINAL_DEF) scripts/pin_file.py
 # stages that clock gates change.
 R12_WORK      = $(CURDIR)/$(R12_DIR)/flow
 R12_RESULTS   = $(R12_WORK)/results/asap7/nmb/base
-R12_OVERRIDES = PRE_IO_PLACEMENT_TCL=$(CURDIR)/flow/pins_fixed.tcl NMB_PIN_FILE=$(abspath $(R12_PIN_FILE))
+R12_OVERRIDES = PRE_IO_PLACEMENT_TCL=$(CURDIR)/flow/pins_fixed.tcl NMB_PIN_FILE=$(abspath $(R12_PIN_FILE)) \
+  NMB_SCAN_RESTITCH=$(CURDIR)/flow/scan_restitch.tcl PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/grt_pre.tcl \
+  HOLD_SLACK_MARGIN=$(R12_TREE_HOLD_MARGIN) GRT_HOLD_MARGIN=$(R12_GRT_HOLD_MARGIN) \
+  NMB_SRAM_CLOCK_ADVANCE=$(R12_SRAM_CLOCK_ADVANCE)
+
+# HOLD MARGINS
+# Each stage before routing repairs only what its wire estimate shows to fail for certain: its
+# margin is the largest pessimism of that estimate against the extracted wires (runs/hold_margins.rst).
+# The repair on the extracted routed wires keeps the frozen flow's 10 ps.
+R12_TREE_HOLD_MARGIN ?= -15
+R12_GRT_HOLD_MARGIN  ?= -25
+
+# SRAM CLOCKS
+# Buffers by which each SRAM's clock gate moves up the tree (specification, section Clock gating).
+R12_SRAM_CLOCK_ADVANCE ?= 2
 R12_ORFS      = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(R12_WORK) NUM_CORES=$(FLOW_CORES) \
   PNR_EXE=$(PNR_EXE) SYNTH_NETLIST=$(abspath $(R12_NETLIST)) SDC_FILE=$(FLOW_SDC) $(R12_OVERRIDES)
@@ -58,10 +72,10 @@ r12-final-def: $(R12_RESULTS)/final.def
 $(R12_RESULTS)/3_place.odb: $(R12_RESULTS)/1_2_yosys.v $(R12_PIN_FILE) flow/pins_fixed.tcl r12-flow-always
 	$(R12_ORFS) place
 
-$(R12_RESULTS)/4_cts.odb: $(R12_RESULTS)/3_place.odb r12-flow-always
+$(R12_RESULTS)/4_cts.odb: $(R12_RESULTS)/3_place.odb flow/scan_restitch.tcl r12-flow-always
 	$(R12_ORFS) cts
 
-$(R12_RESULTS)/5_route.odb: $(R12_RESULTS)/4_cts.odb r12-flow-always
+$(R12_RESULTS)/5_route.odb: $(R12_RESULTS)/4_cts.odb flow/grt_pre.tcl r12-flow-always
 	$(R12_ORFS) route
 
 $(R12_RESULTS)/6_final.odb: $(R12_RESULTS)/5_route.odb r12-flow-always
@@ -79,3 +93,10 @@ $(R12_FINAL_DEF): $(R12_RESULTS)/6_final.odb
 	ODB_FILE=$< DEF_FILE=$@ $(PNR_EXE) -exit $(FLOW_HOME)/scripts/write_def.tcl
 
 r12-flow-always: ;
+
+# HOLD SLACK BY STAGE
+# $(call hold_slacks,RESULTS,ORFS,STAGE,PARASITICS,OUT)
+define hold_slacks
+HOLD_STAGE=$(3) HOLD_PARASITICS=$(4) HOLD_OUT=$(abspath $(5)) \
+  $(2) run RUN_SCRIPT=$(CURDIR)/scripts/hold_slacks.tcl RUN_LOG_NAME_STEM=hold_slacks_$(3) > /dev/null
+endef
