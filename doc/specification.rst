@@ -506,6 +506,122 @@ Estimate, made from the comparison of the two netlists before the ECO was run:
        clock leaves, scan enables, the chain and the swept cells' inputs) and about 70
        neighbours that the router moves
 
+Clock gating (release 1.2)
+--------------------------
+
+Release 1.2 is a new layout of the 1.1 function that the parent takes in place of 1.1. Its
+ports, pins and pin order, outline, supplies and feed points, macro places and orientations,
+the sensor with its halo and blockage, the 16 scan chains, the latency and the tile time are
+those of 1.1. What changes is the clocking of the registers. In 1.1 every one of the 7,803
+flops is clocked in every cycle, and about 3,100 of them hold their value through an enable
+multiplexer. In 1.2 synthesis turns those enables into clock gates.
+
+Register gates
+~~~~~~~~~~~~~~
+
+Synthesis infers the gates on the 1.1 RTL with the kit's ICGx1, so the RTL does not change.
+Every enable shared by at least four register bits gets gates of at most 16 bits each, which
+gives 266 gates for 2,738 bits; the rest keep their multiplexers. The widths were chosen from
+the synthesis power estimate on the workload's activity (table below, slow corner, no clock
+tree). Below four bits no set is left that a gate pays for. Above 16 bits the estimate gains
+0.05 mW but an ICGx1 no longer drives its flops within the 60 ps clock slew limit, so the tree
+needs a buffer behind each gate either way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fewest / most bits
+     - gates
+     - gated bits
+     - cell power estimate (mW)
+   * - no gates
+     - 0
+     - 0
+     - 12.73
+   * - 4 / 8
+     - 402
+     - 2,738
+     - 10.36
+   * - 4 / 16
+     - 266
+     - 2,738
+     - 10.21
+   * - 4 / 32
+     - 216
+     - 2,738
+     - 10.16
+   * - 8 / 16
+     - 260
+     - 2,701
+     - 10.18
+   * - 12 / 16
+     - 102
+     - 1,351
+     - 11.76
+
+The estimate takes the registers' internal power from 8.53 to 5.88 mW (-31%). Scaled onto the
+1.1 sign-off split (sequential 11.4 mW, clock tree 6.4, combinational 1.8, macros 45.6), the
+sequential power falls by about 3.5 mW. The gates and the buffers behind them add about 0.5 mW,
+and halving the hold buffers saves about 0.2 mW. We therefore expect 16.6 mW outside the
+macros (19.8 in 1.1) and 62.2 mW in all (65.4), against goals of 16.8 and 62.5 mW. The margin
+is small, so a miss of either goal is a real possibility.
+
+Test enables
+~~~~~~~~~~~~
+
+An inferred gate's test enable (SE) comes out of synthesis tied low. The scan swap after the
+floorplan joins every gate's SE to ``scan_en``, as the SRAM gates already are, so every gate is
+open in ``shift`` and every flop shifts. In ``func``, and in a capture cycle of a scan test,
+``scan_en`` is low and the gates follow their enables.
+
+The timer passes no rising edge through an ICG whose SE is held at 1, so with ``scan_en`` held
+at 1 in ``shift`` the flops behind every gate would be untimed. The ``shift`` mode of 1.2 reads a
+second constraint file that holds the gates' SE pins at 0 for the timer. The gate's rising arc
+from CLK to GCLK has no condition in the library, so the flops get their clock with the same
+delays, and the enable checks that this adds are met by far at the 10 ns shift period. The
+flow, the hand-off SDC and the shift timing models all read both files.
+
+Clock tree
+~~~~~~~~~~
+
+The tree builder sees each gate's CLK pin as a sink and builds the subtree below every gate,
+with one leaf buffer behind each gate and the gate's flops as its sinks. It balances the gated
+branches against the free ones, so a gate is reached earlier than its flops by its own delay
+and the leaf buffer's. The placer puts each gate among its
+flops and beside the logic of its enable.
+
+The gate's enable is checked against the early clock at the gate, so an enable path has a
+period less the gate's lead and the ICG setup. An enable comes from the same registers and
+decode as the multiplexer it replaces, which had the full period, so the enable paths are the
+ones to watch at the slow corner in both modes.
+
+Each SRAM's clock gate is moved two buffers up the tree after the builder, so the macro is
+clocked ahead of the registers that drive it. The macros need 50 ps of hold on every input
+(55 ps with the 10% derate of a typical-only view), which in 1.1 took 1,488 hold buffers. The
+paths into the macros have at least 90 ps of setup slack in the first 1.2 layout, and the paths
+out of them over 300 ps, so they can give up the advance.
+
+Scan order and hold
+~~~~~~~~~~~~~~~~~~~
+
+The chains are still stitched by location after the first global placement, and ordered again
+after the tree so that flops on one leaf net follow each other. Each chain keeps its flops and
+its ports. A shift path between two flops on one leaf has almost no skew, so only the changes of leaf
+along a chain (about 1,140 of 7,800 connections) should need hold buffers.
+
+Hold is repaired where the wire estimate can be trusted. Each stage before routing repairs
+only the endpoints that its estimate shows to fail for certain, so its margin is the largest
+pessimism of its estimate against the extracted wires of the same layout: -15 ps after the
+tree and -40 ps at global route (runs/hold_margins.rst). The repair on the extracted routed
+wires keeps its 10 ps, since its figures were within 3.8 ps of sign-off (runs/route_repair.rst).
+
+Pins
+~~~~
+
+The pin placer picks slots from the global placement, which the gates change. The 1.2 flow
+therefore places every signal pin where the 1.1 final DEF has it and leaves the placer nothing
+to place.
+
 Floorplan and clocking
 ----------------------
 

@@ -44,7 +44,7 @@ R12_OVERRIDES = PRE_IO_PLACEMENT_TCL=$(CURDIR)/flow/pins_fixed.tcl NMB_PIN_FILE=
 # margin is the largest pessimism of that estimate against the extracted wires (runs/hold_margins.rst).
 # The repair on the extracted routed wires keeps the frozen flow's 10 ps.
 R12_TREE_HOLD_MARGIN ?= -15
-R12_GRT_HOLD_MARGIN  ?= -25
+R12_GRT_HOLD_MARGIN  ?= -40
 
 # SRAM CLOCKS
 # Buffers by which each SRAM's clock gate moves up the tree (specification, section Clock gating).
