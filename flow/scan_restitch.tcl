@@ -29,15 +29,17 @@ proc chain_source {net} {
   }
 }
 
-# The load that carries a flop's shifted value toward a net: the flop's QN net's load on the way.
-proc chain_sink {flop net} {
-  set qn_net [[$flop findITerm QN] getNet]
-  while {$net ne $qn_net} {
-    set driver [chain_driver $net]
-    set sink [$driver findITerm A]
-    set net [$sink getNet]
+# The load that takes the chain's last value to scan_out: the port itself, or the input of the
+# port's own buffer. Cells further in can be shared with functional loads, which repair may have
+# put on the same buffer tree, so they are never rewired.
+proc chain_sink {scan_out} {
+  set net [$scan_out getNet]
+  set driver [chain_driver $net]
+  if {$driver ne "NULL" && [$driver findITerm A] ne "NULL" && [$driver findITerm SI] eq "NULL"
+      && [llength [$net getITerms]] == 1} {
+    return [$driver findITerm A]
   }
-  return $sink
+  return ""
 }
 
 proc remove_unloaded_buffers {net} {
@@ -65,7 +67,7 @@ for {set index 0} {[$block findBTerm "scan_out\[$index\]"] ne "NULL"} {incr inde
   if {$flop eq "NULL"} {
     utl::error FLW 182 "Chain $index has no flop."
   }
-  set out_sink [expr {$net eq [$scan_out getNet] && [chain_driver $net] eq $flop ? "" : [chain_sink $flop [$scan_out getNet]]}]
+  set out_sink [chain_sink $scan_out]
   set order {}
   while {$flop ne "NULL"} {
     set order [linsert $order 0 $flop]
@@ -117,22 +119,23 @@ for {set index 0} {[$block findBTerm "scan_out\[$index\]"] ne "NULL"} {incr inde
   set freed {}
   foreach flop $new_order {
     set si [$flop findITerm SI]
-    lappend freed [$si getNet]
+    lappend freed [[$si getNet] getName]
     $si disconnect
     $si connect $previous
     set previous [[$flop findITerm QN] getNet]
   }
   if {$out_sink eq ""} {
-    lappend freed [$scan_out getNet]
+    lappend freed [[$scan_out getNet] getName]
     $scan_out disconnect
     $scan_out connect $previous
   } else {
-    lappend freed [$out_sink getNet]
+    lappend freed [[$out_sink getNet] getName]
     $out_sink disconnect
     $out_sink connect $previous
   }
-  foreach net $freed {
-    remove_unloaded_buffers $net
+  # Nets go by name, because taking out one buffer can remove a net that is later in the list.
+  foreach name $freed {
+    remove_unloaded_buffers [$block findNet $name]
   }
   incr restitched
 }
