@@ -4,6 +4,7 @@ SHELL := /bin/bash
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG = signoff/nmb.toml
 ECO_CONFIG     = signoff/nmb_eco1.toml
+R12_CONFIG     = signoff/nmb_r12.toml
 JOBS ?= 4
 
 include tools/tools.mk
@@ -117,7 +118,25 @@ handoff-views-1.0:
 	$(MAKE) --no-print-directory handoff-views $(HANDOFF_1_0)
 
 # CI
-ci: bench coverage mutants bench-eco place check-floorplan check-cells equiv-placed early
+ci: bench coverage mutants bench-eco place check-floorplan check-cells equiv-placed early r12-ci
+
+# Release 1.2 on every landing: synthesis with clock gates and its proof with the gating hints, the
+# flow through placement, the floorplan check, the placed netlist's proof and the early sign-off.
+R12_CHECKS = SYNTH_DIR=$(R12_SYNTH_DIR) RTL_FILES="$(ECO_RTL_FILES)" CLOCK_GATE_BITS="$(R12_GATE_BITS)" \
+  CHECK_RESULTS=$(R12_RESULTS) FLOW_WORK=$(R12_WORK)
+
+.PHONY: r12-ci r12-early r12-check-floorplan r12-equiv-placed
+
+r12-ci: r12-equiv r12-place r12-check-floorplan r12-equiv-placed r12-early
+
+r12-early: $(R12_PLACED_DEF) eco-sources
+	$(SIGNOFF) run $(R12_CONFIG) --early $< --out build/signoff/r12-early -j $(JOBS)
+
+r12-check-floorplan: $(R12_PLACED_DEF)
+	PLACED_DEF=$< FLOW_CONFIG=$(CURDIR)/flow/config.mk openroad -exit -no_init $(CURDIR)/scripts/check_floorplan.tcl
+
+r12-equiv-placed: $(R12_RESULTS)/3_place.odb eco-sources
+	$(MAKE) --no-print-directory equiv-placed $(R12_CHECKS) -o $(R12_RESULTS)/3_place.odb
 
 # The whole sign-off of release 1.0 and of ECO 1, each followed by the project's own checks on the
 # same layout. SIGNOFF_ARGS=--release applies the release bars.

@@ -22,10 +22,16 @@ $(R12_NETLIST): r12-synth ;
 endif
 
 # PINS
-# Every signal pin keeps its place in the 1.1 layout.
-R12_PIN_FILE = $(R12_DIR)/pins.tcl
+# Every signal pin keeps its place in the 1.1 layout. The pin file is committed, so that the 1.2
+# flow needs no 1.1 layout, and sign-off holds it to one written again from the 1.1 final DEF.
+R12_PIN_FILE       = flow/pins_1.1.tcl
+R12_PIN_FILE_BUILT = $(R12_DIR)/pins_1.1.tcl
 
-$(R12_PIN_FILE): $(ECO_FINAL_DEF) scripts/pin_file.py
+.PHONY: r12-pin-file
+
+r12-pin-file: $(R12_PIN_FILE_BUILT)
+
+$(R12_PIN_FILE_BUILT): $(ECO_FINAL_DEF) scripts/pin_file.py
 	mkdir -p $(@D)
 	python3 scripts/pin_file.py $< $@
 
@@ -37,7 +43,7 @@ R12_RESULTS   = $(R12_WORK)/results/asap7/nmb/base
 R12_OVERRIDES = PRE_IO_PLACEMENT_TCL=$(CURDIR)/flow/pins_fixed.tcl NMB_PIN_FILE=$(abspath $(R12_PIN_FILE)) \
   NMB_SCAN_RESTITCH=$(CURDIR)/flow/scan_restitch.tcl PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/grt_pre.tcl \
   HOLD_SLACK_MARGIN=$(R12_TREE_HOLD_MARGIN) GRT_HOLD_MARGIN=$(R12_GRT_HOLD_MARGIN) \
-  NMB_SRAM_CLOCK_ADVANCE=$(R12_SRAM_CLOCK_ADVANCE)
+  NMB_SRAM_CLOCK_ADVANCE=$(R12_SRAM_CLOCK_ADVANCE) CTS_BUF_LIST="$(R12_CTS_BUFFERS)"
 
 # HOLD MARGINS
 # Each stage before routing repairs only what its wire estimate shows to fail for certain: its
@@ -45,6 +51,11 @@ R12_OVERRIDES = PRE_IO_PLACEMENT_TCL=$(CURDIR)/flow/pins_fixed.tcl NMB_PIN_FILE=
 # The repair on the extracted routed wires keeps the frozen flow's 10 ps.
 R12_TREE_HOLD_MARGIN ?= -15
 R12_GRT_HOLD_MARGIN  ?= -40
+
+# TREE CELLS
+# The frozen flow's three large SLVT buffers, and two smaller ones for the light leaves behind the
+# clock gates, which the builder sizes by load.
+R12_CTS_BUFFERS ?= BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL
 
 # SRAM CLOCKS
 # Buffers by which each SRAM's clock gate moves up the tree (specification, section Clock gating).

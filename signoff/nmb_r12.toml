@@ -66,6 +66,11 @@ built = "build/handoff/nmb_*.lib"
 committed = "views/nmb_*.sdc"
 built = "build/handoff/nmb_*.sdc"
 
+# The 1.1 pins that the flow places, held to a file written again from the 1.1 final DEF.
+[[rebuilt]]
+committed = "flow/pins_1.1.tcl"
+built = "build/r12/pins_1.1.tcl"
+
 # MODES
 [[mode]]
 name = "func"
