@@ -26,6 +26,7 @@ help:
 	@echo "make early     sign-off --early on the placed DEF"
 	@echo "make signoff   the whole sign-off run"
 	@echo "make handoff   hand-off views of release 1.1 (the ECO layout), checked and read back (build/handoff)"
+	@echo "make handoff-1.1  the same into build/handoff-1.1, the folder that sign-off of ECO 1 reads"
 	@echo "make handoff-1.0  the same for release 1.0 (build/handoff-1.0)"
 	@echo "make timing-corners  setup and hold by mode and corner, and the sensor pins"
 
@@ -76,11 +77,12 @@ ir-breakdown:
 	python3 scripts/ir_breakdown.py --def $(IR_RUN)/layout/final.def --power $(IR_RUN)/power/instances.tsv --net VSS --out build/ir_breakdown
 	python3 scripts/ir_breakdown.py --def $(IR_RUN)/layout/final.def --power $(IR_RUN)/power/instances.tsv --net VDD --out build/ir_breakdown
 
-# HAND-OFF OF RELEASE 1.0
-# The default views are release 1.1's, from the ECO layout; these come from the frozen layout.
+# HAND-OFF BY RELEASE
+# Each release's views come from its own layout into a folder of their own.
 HANDOFF_1_0 = HANDOFF_RESULTS=$(FLOW_RESULTS) HANDOFF_DIR=$(CURDIR)/build/handoff-1.0
+HANDOFF_1_1 = HANDOFF_RESULTS=$(ECO_RESULTS) HANDOFF_DIR=$(CURDIR)/build/handoff-1.1
 
-.PHONY: handoff-1.0 handoff-views-1.0
+.PHONY: handoff-1.0 handoff-views-1.0 handoff-1.1 handoff-views-1.1
 
 handoff-1.0:
 	$(MAKE) --no-print-directory handoff $(HANDOFF_1_0)
@@ -88,13 +90,19 @@ handoff-1.0:
 handoff-views-1.0:
 	$(MAKE) --no-print-directory handoff-views $(HANDOFF_1_0)
 
+handoff-1.1:
+	$(MAKE) --no-print-directory handoff $(HANDOFF_1_1)
+
+handoff-views-1.1:
+	$(MAKE) --no-print-directory handoff-views $(HANDOFF_1_1)
+
 # CI
 ci: bench coverage mutants bench-eco place check-floorplan check-cells equiv-placed early
 
 # The whole sign-off of release 1.0 and of ECO 1, each followed by the project's own checks on the
 # same layout. SIGNOFF_ARGS=--release applies the release bars.
 # Each step runs even when an earlier one fails, and the target fails if any did.
-signoff: final-def eco-final-def handoff-views handoff-views-1.0
+signoff: final-def eco-final-def handoff-views-1.1 handoff-views-1.0
 	status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \

@@ -137,7 +137,7 @@ block's origin must be placed so that these tracks fall on the parent's.
 The pin placer chose the positions within each edge's range, so bits are not in order and a bus
 is spread along its edge (``in_code[1]`` is the bus's lowest pin and ``in_code[8]`` its
 highest). No position has been fixed for the neighbours, so either their pins meet these
-positions or the parent routes between them outside the block. The abstract ``views/nmb.lef``
+positions or the parent routes between them outside the block. The abstract ``views/1.1/nmb.lef``
 carries every pin (section Hand-off views).
 
 Keep-outs
@@ -829,8 +829,8 @@ ID version 2. Ports, pins, outline, supplies, the placement of every 1.0 cell an
 are those of release 1.0, and sign-off's frozen check holds them to the 1.0 layout. For the
 parent this means:
 
-- The abstract ``views/nmb.lef`` is byte for byte that of release 1.0 (``views/1.0/nmb.lef``).
-- The timing models and the stand-alone SDCs of release 1.1 are in ``views/``, those of release
+- The abstract ``views/1.1/nmb.lef`` is byte for byte that of release 1.0 (``views/1.0/nmb.lef``).
+- The timing models and the stand-alone SDCs of release 1.1 are in ``views/1.1/``, those of release
   1.0 in ``views/1.0/``. They differ by the ECO's new read paths on ``ahb_hrdata`` and by the
   reference registers' arrivals, which the new registers move by under 1 ps.
 - The 31 new ``clk`` registers are in one scan chain and the 16 new ``hclk`` registers in chain

@@ -78,19 +78,19 @@ sources.VSS = [["M9", 39.535, 13.020], ["M9", 90.398, 13.020], ["M9", 139.028, 1
 sources.VDD_SNS = [["M9", 180.960, 88.176]]
 
 # HAND-OFF VIEWS
-# Release 1.1's views, written by make handoff from the ECO layout; every run holds the committed
-# copies to the ones just built.
+# Release 1.1's views, written by make handoff-1.1 from the ECO layout; every run holds the
+# committed copies to the ones just built.
 [[rebuilt]]
-committed = "views/nmb.lef"
-built = "build/handoff/nmb.lef"
+committed = "views/1.1/nmb.lef"
+built = "build/handoff-1.1/nmb.lef"
 
 [[rebuilt]]
-committed = "views/nmb_*.lib"
-built = "build/handoff/nmb_*.lib"
+committed = "views/1.1/nmb_*.lib"
+built = "build/handoff-1.1/nmb_*.lib"
 
 [[rebuilt]]
-committed = "views/nmb_*.sdc"
-built = "build/handoff/nmb_*.sdc"
+committed = "views/1.1/nmb_*.sdc"
+built = "build/handoff-1.1/nmb_*.sdc"
 
 # MODES
 [[mode]]

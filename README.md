@@ -29,7 +29,7 @@ Changed since release 1.0 (specification, sections Droop peak and ECO 1):
   [frozen] table that holds ports, pins, pin order, outline, placement and clock tree to the
   1.0 layout, and bounds of twice the specification's estimate on cells added and nets rerouted.
 - The hand-off SDCs now stand alone, one for each mode and corner, and timing models exist for
-  `shift` as well as `func`. Release 1.1's views are in views/, release 1.0's in views/1.0/.
+  `shift` as well as `func`. Release 1.1's views are in views/1.1/, release 1.0's in views/1.0/.
 - The 1.0 bench gained `test=reset_scan`, which catches the read-strobe mutant that survived
   in 1.0.
 
@@ -136,8 +136,8 @@ checks, equivalence of the placed netlist with the RTL, and the early sign-off o
 routed database, the hand-off views of both releases, then the whole sign-off of release 1.0
 (signoff/nmb.toml) and the project's own checks on its layout, and the whole sign-off of ECO 1
 (signoff/nmb_eco1.toml) and the own checks on the ECO layout. `SIGNOFF_ARGS=--release` applies
-the release bars. `make handoff` builds and reads back release 1.1's views in build/handoff/,
-`make handoff-1.0` release 1.0's in build/handoff-1.0/. The ECO's stages are `eco-sources`,
+the release bars. `make handoff-1.1` builds and reads back release 1.1's views in
+build/handoff-1.1/, `make handoff-1.0` release 1.0's in build/handoff-1.0/. The ECO's stages are `eco-sources`,
 `eco-synth`, `eco-plan`, `eco-route` and `eco-final-def` (flow/eco.mk).
 
 The project needs the machine's `signoff` command, the sign-off of record: only its
@@ -152,7 +152,7 @@ and `patch` come with the machine.
 |---|---|
 | rtl/ | the RTL, one module per file |
 | model/, tb/ | reference model and testbench |
-| views/ | release 1.1's hand-off views, release 1.0's in views/1.0/, sensor views, SRAM simulation models |
+| views/ | hand-off views by release (views/1.0/, views/1.1/), sensor views, SRAM simulation models |
 | eco/ | ECO 1's RTL and bench patches and its design file |
 | constraints/ | SDC for `func` and `shift` |
 | flow/ | flow settings and hooks: outline, floorplan, grid, pins, scan, clock tree, repair, hand-off |
