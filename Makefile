@@ -25,8 +25,8 @@ help:
 	@echo "make place     floorplan, scan swap, global and detailed placement"
 	@echo "make early     sign-off --early on the placed DEF"
 	@echo "make signoff   the whole sign-off run"
-	@echo "make handoff   hand-off views of release 1.1 (the ECO layout), checked and read back (build/handoff)"
-	@echo "make handoff-1.1  the same into build/handoff-1.1, the folder that sign-off of ECO 1 reads"
+	@echo "make handoff   hand-off views of release 1.2 (R12_RESULTS), checked and read back (build/handoff)"
+	@echo "make handoff-1.1  the same for release 1.1, the ECO layout (build/handoff-1.1)"
 	@echo "make handoff-1.0  the same for release 1.0 (build/handoff-1.0)"
 	@echo "make timing-corners  setup and hold by mode and corner, and the sensor pins"
 
@@ -79,8 +79,8 @@ ir-breakdown:
 
 # HAND-OFF BY RELEASE
 # Each release's views come from its own layout into a folder of their own.
-HANDOFF_1_0 = HANDOFF_RESULTS=$(FLOW_RESULTS) HANDOFF_DIR=$(CURDIR)/build/handoff-1.0
-HANDOFF_1_1 = HANDOFF_RESULTS=$(ECO_RESULTS) HANDOFF_DIR=$(CURDIR)/build/handoff-1.1
+HANDOFF_1_0 = HANDOFF_RESULTS=$(FLOW_RESULTS) HANDOFF_DIR=$(CURDIR)/build/handoff-1.0 HANDOFF_RELEASE=1.0
+HANDOFF_1_1 = HANDOFF_RESULTS=$(ECO_RESULTS) HANDOFF_DIR=$(CURDIR)/build/handoff-1.1 HANDOFF_RELEASE=1.1
 
 .PHONY: handoff-1.0 handoff-views-1.0 handoff-1.1 handoff-views-1.1
 

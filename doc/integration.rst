@@ -719,12 +719,14 @@ is set.
 Hand-off views
 --------------
 
-``make handoff`` (flow/handoff.mk) builds the views below into ``build/handoff/`` from the routed
-layout. It then checks the abstract against the DEF and the interface document
-(scripts/check_abstract.py), reads each stand-alone SDC alone and compares its port slacks with
-those of the original constraints (scripts/check_sdc.tcl), and reads two instances back into an
-empty parent in each mode (scripts/readback.tcl with scripts/readback_top.v and a parent SDC for
-each mode), which times their port paths at both corners without judging slack. The abstract,
+``make handoff-1.0`` (flow/handoff.mk) builds the views below into ``build/handoff-1.0/`` from the
+routed layout, and ``make handoff-1.1`` and ``make handoff`` build those of releases 1.1 and 1.2
+in folders of their own, each from its own layout and with its release's mode SDCs. Each then
+checks the abstract against the DEF and the interface document (scripts/check_abstract.py),
+reads each stand-alone SDC alone and compares its port slacks with those of the original
+constraints (scripts/check_sdc.tcl), and reads two instances back into an empty parent in each
+mode (scripts/readback.tcl with scripts/readback_top.v and a parent SDC for each mode), which
+times their port paths at both corners without judging slack. The abstract,
 the models and the SDCs of release 1.0 are committed in ``views/1.0/``, and sign-off holds them
 to the rebuilt copies. Sign-off's rebuilt check alone (run rebuilt-dev) found all nine equal to
 the copies rebuilt from the layout of 4c79cf1.

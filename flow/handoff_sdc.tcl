@@ -13,10 +13,12 @@ link_design nmb
 read_spef $::env(SPEF_FILE)
 
 # CONSTRAINTS
-# The budgets measure the routed tree, so the parasitics come first. The SDC's set_load is only
-# counted once they are read again.
+# MODE_SDC lists the mode's SDCs in the order they are read. The budgets measure the routed tree,
+# so the parasitics come first. The SDC's set_load is only counted once they are read again.
 set ::clock_tree_built 1
-read_sdc $::env(MODE_SDC)
+foreach sdc $::env(MODE_SDC) {
+  read_sdc $sdc
+}
 set_propagated_clock [all_clocks]
 read_spef $::env(SPEF_FILE)
 
@@ -30,9 +32,16 @@ close $stream
 # REFERENCE REGISTERS
 # read_sdc runs the file at global level, so each budget variable still holds the words that
 # at_mean_arrival gave it.
-set stream [open $::env(MODE_SDC)]
-set lines [split [string trimright [read $stream] \n] \n]
-close $stream
+set lines {}
+set sources {}
+foreach sdc $::env(MODE_SDC) {
+  set stream [open $sdc]
+  foreach line [split [string trimright [read $stream] \n] \n] {
+    lappend lines $line
+    lappend sources [file tail $sdc]
+  }
+  close $stream
+}
 
 set references {}
 foreach line $lines {
@@ -59,10 +68,9 @@ if {![dict size $references]} {
 # the late arrival for -max and the early one for -min, as the timer counts a reference pin.
 set labels {slow SS fast FF}
 set stream [open $::env(RESOLVED_SDC) w]
-foreach line $lines {
+foreach line $lines mode_sdc $sources {
   set trimmed [string trim $line]
   if {$trimmed eq "source /opt/signoff/sdc.tcl"} {
-    set mode_sdc [file tail $::env(MODE_SDC)]
     puts $stream "# The budgets are resolved at [dict get $labels $corner] and count from the clock ports. Each holds the budget of"
     puts $stream "# $mode_sdc with the routed tree's arrival at a reference register added on an input and"
     puts $stream "# taken off on an output, late for -max and early for -min (ps):"
