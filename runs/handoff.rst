@@ -402,3 +402,90 @@ Not checked
 - The model sessions time the block without the driver on its inputs, and at FF their own
   reports give hold on ``in_code[9]`` as -0.58 ps in both modes, as the rules of 1.0 did. With
   the driver the worst port hold at FF is +14.63 ps (table above). It was not judged further.
+
+Views by release
+----------------
+
+Release 1.2 re-implements the function of 1.1 with clock gates on its registers, and its
+``shift`` mode reads ``constraints/nmb_shift_gates.sdc`` after ``constraints/nmb_shift.sdc``. The
+views of each release are therefore built from its own layout with its own list of mode SDCs,
+set in ``flow/handoff.mk``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - release
+     - layout
+     - mode SDCs
+     - built in
+     - committed in
+   * - ``make handoff-1.0``
+     - 1.0
+     - ``FLOW_RESULTS``
+     - ``nmb_func.sdc``; ``nmb_shift.sdc``
+     - ``build/handoff-1.0/``
+     - ``views/1.0/``
+   * - ``make handoff-1.1``
+     - 1.1
+     - ``ECO_RESULTS``
+     - ``nmb_func.sdc``; ``nmb_shift.sdc``
+     - ``build/handoff-1.1/``
+     - ``views/1.1/``
+   * - ``make handoff``
+     - 1.2
+     - ``R12_RESULTS``
+     - ``nmb_func.sdc``; ``nmb_shift.sdc`` then ``nmb_shift_gates.sdc``
+     - ``build/handoff/``
+     - ``views/``, once 1.2 is routed
+
+A model's SDC is the mode's list without its driving cells. The resolving session reads the
+list in order and copies every line that is not a budget into the stand-alone SDC, so the shift
+SDCs of 1.2 end with the gates' case analysis and source nothing. The views of 1.1 moved from
+``views/`` to ``views/1.1/`` unchanged, and signoff/nmb_eco1.toml now holds them to
+``build/handoff-1.1/``.
+
+Run handoff-5 (commit 1337ded) built all three targets from empty folders at 4 threads. The
+release 1.2 flow file is not in the tree yet, so ``R12_RESULTS`` kept its default, the ECO
+layout. The build folder held copies of the two layouts without a synthesis netlist, so make
+was given ``-o`` on the 1.0 ``6_final.odb`` and ``placed.def`` and the ECO ``6_final.odb``
+(in ``MAKE`` as well, for the inner calls), which keeps it from rebuilding the layouts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target, handoff-5
+     - result
+     - time
+   * - ``make handoff-1.0``
+     - 9 of 9 committed views of ``views/1.0/`` equal byte for byte, every check passed
+     - 6 min 38 s
+   * - ``make handoff-1.1``
+     - 9 of 9 of ``views/1.1/`` equal byte for byte, every check passed
+     - 6 min 44 s
+   * - ``make handoff`` on the ECO layout
+     - abstract, the four models and the ``func`` SDCs equal 1.1's byte for byte; the ``shift``
+       SDCs are 1.1's with the seven lines of ``nmb_shift_gates.sdc`` at the end; every check
+       passed (460 port slacks, largest difference 0.004 ps at SS and 0.005 ps at FF)
+     - 6 min 41 s
+
+The three ran side by side. ``signoff run CONFIG --only rebuilt`` then passed 9 of 9 items for
+signoff/nmb.toml (rebuilt-1.0) and for signoff/nmb_eco1.toml (rebuilt-1.1), and failed on the
+latter with ``build/handoff-1.1/`` moved away (``there is no file build/handoff-1.1/nmb.lef``).
+
+On the ECO layout the case analysis reaches the ``SE`` pins of the 22 SRAM clock gates (22 pins
+matched on the hand-off netlist), and the shift models come out as 1.1's. A first attempt ran
+``make handoff`` without ``-o`` on the outer make, which synthesized again and rebuilt the 1.0
+flow and the ECO in the build folder. The rebuilt layouts equal the copies: the 1.0
+``final.def`` written again from the new database has the sha256 given above, the netlists and
+the FF SPEFs are byte for byte the same, and the GDS files differ only in the dates of their
+library and structure records. Because that rebuild overlapped the other two builds, all three
+were run again as handoff-5.
+
+Not checked:
+
+- No view of release 1.2 has been built from its own layout, and none is committed.
+- The SDC check compares port slacks only. A copy of the 1.2 shift SDC at SS without the gates'
+  line still passed it on the ECO layout (460 slacks, 0.004 ps), because no port path there
+  passes a clock gate. On the 1.2 layout a missing line shows only where a port path reaches a
+  flop behind a gate.
