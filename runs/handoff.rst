@@ -489,3 +489,27 @@ Not checked:
   line still passed it on the ECO layout (460 slacks, 0.004 ps), because no port path there
   passes a clock gate. On the 1.2 layout a missing line shows only where a port path reaches a
   flop behind a gate.
+
+Scan pins of the shift models
+-----------------------------
+
+The readback now fails unless each shift model gives every ``scan_in`` pin of the abstract a
+setup and a hold arc from its chain's clock (``hclk`` for chain 15, ``clk`` for the others), and
+every ``scan_out`` pin a clock-to-output arc from it. The model writer gives each output a late
+and an early arc, so a pin with fewer arcs of a kind than another pin fails as well. The shift
+models of 1.0 and 1.1, committed and rebuilt, already have all of them, and so do those of the
+1.2 rules on the ECO layout. ``make handoff-1.0``, ``make handoff-1.1`` and ``make handoff``
+each gave::
+
+    readback_scan_shift_ss   16 scan_in, 16 scan_out, 0 short of arcs
+    readback_scan_shift_ff   16 scan_in, 16 scan_out, 0 short of arcs
+
+It failed, with exit 2 from make, on a copy of 1.1's ``nmb_shift_ff.lib`` without the two timing
+groups of ``scan_out[7]``, and on one without only its late group::
+
+    FAIL  model nmb_shift_ff times 16 scan_in and 16 scan_out pins of the abstract against their
+          clocks, 1 short: scan_out[7] Reg Clk to Q from clk, 0 of 2 arcs
+    FAIL  ... 1 short: scan_out[7] Reg Clk to Q from clk, 1 of 2 arcs
+
+Every other line of the readback passed on both copies, so the readback before this check
+passed them.

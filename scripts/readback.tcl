@@ -53,6 +53,52 @@ foreach corner $corners {
   }
   set arcs [llength [[lindex $cells 0] timing_arc_sets]]
   result [expr {$arcs > 0}] "model $library loads with $arcs arc sets" "readback_model_${mode}_$corner   $arcs arc sets"
+
+  # SCAN PINS
+  # In shift every chain must be timed through the model: setup and hold from its clock at each
+  # scan_in of the abstract, and clock to output at each scan_out. Chain 15 holds the register
+  # file's flops and shifts on hclk. The clock tree arcs have no from pin. The model gives each
+  # output a late and an early arc, so a pin with fewer arcs of a kind than another pin has lost one.
+  if {$mode eq "shift"} {
+    set found {}
+    foreach arc_set [[lindex $cells 0] timing_arc_sets] {
+      if {[$arc_set from] ne "NULL"} {
+        dict incr found [list [get_name [$arc_set from]] [get_name [$arc_set to]] [$arc_set role]]
+      }
+    }
+    set counts {}
+    set pins {in 0 out 0}
+    foreach mterm [$master getMTerms] {
+      if {![regexp {^scan_(in|out)\[([0-9]+)\]$} [$mterm getName] -> side chain]} {
+        continue
+      }
+      dict incr pins $side
+      set clock [expr {$chain == 15 ? "hclk" : "clk"}]
+      foreach role [expr {$side eq "in" ? {setup hold} : {{Reg Clk to Q}}}] {
+        set key [list $clock [$mterm getName] $role]
+        dict set counts $key [expr {[dict exists $found $key] ? [dict get $found $key] : 0}]
+      }
+    }
+    set most {}
+    dict for {key count} $counts {
+      set role [lindex $key 2]
+      if {![dict exists $most $role] || $count > [dict get $most $role]} {
+        dict set most $role $count
+      }
+    }
+    set missing {}
+    dict for {key count} $counts {
+      lassign $key clock pin role
+      if {$count == 0 || $count < [dict get $most $role]} {
+        lappend missing "$pin $role from $clock, $count of [dict get $most $role] arcs"
+      }
+    }
+    set scan_in [dict get $pins in]
+    set scan_out [dict get $pins out]
+    result [expr {$scan_in > 0 && $scan_out > 0 && [llength $missing] == 0}] \
+      "model $library times $scan_in scan_in and $scan_out scan_out pins of the abstract against their clocks[expr {[llength $missing] ? ", [llength $missing] short: [join [lrange $missing 0 3] {; }]" : ""}]" \
+      "readback_scan_${mode}_$corner   $scan_in scan_in, $scan_out scan_out, [llength $missing] short of arcs"
+  }
 }
 
 # PARENT
