@@ -12,7 +12,8 @@ include tools/checks.mk
 include flow/eco.mk
 include flow/handoff.mk
 
-.PHONY: help ci bench mutants coverage bench-eco mutants-eco coverage-eco early own-checks signoff check-wires ir-breakdown timing-corners clean
+.PHONY: help ci bench mutants coverage bench-eco mutants-eco coverage-eco early own-checks own-checks-eco1 own-checks-r12 \
+        signoff check-wires ir-breakdown timing-corners clean
 
 help:
 	@echo "make ci        what CI runs: bench, coverage, mutants, the ECO's bench, flow to placement, checks"
@@ -25,6 +26,7 @@ help:
 	@echo "make place     floorplan, scan swap, global and detailed placement"
 	@echo "make early     sign-off --early on the placed DEF"
 	@echo "make signoff   the whole sign-off run"
+	@echo "make own-checks  the project's own checks on the 1.0 layout; own-checks-eco1 and own-checks-r12 on the others"
 	@echo "make handoff   hand-off views of release 1.2 (R12_RESULTS), checked and read back (build/handoff)"
 	@echo "make handoff-1.1  the same for release 1.1, the ECO layout (build/handoff-1.1)"
 	@echo "make handoff-1.0  the same for release 1.0 (build/handoff-1.0)"
@@ -107,25 +109,49 @@ signoff: final-def eco-final-def handoff-views-1.1 handoff-views-1.0
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(SIGNOFF) run $(ECO_CONFIG) -j $(JOBS) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory own-checks OWN_RESULTS=$(ECO_RESULTS) OWN_IR=build/signoff/nmb_eco1/ir \
-	  X_AFTER_RESET_DESIGN=eco/design.json X_AFTER_RESET_LABEL=eco1_ || status=1; \
+	$(MAKE) --no-print-directory own-checks-eco1 || status=1; \
 	exit $$status
 
 # OWN CHECKS ON ONE LAYOUT
-OWN_RESULTS ?= $(FLOW_RESULTS)
-OWN_IR      ?= build/signoff/nmb/ir
-OWN_PLACED  ?= $(PLACED_DEF)
+# The defaults are the 1.0 layout's. OWN_PLACED is the DEF of the floorplan check, and OWN_START,
+# when set, the placed DEF that its starting utilization is read from instead.
+OWN_RESULTS   ?= $(FLOW_RESULTS)
+OWN_IR        ?= build/signoff/nmb/ir
+OWN_PLACED    ?= $(PLACED_DEF)
+OWN_START     ?=
+OWN_FINAL_DEF ?= $(OWN_RESULTS)/final.def
+OWN_OUTLINE   ?= $(OUTLINE_REPORT)
 
-own-checks: $(OWN_PLACED)
+own-checks: $(OWN_PLACED) $(OWN_START) $(OWN_FINAL_DEF)
 	status=0; \
 	$(MAKE) --no-print-directory x-after-reset X_AFTER_RESET_NETLIST=$(OWN_RESULTS)/6_final.v || status=1; \
-	$(MAKE) --no-print-directory scan-shift SCAN_SHIFT_LAYOUT=$(OWN_RESULTS)/final.def || status=1; \
-	$(MAKE) --no-print-directory check-power POWER_IR_DIR=$(OWN_IR) POWER_DEF=$(OWN_RESULTS)/final.def || status=1; \
-	$(MAKE) --no-print-directory check-cells CELLS_DEF=$(OWN_RESULTS)/final.def || status=1; \
-	PLACED_DEF=$(OWN_PLACED) FLOW_CONFIG=$(CURDIR)/flow/config.mk \
+	$(MAKE) --no-print-directory scan-shift SCAN_SHIFT_LAYOUT=$(OWN_FINAL_DEF) || status=1; \
+	$(MAKE) --no-print-directory check-power POWER_IR_DIR=$(OWN_IR) POWER_DEF=$(OWN_FINAL_DEF) || status=1; \
+	$(MAKE) --no-print-directory check-cells CELLS_DEF=$(OWN_FINAL_DEF) OUTLINE_REPORT=$(OWN_OUTLINE) || status=1; \
+	PLACED_DEF=$(OWN_PLACED) START_DEF=$(OWN_START) FLOW_CONFIG=$(CURDIR)/flow/config.mk \
 	  openroad -exit -no_init $(CURDIR)/scripts/check_floorplan.tcl || status=1; \
-	python3 scripts/check_wires.py $(OWN_RESULTS)/final.def || status=1; \
+	python3 scripts/check_wires.py $(OWN_FINAL_DEF) || status=1; \
 	exit $$status
+
+# ECO 1 has no placement of its own. Its floorplan is checked on its final DEF, and only the
+# starting utilization, which [frozen] holds, comes from its start, the placed DEF and outline
+# report of 1.0.
+own-checks-eco1: eco-sources
+	$(MAKE) --no-print-directory own-checks OWN_RESULTS=$(ECO_RESULTS) OWN_IR=build/signoff/nmb_eco1/ir \
+	  OWN_PLACED=$(ECO_FINAL_DEF) OWN_START=$(PLACED_DEF) OWN_FINAL_DEF=$(ECO_FINAL_DEF) OWN_OUTLINE=$(OUTLINE_REPORT) \
+	  X_AFTER_RESET_DESIGN=eco/design.json X_AFTER_RESET_LABEL=eco1_
+
+# Release 1.2 is placed from its own netlist. Its flow (flow/r12.mk) sets the R12 variables, and
+# until then they name files of the ECO layout. It has the function of 1.1, so the RTL is ECO 1's.
+R12_PLACED_DEF ?= $(R12_RESULTS)/placed.def
+R12_FINAL_DEF  ?= $(R12_RESULTS)/final.def
+R12_OUTLINE    ?= $(subst /results/,/reports/,$(R12_RESULTS))/2_outline.rpt
+R12_DESIGN     ?= eco/design.json
+
+own-checks-r12:
+	$(MAKE) --no-print-directory own-checks OWN_RESULTS=$(R12_RESULTS) OWN_IR=build/signoff/nmb_r12/ir \
+	  OWN_PLACED=$(R12_PLACED_DEF) OWN_FINAL_DEF=$(R12_FINAL_DEF) OWN_OUTLINE=$(R12_OUTLINE) \
+	  X_AFTER_RESET_DESIGN=$(R12_DESIGN) X_AFTER_RESET_LABEL=r12_
 
 clean:
 	rm -rf build/*

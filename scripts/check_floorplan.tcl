@@ -45,6 +45,20 @@ if {![info exists ::env(FLOW_CONFIG)] || ![file readable $::env(FLOW_CONFIG)]} {
   exit 1
 }
 set project [file dirname [file dirname [file normalize [info script]]]]
+
+# A layout that was not placed from a netlist of its own (an ECO) gives the placed DEF of its start
+# as START_DEF. Only the starting utilization is read from it, since the layout's own DEF holds
+# the cells added later and the fill.
+set start_def [expr {[info exists ::env(START_DEF)] && $::env(START_DEF) ne "" ? $::env(START_DEF) : $::env(PLACED_DEF)}]
+if {![file readable $start_def]} {
+  puts "FAIL  start DEF not readable: $start_def"
+  exit 1
+}
+set layout_name [string map [list $project/ ""] $::env(PLACED_DEF)]
+set start_name [string map [list $project/ ""] $start_def]
+puts "layout                $layout_name"
+puts "starting utilization  $start_name"
+
 set platform $::env(FLOW_HOME)/platforms/asap7
 set sensor_lef [expr {[info exists ::env(SENSOR_LEF)] ? $::env(SENSOR_LEF) : "$project/views/droop_thermal_sensor.lef"}]
 
@@ -57,14 +71,12 @@ foreach line [split [read $config] \n] {
 }
 close $config
 
+set lefs [concat $platform/lef/asap7_tech_1x_201209.lef [glob $platform/lef/asap7sc7p5t_28_*_1x_220121a.lef] \
+  $platform/lef/fakeram_256x128.lef $platform/lef/fakeram7_256x32.lef $sensor_lef]
 if {[catch {
-  read_lef $platform/lef/asap7_tech_1x_201209.lef
-  foreach lef [glob $platform/lef/asap7sc7p5t_28_*_1x_220121a.lef] {
+  foreach lef $lefs {
     read_lef $lef
   }
-  read_lef $platform/lef/fakeram_256x128.lef
-  read_lef $platform/lef/fakeram7_256x32.lef
-  read_lef $sensor_lef
   read_def $::env(PLACED_DEF)
 } message]} {
   puts "FAIL  cannot read the layout: $message"
@@ -74,6 +86,25 @@ set block [ord::get_db_block]
 if {$block eq "NULL" || [llength [$block getInsts]] == 0} {
   puts "FAIL  the layout holds no design"
   exit 1
+}
+
+# The start goes into a database of its own.
+set start_block $block
+if {$start_def ne $::env(PLACED_DEF)} {
+  if {[catch {
+    set start_db [odb::dbDatabase_create]
+    foreach lef $lefs {
+      odb::read_lef $start_db $lef
+    }
+    set start_block [[odb::read_def [$start_db getTech] $start_def] getBlock]
+  } message]} {
+    puts "FAIL  cannot read the start layout: $message"
+    exit 1
+  }
+  if {$start_block eq "NULL" || [llength [$start_block getInsts]] == 0} {
+    puts "FAIL  the start layout holds no design"
+    exit 1
+  }
 }
 set die [$block getDieArea]
 set core [$block getCoreArea]
@@ -95,26 +126,32 @@ report [expr {abs($aspect / $die_aspect - 1.0) <= 0.01}] [format "die %.3f x %.3
 
 set macro_area 0.0
 set cell_area 0.0
-set macros {}
-set sensor "NULL"
-foreach inst [$block getInsts] {
+foreach inst [$start_block getInsts] {
   set master [$inst getMaster]
   set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
-    lappend macros $inst
-    if {[$master getName] eq "droop_thermal_sensor"} {
-      set sensor $inst
-    }
   } elseif {![string match TAPCELL* [$master getName]] && ![$master isFiller] && [$master getType] ne "ENDCAP"} {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+set start_core [$start_block getCoreArea]
+set core_area [expr {[microns [$start_core dx]] * [microns [$start_core dy]]}]
 set utilization [expr {($macro_area + $cell_area) / $core_area}]
 report [expr {abs($utilization - $start_utilization) <= 0.01}] [format \
-  "utilization %.1f%% (macros %.0f um2, cells %.0f um2, core %.0f um2), target %.0f%% within 1 point" \
-  [expr {100 * $utilization}] $macro_area $cell_area $core_area [expr {100 * $start_utilization}]]
+  "utilization %.1f%% of %s (macros %.0f um2, cells %.0f um2, core %.0f um2), target %.0f%% within 1 point" \
+  [expr {100 * $utilization}] $start_name $macro_area $cell_area $core_area [expr {100 * $start_utilization}]]
+
+set macros {}
+set sensor "NULL"
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+    if {[[$inst getMaster] getName] eq "droop_thermal_sensor"} {
+      set sensor $inst
+    }
+  }
+}
 
 # MACROS
 # The signal pins of both SRAMs lie on their west edge, so R0 faces them west and MY east.
@@ -416,6 +453,7 @@ proc clock_root {net} {
 
 set broken {}
 set stitched 0
+set instance_count [llength [$block getInsts]]
 for {set chain 0} {$chain < 16} {incr chain} {
   set scan_in [$block findBTerm "scan_in\[$chain\]"]
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
@@ -434,7 +472,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
   set clocks {}
   set length 0
   while {$source ne "NULL" && [string match *dbInst $source] && [$source findITerm SI] ne "NULL" \
-         && $length <= [llength [$block getInsts]]} {
+         && $length <= $instance_count} {
     dict set clocks [clock_root [[$source findITerm CLK] getNet]] 1
     set source [source_of [[$source findITerm SI] getNet]]
     incr length
@@ -453,7 +491,7 @@ foreach inst [$block getInsts] {
   }
 }
 report [expr {[llength $broken] == 0 && $stitched == $scan_flops}] \
-  "16 chains from scan_in to scan_out, one clock each, none ending on a synchronizer, $stitched of $scan_flops scan flops [lrange $broken 0 3]"
+  "16 chains from scan_in to scan_out, one clock each, none ending on a synchronizer, $stitched of $scan_flops scan flops of $layout_name [lrange $broken 0 3]"
 
 puts "$checks checks, $failures failed"
 exit [expr {$failures > 0 ? 1 : 0}]

@@ -136,7 +136,9 @@ checks, equivalence of the placed netlist with the RTL, and the early sign-off o
 routed database, the hand-off views of both releases, then the whole sign-off of release 1.0
 (signoff/nmb.toml) and the project's own checks on its layout, and the whole sign-off of ECO 1
 (signoff/nmb_eco1.toml) and the own checks on the ECO layout. `SIGNOFF_ARGS=--release` applies
-the release bars. `make handoff` builds and reads back the views of release 1.2 from its
+the release bars. The own checks of a layout read only that layout: `make own-checks` the 1.0
+layout, `make own-checks-eco1` the ECO's, whose floorplan check takes only the starting
+utilization from the placed DEF of 1.0, and `make own-checks-r12` that of release 1.2. `make handoff` builds and reads back the views of release 1.2 from its
 layout (`R12_RESULTS`) in build/handoff/, `make handoff-1.1` release 1.1's in build/handoff-1.1/
 and `make handoff-1.0` release 1.0's in build/handoff-1.0/, each with the mode SDCs of its
 release (flow/handoff.mk). The ECO's stages are `eco-sources`, `eco-synth`, `eco-plan`,
