@@ -169,8 +169,71 @@ Timing and supply, sign-off of release 1.0 (signoff-9) against the ECO (signoff-
 The project's own checks on the ECO layout (``make own-checks`` with the ECO's results) all
 passed: no unknown control output after reset in the patched RTL and the routed netlist, 16
 chains with 7,803 stages shifting clean (chain 11 grew from 496 to 527 stages, chain 15 from
-305 to 321), VDD_SNS 0.27% and reaching only the sensor, the floorplan check, and no signal
-wire above M7 or on M1 to M4 over the sensor.
+305 to 321), VDD_SNS 0.27% and reaching only the sensor, and no signal wire above M7 or on M1
+to M4 over the sensor. The floorplan check passed too, but not on the ECO layout (see Own
+checks below).
+
+Own checks
+----------
+
+In signoff-eco-1 and in the release run of 1.1, ``make own-checks`` was given the ECO's results
+but left ``OWN_PLACED`` at its default, the placed DEF of 1.0, so the floorplan check judged the
+1.0 layout (``7756 of 7756 scan flops``, where the ECO layout has 7,803). The other checks read
+the ECO layout. ``make own-checks-eco1`` (commit dcb47c8) now gives the floorplan check the
+ECO's final DEF for every item, because the ECO has no placed DEF of its own, and the placed DEF
+of 1.0 for the starting utilization alone, which [frozen] holds to the start.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - read in signoff-eco-1 and release-1.1
+     - reads now
+   * - ``x_after_reset``
+     - patched RTL, the ECO's ``6_final.v``
+     - the same
+   * - ``scan_shift.py``, ``check_wires.py``
+     - the ECO's ``final.def``
+     - the same
+   * - ``check_power.py``
+     - the ECO's sign-off IR run and ``final.def``
+     - the same
+   * - ``check_cells.tcl``
+     - the ECO's ``final.def``, and the outline report of 1.0 for the starting utilization
+     - the same
+   * - ``check_floorplan.tcl``
+     - the placed DEF of 1.0 for every item
+     - the ECO's ``final.def``, and the placed DEF of 1.0 for the starting utilization
+
+Run own-eco1-1 (``make own-checks-eco1`` on commit dcb47c8, on the ECO layout of record) passed
+every check. The floorplan check printed, among its 29 passes::
+
+    layout                build/eco1/flow/results/asap7/nmb/base/final.def
+    starting utilization  build/flow/results/asap7/nmb/base/placed.def
+    PASS  die 352.080 x 176.040 um, aspect 2.0000, target 2:1 within 1%
+    PASS  utilization 53.4% of build/flow/results/asap7/nmb/base/placed.def (macros 26781 um2,
+          cells 4739 um2, core 58976 um2), target 53% within 1 point
+    PASS  22 of 22 SRAMs found by their instance paths
+    PASS  no cell inside the 3 um sensor halo
+    PASS  every port on its edge
+    PASS  16 chains from scan_in to scan_out, one clock each, none ending on a synchronizer,
+          7803 of 7803 scan flops of build/eco1/flow/results/asap7/nmb/base/final.def
+    29 checks, 0 failed
+
+and the other checks gave the figures of the release run (``scan_shift   16 chains, 7803
+stages, 3717 shifted bits, 0 wrong``, ``placed_cells   33857``, ``slvt_share   5.3%``,
+``start_utilization   53.00%``, ``vdd_sns_drop   0.27%``, ``sensor_wires   0``). The utilization
+of the ECO's own ``final.def`` is 54.2% (cells 5,171 um2, which hold the clock tree, the repair
+after placement and the ECO's cells), which is why it is not judged there. The check failed on a copy of that DEF with
+``in_code[3]`` moved to the east edge (``FAIL  every port on its edge {in_code[3] on right}``),
+with the ECO's ``final.def`` given as the start (``FAIL  utilization 54.2% of ...final.def``),
+and on a start DEF that does not exist (``FAIL  start DEF not readable``).
+
+``make own-checks`` on the 1.0 layout (own-1.0-1) reads what it read before and passed with the
+figures of the release run, the floorplan check ``7756 of 7756 scan flops of
+build/flow/results/asap7/nmb/base/placed.def``. The floorplan check took 8 s on the ECO's final
+DEF, where it had taken over 9 minutes, because the chain walk no longer counts the instances
+at every step. Its verdicts are unchanged.
 
 Picture
 -------

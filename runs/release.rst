@@ -23,7 +23,8 @@ layouts all ran from committed files. The release run took 42 minutes, on a mach
        within their bounds); record 19 of 19 equal to signoff-eco-1; rebuilt 9 of 9 (views/)
    * - own checks on the ECO layout
      - pass: 0 unknown control samples (patched RTL and netlist), 16 chains of 7,803 stages,
-       VDD_SNS 0.27%, 33,857 placed cells, floorplan and wiring checks
+       VDD_SNS 0.27%, 33,857 placed cells, wiring checks; the floorplan check passed on the
+       placed DEF of 1.0, not on the ECO layout (see below)
    * - figures of ECO 1
      - setup +85.1 ps, hold +13.0 ps, power 65.4 mW, figures as in signoff-eco-1
 
@@ -48,6 +49,11 @@ and of the own checks on the ECO layout::
     vdd_sns_drop   0.27% against 2%
     placed_cells   33857, 0.68 times the planned 50000
     sensor_wires   0 signal nets on M1 to M4 over the sensor
+
+The floorplan check in these own checks read the placed DEF of 1.0, because ``OWN_PLACED`` kept
+its default, and printed ``7756 of 7756 scan flops``. Run own-eco1-1 repeated it on the ECO's
+final DEF, with the starting utilization from the placed DEF of 1.0, and it passed with
+``7803 of 7803 scan flops`` (run record ECO 1: droop peak and ID version 2, section Own checks).
 
 The picture of the change, doc/eco1.png, is of the same layout (eco-5, commit f359d5f, which
 the release commit rebuilds byte for byte at four threads as at eight).

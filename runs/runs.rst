@@ -383,3 +383,26 @@ taken in that run.
      - 0
      - 61,980 die
      - SIGNOFF PASS for 1.0 (29) and ECO 1 (30), records and views equal; 42 minutes; runs/release.rst
+   * - handoff-5
+     - 1337ded, ``make handoff-1.0``, ``make handoff-1.1`` and ``make handoff`` (1.2 rules on the
+       ECO layout)
+     - hand-off views by release
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 9 of 9 views of 1.0 and of 1.1 equal byte for byte; 1.2 shift SDCs add the gates' case
+       analysis; runs/handoff.rst
+   * - own-1.0-1, own-eco1-1
+     - dcb47c8, ``make own-checks`` and ``make own-checks-eco1``
+     - own checks of each layout on its own files
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 61,980 die
+     - all pass; floorplan check on the ECO's final DEF, 7803 of 7803 scan flops, utilization
+       53.4% of the 1.0 placed DEF; runs/eco1.rst
