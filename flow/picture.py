@@ -92,5 +92,19 @@ view.save_image(os.environ["PICTURE"], 2400, 1240)
 if start is not None:
     if eco_area.empty():
         raise SystemExit("picture: no cell of the layout is missing from the start")
-    view.zoom_box(pya.DBox(eco_area.enlarged(20000, 20000)) * placed.dbu)
-    view.save_image(os.environ["PICTURE_ZOOM"], 1600, 1200)
+    # The zoom keeps 20 um around the cells but stays inside the die. It is widened toward 4:3
+    # within the die, moved off the die's edges, and the picture takes the box's own aspect.
+    die = top.bbox()
+    zoom = eco_area.enlarged(20000, 20000) & die
+    width = max(zoom.width(), min(die.width(), zoom.height() * 4 // 3))
+    height = max(zoom.height(), min(die.height(), width * 3 // 4))
+    picture_width = 1600
+    picture_height = int(picture_width * height / width)
+    height = width * picture_height // picture_width
+    left = min(max(zoom.center().x - width // 2, die.left), die.right - width)
+    bottom = min(max(zoom.center().y - height // 2, die.bottom), die.top - height)
+    zoom = pya.Box(left, bottom, left + width, bottom + height)
+    print(f"picture: zoom {zoom.left * placed.dbu:.2f} to {zoom.right * placed.dbu:.2f} um by "
+          f"{zoom.bottom * placed.dbu:.2f} to {zoom.top * placed.dbu:.2f} um, {picture_width} x {picture_height}")
+    view.save_image_with_options(os.environ["PICTURE_ZOOM"], picture_width, picture_height, 0, 0, 0,
+                                 pya.DBox(zoom) * placed.dbu, False)

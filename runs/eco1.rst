@@ -241,8 +241,12 @@ Picture
 .. image:: ../doc/eco1.png
 
 Every cell that the start lacks, in yellow on the routed layout (``make eco-picture``, eco-5),
-zoomed to the box of those cells. Most sit in the channel of level 6 (x 235 to 245 um), where the register
-file's snapshot, copy and read multiplexer are, near the north edge. The peak registers
+zoomed to the box of those cells with 20 um around them. The box is widened toward the
+picture's 4:3 within the die and the picture takes its aspect, so the view stays inside the die
+(x 18.99 to 266.51 um, y 0.14 to 176.04 um, 1600 x 1137 pixels). The earlier drawing fitted the
+box into a 4:3 picture, which showed a band of nothing above the north edge. Most of the cells
+sit in the channel of level 6 (x 235 to 245 um), where the register file's snapshot, copy and
+read multiplexer are, near the north edge. The peak registers
 (240, 128 um) sit about 20 um above the core's registered sensor codes in the same channel.
 The cells further out are mostly inverters of register outputs at the east edge of channel 5,
 beside the registers that they read.
