@@ -14,7 +14,8 @@ include flow/eco.mk
 include flow/r12.mk
 include flow/handoff.mk
 
-.PHONY: help ci bench mutants coverage bench-eco mutants-eco coverage-eco early own-checks signoff check-wires ir-breakdown timing-corners clean
+.PHONY: help ci bench mutants coverage bench-eco mutants-eco coverage-eco early own-checks own-checks-eco1 own-checks-r12 \
+        signoff check-wires ir-breakdown timing-corners clean
 
 help:
 	@echo "make ci        what CI runs: bench, coverage, mutants, the ECO's bench, flow to placement, checks"
@@ -27,7 +28,9 @@ help:
 	@echo "make place     floorplan, scan swap, global and detailed placement"
 	@echo "make early     sign-off --early on the placed DEF"
 	@echo "make signoff   the whole sign-off run"
-	@echo "make handoff   hand-off views of release 1.1 (the ECO layout), checked and read back (build/handoff)"
+	@echo "make own-checks  the project's own checks on the 1.0 layout; own-checks-eco1 and own-checks-r12 on the others"
+	@echo "make handoff   hand-off views of release 1.2 (R12_RESULTS), checked and read back (build/handoff)"
+	@echo "make handoff-1.1  the same for release 1.1, the ECO layout (build/handoff-1.1)"
 	@echo "make handoff-1.0  the same for release 1.0 (build/handoff-1.0)"
 	@echo "make timing-corners  setup and hold by mode and corner, and the sensor pins"
 	@echo "make hold-buffers  hold buffers by cause and stage against HOLD_BUFFERS_MAX (hold-buffers-eco for ECO 1)"
@@ -90,7 +93,7 @@ HOLD_BUFFERS_MAX     ?= 1936
 HOLD_BUFFERS_TSV     ?= build/hold_buffers/hold_buffers.tsv
 HOLD_BUFFERS_INPUTS   = $(HOLD_BUFFERS_DEF) $(foreach stage,$(HOLD_BUFFERS_STAGES),$(lastword $(subst =, ,$(stage))))
 
-.PHONY: hold-buffers hold-buffers-eco
+.PHONY: hold-buffers hold-buffers-eco hold-buffers-r12
 
 hold-buffers: $(HOLD_BUFFERS_INPUTS)
 	mkdir -p $(dir $(HOLD_BUFFERS_TSV))
@@ -100,22 +103,33 @@ hold-buffers: $(HOLD_BUFFERS_INPUTS)
 $(addprefix $(HOLD_BUFFERS_RESULTS)/,4_cts.def 5_1_grt.def 5_3_fillcell.def): $(HOLD_BUFFERS_RESULTS)/%.def: $(HOLD_BUFFERS_RESULTS)/%.odb
 	ODB_FILE=$< DEF_FILE=$@ $(PNR_EXE) -exit $(FLOW_HOME)/scripts/write_def.tcl
 
+# Release 1.2 has stages of its own, and its bound.
+hold-buffers-r12:
+	$(MAKE) --no-print-directory hold-buffers HOLD_BUFFERS_RESULTS=$(R12_RESULTS) HOLD_BUFFERS_TSV=build/hold_buffers/hold_buffers_r12.tsv
+
 # ECO 1 starts from the 1.0 layout, so its stages are those of 1.0 and the ECO itself.
 hold-buffers-eco:
 	$(MAKE) --no-print-directory hold-buffers HOLD_BUFFERS_DEF=$(ECO_FINAL_DEF) \
 	  HOLD_BUFFERS_STAGES="$(HOLD_BUFFERS_STAGES) eco=$(ECO_FINAL_DEF)" HOLD_BUFFERS_TSV=build/hold_buffers/hold_buffers_eco1.tsv
 
-# HAND-OFF OF RELEASE 1.0
-# The default views are release 1.1's, from the ECO layout; these come from the frozen layout.
-HANDOFF_1_0 = HANDOFF_RESULTS=$(FLOW_RESULTS) HANDOFF_DIR=$(CURDIR)/build/handoff-1.0
+# HAND-OFF BY RELEASE
+# Each release's views come from its own layout into a folder of their own.
+HANDOFF_1_0 = HANDOFF_RESULTS=$(FLOW_RESULTS) HANDOFF_DIR=$(CURDIR)/build/handoff-1.0 HANDOFF_RELEASE=1.0
+HANDOFF_1_1 = HANDOFF_RESULTS=$(ECO_RESULTS) HANDOFF_DIR=$(CURDIR)/build/handoff-1.1 HANDOFF_RELEASE=1.1
 
-.PHONY: handoff-1.0 handoff-views-1.0
+.PHONY: handoff-1.0 handoff-views-1.0 handoff-1.1 handoff-views-1.1
 
 handoff-1.0:
 	$(MAKE) --no-print-directory handoff $(HANDOFF_1_0)
 
 handoff-views-1.0:
 	$(MAKE) --no-print-directory handoff-views $(HANDOFF_1_0)
+
+handoff-1.1:
+	$(MAKE) --no-print-directory handoff $(HANDOFF_1_1)
+
+handoff-views-1.1:
+	$(MAKE) --no-print-directory handoff-views $(HANDOFF_1_1)
 
 # CI
 ci: bench coverage mutants bench-eco place check-floorplan check-cells equiv-placed early r12-ci
@@ -138,33 +152,65 @@ r12-check-floorplan: $(R12_PLACED_DEF)
 r12-equiv-placed: $(R12_RESULTS)/3_place.odb eco-sources
 	$(MAKE) --no-print-directory equiv-placed $(R12_CHECKS) -o $(R12_RESULTS)/3_place.odb
 
-# The whole sign-off of release 1.0 and of ECO 1, each followed by the project's own checks on the
-# same layout. SIGNOFF_ARGS=--release applies the release bars.
+# The whole sign-off of release 1.0, of ECO 1 (release 1.1) and of release 1.2, each followed by
+# the project's own checks on its own layout. SIGNOFF_ARGS=--release applies the release bars.
+# While signoff/pending holds a row of release 1.2, its configuration runs without them, since
+# nothing may be open under --release, and the target says so.
 # Each step runs even when an earlier one fails, and the target fails if any did.
-signoff: final-def eco-final-def handoff-views handoff-views-1.0
+R12_SIGNOFF_ARGS = $(if $(shell grep -s '^nmb_r12' signoff/pending),$(filter-out --release,$(SIGNOFF_ARGS)),$(SIGNOFF_ARGS))
+
+signoff: final-def eco-final-def r12-final-def r12-pin-file handoff-views handoff-views-1.1 handoff-views-1.0
 	status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(SIGNOFF) run $(ECO_CONFIG) -j $(JOBS) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory own-checks OWN_RESULTS=$(ECO_RESULTS) OWN_IR=build/signoff/nmb_eco1/ir \
-	  X_AFTER_RESET_DESIGN=eco/design.json X_AFTER_RESET_LABEL=eco1_ || status=1; \
+	$(MAKE) --no-print-directory own-checks-eco1 || status=1; \
+	$(if $(filter --release,$(SIGNOFF_ARGS)),$(if $(filter --release,$(R12_SIGNOFF_ARGS)),,echo "release 1.2 has open rows in signoff/pending, so it runs without --release";)) \
+	$(SIGNOFF) run $(R12_CONFIG) -j $(JOBS) $(R12_SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory own-checks-r12 || status=1; \
+	$(MAKE) --no-print-directory hold-buffers-r12 || status=1; \
 	exit $$status
 
 # OWN CHECKS ON ONE LAYOUT
-OWN_RESULTS ?= $(FLOW_RESULTS)
-OWN_IR      ?= build/signoff/nmb/ir
-OWN_PLACED  ?= $(PLACED_DEF)
+# The defaults are the 1.0 layout's. OWN_PLACED is the DEF of the floorplan check, and OWN_START,
+# when set, the placed DEF that its starting utilization is read from instead.
+OWN_RESULTS   ?= $(FLOW_RESULTS)
+OWN_IR        ?= build/signoff/nmb/ir
+OWN_PLACED    ?= $(PLACED_DEF)
+OWN_START     ?=
+OWN_FINAL_DEF ?= $(OWN_RESULTS)/final.def
+OWN_OUTLINE   ?= $(OUTLINE_REPORT)
 
-own-checks: $(OWN_PLACED)
+own-checks: $(OWN_PLACED) $(OWN_START) $(OWN_FINAL_DEF)
 	status=0; \
 	$(MAKE) --no-print-directory x-after-reset X_AFTER_RESET_NETLIST=$(OWN_RESULTS)/6_final.v || status=1; \
-	$(MAKE) --no-print-directory scan-shift SCAN_SHIFT_LAYOUT=$(OWN_RESULTS)/final.def || status=1; \
-	$(MAKE) --no-print-directory check-power POWER_IR_DIR=$(OWN_IR) POWER_DEF=$(OWN_RESULTS)/final.def || status=1; \
-	$(MAKE) --no-print-directory check-cells CELLS_DEF=$(OWN_RESULTS)/final.def || status=1; \
-	PLACED_DEF=$(OWN_PLACED) FLOW_CONFIG=$(CURDIR)/flow/config.mk \
+	$(MAKE) --no-print-directory scan-shift SCAN_SHIFT_LAYOUT=$(OWN_FINAL_DEF) || status=1; \
+	$(MAKE) --no-print-directory check-power POWER_IR_DIR=$(OWN_IR) POWER_DEF=$(OWN_FINAL_DEF) || status=1; \
+	$(MAKE) --no-print-directory check-cells CELLS_DEF=$(OWN_FINAL_DEF) OUTLINE_REPORT=$(OWN_OUTLINE) || status=1; \
+	PLACED_DEF=$(OWN_PLACED) START_DEF=$(OWN_START) FLOW_CONFIG=$(CURDIR)/flow/config.mk \
 	  openroad -exit -no_init $(CURDIR)/scripts/check_floorplan.tcl || status=1; \
-	python3 scripts/check_wires.py $(OWN_RESULTS)/final.def || status=1; \
+	python3 scripts/check_wires.py $(OWN_FINAL_DEF) || status=1; \
 	exit $$status
+
+# ECO 1 has no placement of its own. Its floorplan is checked on its final DEF, and only the
+# starting utilization, which [frozen] holds, comes from its start, the placed DEF and outline
+# report of 1.0.
+own-checks-eco1: eco-sources
+	$(MAKE) --no-print-directory own-checks OWN_RESULTS=$(ECO_RESULTS) OWN_IR=build/signoff/nmb_eco1/ir \
+	  OWN_PLACED=$(ECO_FINAL_DEF) OWN_START=$(PLACED_DEF) OWN_FINAL_DEF=$(ECO_FINAL_DEF) OWN_OUTLINE=$(OUTLINE_REPORT) \
+	  X_AFTER_RESET_DESIGN=eco/design.json X_AFTER_RESET_LABEL=eco1_
+
+# Release 1.2 is placed from its own netlist (flow/r12.mk). It has the function of 1.1, so the RTL
+# is ECO 1's.
+R12_PLACED_DEF ?= $(R12_RESULTS)/placed.def
+R12_FINAL_DEF  ?= $(R12_RESULTS)/final.def
+R12_OUTLINE    ?= $(subst /results/,/reports/,$(R12_RESULTS))/2_outline.rpt
+R12_DESIGN     ?= eco/design.json
+
+own-checks-r12:
+	$(MAKE) --no-print-directory own-checks OWN_RESULTS=$(R12_RESULTS) OWN_IR=build/signoff/nmb_r12/ir \
+	  OWN_PLACED=$(R12_PLACED_DEF) OWN_FINAL_DEF=$(R12_FINAL_DEF) OWN_OUTLINE=$(R12_OUTLINE) \
+	  X_AFTER_RESET_DESIGN=$(R12_DESIGN) X_AFTER_RESET_LABEL=r12_
 
 clean:
 	rm -rf build/*
