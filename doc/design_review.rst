@@ -139,3 +139,78 @@ defined in tb/nmb_tb.sv and listed in design.json.
        during the transfer goes with the next, and no clear is ever resent.
      - ``errors``: two clears in one transfer, a configuration write that
        clears nothing
+
+Release 1.2 clock plan
+----------------------
+
+The clock plan of release 1.2 (specification, section Clock gating) was reviewed before the
+flow was signed off, against the requirements and the plan alone, by working the cases of
+enable timing at a gate reached early, skew between gated and free branches, hold at the gated
+leaves, shift through every gate, reset with gates closed, the SRAM gates with the clock
+advance, and IR and power under the new activity. The reviewer read the first routed 1.2
+layout's netlist, SPEF and logs and timed them with the open timer. Rows G1 to G6 are its
+findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - G1
+     - The workload fails on the final netlist of the first routed 1.2 layouts ("pair (13, 0, 0)
+       of lookup 13 issued at edge 2173 never came out"), so power, the power goals and the
+       drop cannot be measured.
+     - high
+     - Cause: the chain reorder after the tree rewired four chains' ends at inverters that
+       repair shares between ``scan_out`` and functional loads. The reorder now rewires only the
+       port or its own buffer (commit 168134e), and the post-tree netlist passes the workload.
+     - sign-off bench, gate simulation, power, equiv and rtl on the final netlist
+   * - G2
+     - The plan assumes one leaf buffer behind each gate. The layout has 562 buffers behind the
+       247 ``clk`` register gates (up to 10 for 12 flops), so the gate leads are 53 to 108 ps at
+       the slow corner and the plan's 0.5 mW for gates and their buffers is too low.
+     - medium
+     - The enable paths meet setup with at least 98.5 ps. The tree is offered BUFx4f and BUFx6f
+       for the light leaves behind the gates, and the specification gives the measured leads and
+       power in place of the estimate.
+     - sign-off power figures, scripts/gate_enables.tcl (runs/r12.rst)
+   * - G3
+     - The plan's split of the 1.1 power (11.4, 6.4 and 1.8 mW) adds up to 19.6 mW, not the
+       19.8 mW quoted.
+     - low
+     - The split was rounded. The 1.1 sign-off report gives sequential 11.50, clock 6.45 and
+       combinational 1.85 mW (19.79 mW), which the specification now quotes.
+     - the 1.1 sign-off report's figures
+   * - G4
+     - The plan speaks of 55 ps of macro hold, but the 10% derate of a typical-only view acts on
+       the macro's delays, not on its checks, so the timer uses the library's 50 ps.
+     - low
+     - Text corrected. The worst hold into a macro at the fast corner is 21.2 ps on the first
+       routed 1.2 layout.
+     - sign-off hold at FF
+   * - G5
+     - The floorplan and clocking section still describes the 1.1 tree (337 buffers, 20 ps).
+     - low
+     - The clock gating section gives the 1.2 tree's figures.
+     - sign-off clock figures
+   * - G6
+     - Moving each SRAM gate two buffers up the tree gives an uneven advance, 9 to 77 ps ahead
+       of the mean register arrival at the slow corner, where the plan assumed one figure.
+     - low
+     - Accepted, because every macro meets setup (at least 119 ps at SS) and hold (at least
+       21.2 ps at FF). The specification gives the range, and the hold buffers at macro pins
+       fell from 1,488 to 191.
+     - sign-off slack, make hold-buffers-r12
+
+Cases that showed no fault: the worst enable path (``clockgate$_20``, fed by a 61-flop cone
+behind ``u_build.ingest_code``) meets setup by 98.5 ps, and no ``clk`` gate has an input port in
+its enable cone; worst hold at the fast corner is 11.9 ps, 26.0 ps at gated D pins and 12.7 ps
+at gated SI pins; all 288 gate test enables reach ``scan_en`` uninverted, and the second shift
+constraint file times all 2,738 gated flops, which are untimed without it; no gated ``clk``
+flop has a synchronous reset, and every ``hclk`` gate has ``ahb_hresetn`` in its enable cone;
+the pins come from the 1.1 file. IR under the new activity could not be read then (G1) and is
+now sign-off's ir check.

@@ -43,12 +43,16 @@ R12_RESULTS   = $(R12_WORK)/results/asap7/nmb/base
 R12_OVERRIDES = PRE_IO_PLACEMENT_TCL=$(CURDIR)/flow/pins_fixed.tcl NMB_PIN_FILE=$(abspath $(R12_PIN_FILE)) \
   NMB_SCAN_RESTITCH=$(CURDIR)/flow/scan_restitch.tcl PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/grt_pre.tcl \
   HOLD_SLACK_MARGIN=$(R12_TREE_HOLD_MARGIN) GRT_HOLD_MARGIN=$(R12_GRT_HOLD_MARGIN) \
-  NMB_SRAM_CLOCK_ADVANCE=$(R12_SRAM_CLOCK_ADVANCE) CTS_BUF_LIST="$(R12_CTS_BUFFERS)"
+  NMB_SRAM_CLOCK_ADVANCE=$(R12_SRAM_CLOCK_ADVANCE) CTS_BUF_LIST="$(R12_CTS_BUFFERS)" \
+  ROUTE_REPAIR_DESIGN=1 ROUTE_REPAIR_CASE_PORTS="scan_en=0 scan_mode=0"
 
 # HOLD MARGINS
 # Each stage before routing repairs only what its wire estimate shows to fail for certain: its
 # margin is the largest pessimism of that estimate against the extracted wires (runs/hold_margins.rst).
-# The repair on the extracted routed wires keeps the frozen flow's 10 ps.
+# The repair on the extracted routed wires keeps the frozen flow's 10 ps, and mends slew and load
+# there too, as the ECO's does. The test ports' nets are included, which the case analysis of the
+# functional constraints would hide from it (sign-off read the scan enable's far pins at 338 ps
+# against the slow corner's 320 ps).
 R12_TREE_HOLD_MARGIN ?= -15
 R12_GRT_HOLD_MARGIN  ?= -40
 

@@ -81,7 +81,17 @@ if { [env_var_exists_and_non_empty ROUTE_REPAIR_KEEP] } {
 
 global_route -start_incremental
 if { [env_var_equals ROUTE_REPAIR_DESIGN 1] } {
+  # The repair skips nets that case analysis holds, where sign-off still checks slew and load.
+  # ROUTE_REPAIR_CASE_PORTS lists PORT=VALUE cases that are lifted for this repair and set again.
+  set case_ports [env_var_or_empty ROUTE_REPAIR_CASE_PORTS]
+  foreach entry $case_ports {
+    unset_case_analysis [get_ports [lindex [split $entry =] 0]]
+  }
   repair_design {*}[env_var_or_empty ROUTE_REPAIR_DESIGN_ARGS]
+  foreach entry $case_ports {
+    lassign [split $entry =] port value
+    set_case_analysis $value [get_ports $port]
+  }
 }
 repair_timing -setup -setup_margin $::env(ROUTE_REPAIR_SETUP_MARGIN) {*}[env_var_or_empty ROUTE_REPAIR_SETUP_ARGS]
 repair_timing -hold -hold_margin $::env(ROUTE_REPAIR_HOLD_MARGIN) {*}[env_var_or_empty ROUTE_REPAIR_HOLD_ARGS]
