@@ -86,6 +86,16 @@ name = ["sns_atb"]
 reason = "analog test bus of the sensor, wired straight to the sensor pin with no logic"
 
 # CROSSINGS
+# In shift the constraint file of the clock gates holds their test enables at 0 for the timer, and
+# the crossing search reads it too, so it finds the functional crossings into gated registers in
+# that mode. In the chip scan_en is 1 there: every gate is open and every flop takes SI, so these
+# paths carry no data in shift. The scan shift check covers that mode.
+[[crossing]]
+scheme = "other"
+from = ["u_regs.config_valid", "u_regs.config_transfer", "u_regs.clear_transfer"]
+modes = ["shift"]
+reason = "functional crossings seen in shift only through the timer's hold of the gates' test enables at 0; in shift scan_en selects SI at every flop"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
