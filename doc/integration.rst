@@ -840,3 +840,30 @@ parent this means:
   on the ECO layout gives the lengths.
 - Software reads ID to tell the releases apart and uses DROOP_PEAK only where ID reads version 2.
 
+
+Release 1.2
+-----------
+
+Release 1.2 is a new layout of the 1.1 function with register clock gates (specification,
+section Clock gating), and the parent can take it in place of 1.1. Ports, pins and their
+order, outline, supplies and feed points, macro places and orientations, the sensor with its
+halo and blockage, the 16 chains, the latency and the tile time are those of 1.1, and
+sign-off's frozen check holds ports, pins, pin order and outline to the 1.1 layout. For the
+parent this means:
+
+- The abstract ``views/nmb.lef`` is byte for byte that of release 1.1 (``views/1.1/nmb.lef``),
+  so nothing changes at the pins or in the parent's floorplan.
+- The timing models and the stand-alone SDCs of release 1.2 are in ``views/``, those of 1.1 in
+  ``views/1.1/``. Port timing moves with the new tree: the mean ``clk`` latency at the registers
+  is 273 ps at SS (release 1.1: 238 to 258 ps at the registers), and port budgets still count
+  from it.
+- The ``shift`` SDCs carry the case analysis of the gates' test enables at 0, which keeps the
+  gated flops timed. Read them as they are, since OpenSTA passes no rising edge through an ICG
+  whose test enable is held at 1.
+- Power at the workload is 61.4 mW (65.4 mW in 1.1), 15.7 mW of it outside the macros, with the
+  same feed points. The static drop is 2.00% on VDD, 2.35% on VSS and 0.27% on VDD_SNS.
+- Every gate opens when ``scan_en`` is high, so shift is as before. In a capture cycle the gates
+  follow their functional enables.
+- Chain lengths are 1.1's, but the order of flops within each chain changed, so test patterns
+  must be generated again from the 1.2 netlist.
+- ID still reads version 2, so software sees no difference between 1.1 and 1.2.

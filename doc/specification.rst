@@ -560,11 +560,13 @@ needs a buffer behind each gate either way.
      - 11.76
 
 The estimate takes the registers' internal power from 8.53 to 5.88 mW (-31%). Scaled onto the
-1.1 sign-off split (sequential 11.4 mW, clock tree 6.4, combinational 1.8, macros 45.6), the
-sequential power falls by about 3.5 mW. The gates and the buffers behind them add about 0.5 mW,
-and halving the hold buffers saves about 0.2 mW. We therefore expect 16.6 mW outside the
-macros (19.8 in 1.1) and 62.2 mW in all (65.4), against goals of 16.8 and 62.5 mW. The margin
-is small, so a miss of either goal is a real possibility.
+1.1 sign-off split (sequential 11.50 mW, clock tree 6.45, combinational 1.85, macros 45.64), the
+sequential power falls by about 3.5 mW. We took the gates and the buffers behind them to add
+about 0.5 mW, and halving the hold buffers to save about 0.2 mW, so we expected 16.6 mW outside
+the macros (19.8 in 1.1) and 62.2 mW in all (65.4), against goals of 16.8 and 62.5 mW. This
+estimate was written before any sign-off figure of 1.2 was read. The measured figures are in
+runs/r12.rst: the sequential power fell by 2.9 mW, less than estimated, and the clock tree
+first grew, because the builder put up to ten buffers behind a gate where we had assumed one.
 
 Test enables
 ~~~~~~~~~~~~
@@ -585,21 +587,24 @@ Clock tree
 ~~~~~~~~~~
 
 The tree builder sees each gate's CLK pin as a sink and builds the subtree below every gate,
-with one leaf buffer behind each gate and the gate's flops as its sinks. It balances the gated
-branches against the free ones, so a gate is reached earlier than its flops by its own delay
-and the leaf buffer's. The placer puts each gate among its
-flops and beside the logic of its enable.
+with the gate's flops as its sinks. A gate's flops are spread over 42 um on average, so the
+builder puts one to ten buffers behind a gate (562 behind the 247 ``clk`` register gates). The
+tree is offered BUFx4f and BUFx6f besides the frozen flow's BUFx12f, BUFx16f and BUFx24, and
+sizes these light leaves by load. It balances the gated branches against the free ones, so a
+gate is reached earlier than its flops by its own delay and that of its subtree: 50 to 103 ps
+at the slow corner, 65 ps on average (runs/r12.rst). The placer puts each gate among its flops
+and beside the logic of its enable.
 
 The gate's enable is checked against the early clock at the gate, so an enable path has a
 period less the gate's lead and the ICG setup. An enable comes from the same registers and
-decode as the multiplexer it replaces, which had the full period, so the enable paths are the
-ones to watch at the slow corner in both modes.
+decode as the multiplexer it replaces, which had the full period. The worst enable path meets
+setup by 75 ps at the slow corner, and no ``clk`` gate has an input port in its enable cone.
 
 Each SRAM's clock gate is moved two buffers up the tree after the builder, so the macro is
-clocked ahead of the registers that drive it. The macros need 50 ps of hold on every input
-(55 ps with the 10% derate of a typical-only view), which in 1.1 took 1,488 hold buffers. The
-paths into the macros have at least 90 ps of setup slack in the first 1.2 layout, and the paths
-out of them over 300 ps, so they can give up the advance.
+clocked ahead of the registers that drive it, by 9 to 77 ps at the slow corner, since the two
+buffers differ from branch to branch. The macros need 50 ps of hold on every input, which in
+1.1 took 1,488 hold buffers. The paths into the macros keep at least 90 ps of setup slack and
+the paths out of them over 300 ps, so they can give up the advance.
 
 Scan order and hold
 ~~~~~~~~~~~~~~~~~~~
@@ -607,13 +612,16 @@ Scan order and hold
 The chains are still stitched by location after the first global placement, and ordered again
 after the tree so that flops on one leaf net follow each other. Each chain keeps its flops and
 its ports. A shift path between two flops on one leaf has almost no skew, so only the changes of leaf
-along a chain (about 1,140 of 7,800 connections) should need hold buffers.
+along a chain (about 1,140 of 7,800 connections) should need hold buffers. In the released 1.2
+layout 5 of the 6,644 connections on one leaf have one.
 
 Hold is repaired where the wire estimate can be trusted. Each stage before routing repairs
 only the endpoints that its estimate shows to fail for certain, so its margin is the largest
 pessimism of its estimate against the extracted wires of the same layout: -15 ps after the
 tree and -40 ps at global route (runs/hold_margins.rst). The repair on the extracted routed
 wires keeps its 10 ps, since its figures were within 3.8 ps of sign-off (runs/route_repair.rst).
+It also mends slew and load, on the test ports' nets too, which the functional constraints hold
+by case analysis and sign-off still checks.
 
 Pins
 ~~~~

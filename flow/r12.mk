@@ -68,7 +68,7 @@ R12_ORFS      = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(R12_WORK) NUM_CORES=$(FLOW_CORES) \
   PNR_EXE=$(PNR_EXE) SYNTH_NETLIST=$(abspath $(R12_NETLIST)) SDC_FILE=$(FLOW_SDC) $(R12_OVERRIDES)
 
-.PHONY: r12-place r12-cts r12-route r12-finish r12-final-def r12-flow-always
+.PHONY: r12-place r12-cts r12-route r12-finish r12-final-def r12-flow-always r12-picture
 
 $(R12_RESULTS)/1_2_yosys.v: $(R12_NETLIST) $(FLOW_SDC)
 	mkdir -p $(R12_RESULTS)
@@ -115,3 +115,9 @@ define hold_slacks
 HOLD_STAGE=$(3) HOLD_PARASITICS=$(4) HOLD_OUT=$(abspath $(5)) \
   $(2) run RUN_SCRIPT=$(CURDIR)/scripts/hold_slacks.tcl RUN_LOG_NAME_STEM=hold_slacks_$(3) > /dev/null
 endef
+
+# PICTURE
+r12-picture: $(R12_WORK)/routed.png
+
+$(R12_WORK)/routed.png: $(R12_FINAL_DEF) $(CURDIR)/flow/picture.py
+	PLACED_DEF=$< PICTURE=$@ klayout -zz -r $(CURDIR)/flow/picture.py

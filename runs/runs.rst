@@ -416,3 +416,73 @@ taken in that run.
      - 61,980 die
      - all pass; floorplan check on the ECO's final DEF, 7803 of 7803 scan flops, utilization
        53.4% of the 1.0 placed DEF; runs/eco1.rst
+   * - r12-1
+     - 482b5fd, ``make r12-final-def`` without the SRAM advance
+     - routed
+     - +74 (flow)
+     - 0
+     - +11.9 (flow, FF)
+     - 0
+     - 0
+     - 61,980 die
+     - 2,976 hold buffers, 1,964 at SRAM inputs; runs/r12.rst
+   * - r12-2
+     - 482b5fd, SRAM gates two buffers up
+     - routed
+     - +74 (flow)
+     - 0
+     - +11.9 (flow, FF)
+     - 0
+     - 0
+     - 61,980 die
+     - 1,348 hold buffers; workload failed on the final netlist (reorder through functional inverters)
+   * - signoff-r12-1
+     - 168134e, ``signoff run signoff/nmb_r12.toml``
+     - sign-off
+     - +60.5
+     - 0
+     - +12.3
+     - 0
+     - 0
+     - 61,980 die
+     - 28 passed; crossings in shift, goals 62.649 and 17.003 mW, record failed; 1,343 hold buffers
+   * - r12-4
+     - aed1035, smaller tree buffers, ``--only power,clocks,slack,electrical``
+     - sign-off (part)
+     - +64.2
+     - 0
+     - +6.9
+     - 0
+     - -
+     - 61,980 die
+     - 61.391 mW; slew 337.7 ps at 7 SE pins against 320 ps
+   * - signoff-r12-2
+     - b0f779e, ``signoff run signoff/nmb_r12.toml --record``
+     - sign-off
+     - +64.2
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 61,980 die
+     - 29 passed, crossings in shift failed; 61.391 and 15.745 mW; 1,561 hold buffers; recorded
+   * - signoff-r12-3
+     - crossing entry for shift, ``--only crossings``
+     - sign-off (part)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - crossings 11 of 11
+   * - hold-loss-1.0, hold-loss-1.2
+     - 482b5fd, scripts/hold_slacks.tcl and scripts/hold_loss.py
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - estimate errors by class; runs/hold_margins.rst

@@ -33,3 +33,21 @@ nmb_eco1,setup_slack_ns,0.08508
 nmb_eco1,synth_cells,25832
 nmb_eco1,timed_endpoints,36085
 nmb_eco1,wire_length_um,423796
+nmb_r12,bench_lookup_latency_cycles,22
+nmb_r12,bench_lookup_latency_min_cycles,22
+nmb_r12,bench_tile_cycles,15900
+nmb_r12,cell_area_um2,4827.29
+nmb_r12,cell_power_mw,15.745
+nmb_r12,core_area_um2,58975.5
+nmb_r12,die_area_um2,61980.2
+nmb_r12,excepted_endpoints,1170
+nmb_r12,exceptions,25
+nmb_r12,hold_slack_ns,0.006865
+nmb_r12,lookup_latency_spread_cycles,0
+nmb_r12,max_delays_ns,0.889
+nmb_r12,period_ns,0.889
+nmb_r12,power_mw,61.3914
+nmb_r12,setup_slack_ns,0.064223
+nmb_r12,synth_cells,23492
+nmb_r12,timed_endpoints,36615
+nmb_r12,wire_length_um,440690

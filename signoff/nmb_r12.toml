@@ -86,13 +86,16 @@ name = ["sns_atb"]
 reason = "analog test bus of the sensor, wired straight to the sensor pin with no logic"
 
 # CROSSINGS
-# In shift the constraint file of the clock gates holds their test enables at 0 for the timer, and
-# the crossing search reads it too, so it finds the functional crossings into gated registers in
-# that mode. In the chip scan_en is 1 there: every gate is open and every flop takes SI, so these
-# paths carry no data in shift. The scan shift check covers that mode.
+# In shift the constraint file of the clock gates holds their test enables at 0 for the timer.
+# The crossing search takes that value for the whole scan enable net of each gate (the first stage
+# of u_sync_config_request shares its net with two gates), so flops that share such a net look
+# functional in shift, and which ones do changes with every layout. The list is this layout's. In the
+# chip scan_en is 1 at every flop in shift, so no functional crossing carries data there. The
+# scan shift check covers that mode.
 [[crossing]]
 scheme = "other"
-from = ["u_regs.config_valid", "u_regs.config_transfer", "u_regs.clear_transfer"]
+from = ["u_control.errors", "u_regs.clear_acknowledge", "u_regs.config_request", "u_regs.config_valid",
+        "u_regs.config_transfer", "u_regs.clear_transfer", "u_regs.status_snapshot"]
 modes = ["shift"]
 reason = "functional crossings seen in shift only through the timer's hold of the gates' test enables at 0; in shift scan_en selects SI at every flop"
 

@@ -8,40 +8,36 @@ index, output index) pair. It is a flat ASAP7 block at 1.125 GHz (889 ps) with 2
 an AHB-Lite register file on the fabric clock and the power-management team's droop and thermal
 sensor inside.
 
-**Release 1.1 is commit d38a30f**, the ECO of release 1.0 that adds the DROOP_PEAK register.
-It is signed off: the release run, `make signoff SIGNOFF_ARGS=--release` on a clean checkout of
-d38a30f, ended in SIGNOFF PASS for release 1.0 (29 passed) and for ECO 1 (30 passed), with
-nothing pending, records and rebuilt views equal, and the project's own checks passing on both
-layouts (runs/release.rst). Its figures equal those of run signoff-eco-1 (commit b53c032), which
-the tables below quote.
+**Release 1.2** is a new layout of the 1.1 function with register clock gates, which the
+parent can take in place of 1.1. Its sign-off configuration is signoff/nmb_r12.toml. Its
+figures come from run signoff-r12-2 (layout of commit b0f779e) and the own checks on that
+layout (runs/r12.rst); its release run is recorded in runs/release.rst.
 
-Changed since release 1.0 (specification, sections Droop peak and ECO 1):
+Changed since release 1.1 (specification, section Clock gating):
 
-- Register DROOP_PEAK at 0x038 holds the highest droop code that the sensor reported while it
-  was enabled, and the temperature code taken with it, since the core reset or the last clear.
-  A word write to it clears it through the existing clear transfer. ID reads version 2.
-- Nothing else changes: ports, pins, supplies, the other registers, latency and tile time are
-  those of 1.0.
-- The change was made as an ECO on the routed 1.0 database (runs/eco1.rst). The frozen RTL,
-  testbench and flow are unchanged and `make` still rebuilds the 1.0 database byte for byte.
-  The RTL and bench changes are patches in eco/, applied to copies in build/eco1/. The ECO has
-  its own sign-off configuration (signoff/nmb_eco1.toml) with the same locked limits, a
-  [frozen] table that holds ports, pins, pin order, outline, placement and clock tree to the
-  1.0 layout, and bounds of twice the specification's estimate on cells added and nets rerouted.
-- The hand-off SDCs now stand alone, one for each mode and corner, and timing models exist for
-  `shift` as well as `func`. Release 1.1's views are in views/1.1/, release 1.0's in views/1.0/.
-- The 1.0 bench gained `test=reset_scan`, which catches the read-strobe mutant that survived
-  in 1.0.
+- Synthesis turns register enables into 266 ICGx1 clock gates for 2,738 bits, whose test
+  enables are joined to `scan_en`, so every flop shifts. The RTL is 1.1's.
+- Power at the workload falls from 65.4 to 61.4 mW, and outside the macros from 19.8 to
+  15.7 mW (goals 62.5 and 16.8 mW). Hold buffers fall from 3,873 to 1,561 (bound 1,936).
+- The chains are ordered again by clock leaf after the tree, each SRAM's clock gate is clocked
+  two buffers up the tree, and hold is repaired where the wire estimate can be trusted
+  (runs/hold_margins.rst).
+- Nothing changes at the pins: ports, pins and their order, outline, supplies and feed points,
+  macro places, the sensor and its keep-outs, the 16 chains, the latency and the tile time are
+  1.1's, and the LEF abstract equals 1.1's byte for byte. The timing models and the shift SDCs
+  are new (views/); `shift` reads a second constraint file that keeps gated flops timed.
 
-**Release 1.0 is commit b5438b9**, signed off by its release run (runs/release.rst, section
-Release 1.0). Its layout is that of commit 4c79cf1, which every later commit rebuilds byte for
-byte, and its sign-off was repeated in run signoff-9 with the same figures.
+**Release 1.1 is commit d38a30f**, the ECO of release 1.0 that adds the DROOP_PEAK register,
+signed off by its release run (runs/release.rst) with the figures of run signoff-eco-1 (commit
+b53c032). Its views are in views/1.1/. **Release 1.0 is commit b5438b9**, signed off by its
+release run; its layout is that of commit 4c79cf1, which every later commit rebuilds byte for
+byte. Its views are in views/1.0/.
 
-![Layout of the routed block](doc/routed.png)
+![Layout of release 1.2](doc/r12.png)
 
-The picture is the routed design of release 1.0, commit 4c79cf1 (macros blue, the sensor red in
-channel 5, standard-cell rows dark with the M8 and M9 straps drawn over them). Release 1.1 adds
-248 cells to it:
+The routed design of release 1.2, layout of b0f779e (macros blue, the sensor red in channel 5,
+standard-cell rows dark with the M8 and M9 straps drawn over them). The picture of release 1.0
+is doc/routed.png. Release 1.1 added 248 cells to it:
 
 ![Cells of ECO 1](doc/eco1.png)
 
@@ -52,31 +48,33 @@ file at the north edge.
 
 Runs are listed in runs/runs.rst. The sign-off figures of record are in runs/signoff.csv.
 
-| target | limit | release 1.0 | release 1.1 |
-|---|---|---|---|
-| tile time, full 2,048-voxel tile | 16,500 cycles | 15,900 cycles | 15,900 cycles |
-| lookup latency, fixed | at most 23 cycles, spread 0 | 22 cycles, spread 0 | 22 cycles, spread 0 |
-| setup at 889 ps, SS with OCV, both modes | slack not negative | +85.1 ps | +85.1 ps |
-| hold at SS and FF, both modes | slack not negative | +12.5 ps | +13.0 ps |
-| sensor interface, SS and FF, both modes | slack not negative | setup +480.8 ps, hold +30.5 ps (`make timing-corners`, 4c79cf1) | setup +481.1 ps, hold +30.7 ps (`make timing-corners TIMING_RESULTS=$(ECO_RESULTS)`, eco-5) |
-| DRC, LVS with VDD, VSS and VDD_SNS | clean | clean (DRC on 130 of 648 windows) | clean (the same sample) |
-| static IR drop, VDD | 3% | 1.99% (13.9 mV) | 2.02% (14.2 mV) |
-| static IR drop, VSS | 3% | 2.49% (17.4 mV) | 2.49% (17.4 mV) |
-| static IR drop, VDD_SNS | 2% | 0.27% (1.87 mV) | 0.27% (1.87 mV) |
-| VDD_SNS reaches only the sensor | held | held | held |
-| sensor in the middle third, halo, no signal on M1 to M4 over it | held | held | held |
-| starting utilization, outline 2:1 | 53%, 2:1 | 53.00%; die 352.08 x 176.04 um (61,980 um2) | the same outline, held by [frozen] |
-| SLVT share | at most 35% of cells | 5.4% | 5.3% |
-| placed cells | about 50,000 | 33,670 (runs/lane_count.rst) | 33,857 |
-| scan chains | 16, one clock each | 16, 7,756 flops, shift clean | 16, 7,803 flops, shift clean |
-| no unknown control output after reset | held | 0 unknown samples, RTL and routed netlist | 0, patched RTL and routed netlist |
-| mutants, coverage | 85% and 70%, 90% | 28 of 30 and 20 of 20; lines and branches 100% | 28 of 30 and 20 of 20; 100% |
-| ECO cells added, nets rerouted | at most 520 and 800 (twice the estimate) | | 248 and 561 |
-| power, workload | (figure) | 65.4 mW, an estimate | 65.4 mW, an estimate |
+| target | limit | release 1.0 | release 1.1 | release 1.2 |
+|---|---|---|---|---|
+| tile time, full 2,048-voxel tile | 16,500 cycles | 15,900 cycles | 15,900 cycles | 15,900 cycles |
+| lookup latency, fixed | at most 23 cycles, spread 0 | 22 cycles, spread 0 | 22 cycles, spread 0 | 22 cycles, spread 0 |
+| setup at 889 ps, SS with OCV, both modes | slack not negative | +85.1 ps | +85.1 ps | +64.2 ps |
+| hold at SS and FF, both modes | slack not negative | +12.5 ps | +13.0 ps | +6.9 ps |
+| sensor interface, SS and FF, both modes | slack not negative | setup +480.8 ps, hold +30.5 ps (`make timing-corners`, 4c79cf1) | setup +481.1 ps, hold +30.7 ps (`make timing-corners TIMING_RESULTS=$(ECO_RESULTS)`, eco-5) | setup +475.9 ps, hold +31.5 ps (`make timing-corners TIMING_RESULTS=$(R12_RESULTS)`, b0f779e) |
+| DRC, LVS with VDD, VSS and VDD_SNS | clean | clean (DRC on 130 of 648 windows) | clean (the same sample) | clean (the same sample) |
+| static IR drop, VDD | 3% | 1.99% (13.9 mV) | 2.02% (14.2 mV) | 2.00% (14.0 mV) |
+| static IR drop, VSS | 3% | 2.49% (17.4 mV) | 2.49% (17.4 mV) | 2.35% (16.5 mV) |
+| static IR drop, VDD_SNS | 2% | 0.27% (1.87 mV) | 0.27% (1.87 mV) | 0.27% (1.87 mV) |
+| VDD_SNS reaches only the sensor | held | held | held | held |
+| sensor in the middle third, halo, no signal on M1 to M4 over it | held | held | held | held |
+| starting utilization, outline 2:1 | 53%, 2:1 | 53.00%; die 352.08 x 176.04 um (61,980 um2) | the same outline, held by [frozen] | 52.68%, the same outline, held by [frozen] |
+| SLVT share | at most 35% of cells | 5.4% | 5.3% | 7.5% |
+| placed cells | about 50,000 | 33,670 (runs/lane_count.rst) | 33,857 | 29,935 |
+| scan chains | 16, one clock each | 16, 7,756 flops, shift clean | 16, 7,803 flops, shift clean | 16, 7,803 flops, shift clean |
+| no unknown control output after reset | held | 0 unknown samples, RTL and routed netlist | 0, patched RTL and routed netlist | 0, RTL and routed netlist |
+| mutants, coverage | 85% and 70%, 90% | 28 of 30 and 20 of 20; lines and branches 100% | 28 of 30 and 20 of 20; 100% | 28 of 30 and 20 of 20; 100% |
+| ECO cells added, nets rerouted | at most 520 and 800 (twice the estimate) | | 248 and 561 | |
+| power, workload | (figure) | 65.4 mW, an estimate | 65.4 mW, an estimate | 61.4 mW, an estimate (goal 62.5) |
+| power outside the macros | (goal of 1.2) | 19.8 mW | 19.8 mW | 15.7 mW (goal 16.8) |
+| hold buffers | (1.2: at most 1,936) | 3,873 | 3,873 | 1,561 (`make hold-buffers-r12`) |
 
 The 1.0 column comes from the release 1.0 run (mutants and coverage from runs mutants-2 and
 coverage with `test=reset_scan`, runs/mutants.rst), the 1.1 column from signoff-eco-1 and the
-own checks on its layout. Figures that rest on the SRAMs' typical-only views (every path
+1.2 column from signoff-r12-2 (layout of b0f779e), each with the own checks on its layout. Figures that rest on the SRAMs' typical-only views (every path
 through a macro, macro power and IR drop) are estimates.
 
 ## Status
@@ -104,8 +102,21 @@ Closed:
   passed 30 checks and the own checks passed on its layout. `make signoff` runs both releases.
 - The release review's findings: `test=reset_scan` catches mutant 24; the hand-off SDCs stand
   alone; `shift` has timing models at SS and FF, held to the rebuilt ones like the others.
+- Release 1.2 (flow/r12.mk, signoff/nmb_r12.toml): synthesis with clock gates and its proof with
+  the gating hints, the 1.1 pins from a committed pin file, the chain reorder by clock leaf,
+  the SRAM clock advance, hold margins by stage from the measured errors of the estimates, the
+  power goals and the hold-buffer bound met (runs/r12.rst, runs/hold_margins.rst,
+  runs/hold_buffers.rst). signoff-r12-2 passed every check but crossings in `shift`, which the
+  entry for that mode then passed (signoff-r12-3, `--only crossings`). The plan's review is in
+  doc/design_review.rst (rows G1 to G6). The own checks of each layout read only that layout.
 
 Open (no check fails; these are weaknesses and limits of what was checked):
+
+- Release 1.2: the crossing entry for `shift` lists the sources that this layout shows, because
+  the crossing search reads the gates' test enables, which the shift constraints hold at 0 for
+  the timer, as holding their whole nets; another layout can need another list. Hold at the fast
+  corner is +6.9 ps, against +13.0 ps in 1.1. The power estimate written before the first 1.2
+  run missed the growth of the tree behind the gates (review row G2).
 
 - Two mutants of the default draw survive (runs/mutants.rst), which no legal stimulus can show.
   Extra draws (seeds 2 and 3) left survivors in 1.0 logic that are listed there but not
@@ -130,12 +141,15 @@ The test command, which CI runs from a clean checkout:
 
 It runs the sign-off command's lock, design, bench, coverage and mutant checks, the same lock,
 design and bench checks on ECO 1's patched sources, the flow to placement, the floorplan and cell
-checks, equivalence of the placed netlist with the RTL, and the early sign-off on the placed DEF.
+checks, equivalence of the placed netlist with the RTL, and the early sign-off on the placed DEF;
+then for release 1.2 the synthesis with clock gates and its proof, the flow to placement, the
+floorplan check, the placed netlist's proof and the early sign-off (`make r12-ci`).
 
 `make signoff` rebuilds everything from the committed files: the 1.0 flow to GDS, ECO 1 on its
-routed database, the hand-off views of both releases, then the whole sign-off of release 1.0
-(signoff/nmb.toml) and the project's own checks on its layout, and the whole sign-off of ECO 1
-(signoff/nmb_eco1.toml) and the own checks on the ECO layout. `SIGNOFF_ARGS=--release` applies
+routed database, the 1.2 flow to GDS, the hand-off views of the three releases, then the whole
+sign-off of release 1.0 (signoff/nmb.toml), of ECO 1 (signoff/nmb_eco1.toml) and of release 1.2
+(signoff/nmb_r12.toml), each followed by the project's own checks on its own layout, and the
+hold-buffer count of 1.2 against its bound. `SIGNOFF_ARGS=--release` applies
 the release bars. The own checks of a layout read only that layout: `make own-checks` the 1.0
 layout, `make own-checks-eco1` the ECO's, whose floorplan check takes only the starting
 utilization from the placed DEF of 1.0, and `make own-checks-r12` that of release 1.2. `make handoff` builds and reads back the views of release 1.2 from its
