@@ -201,9 +201,9 @@ findings.
      - Moving each SRAM gate two buffers up the tree gives an uneven advance, 9 to 77 ps ahead
        of the mean register arrival at the slow corner, where the plan assumed one figure.
      - low
-     - Accepted, because every macro meets setup (at least 119 ps at SS) and hold (at least
-       21.2 ps at FF). The specification gives the range, and the hold buffers at macro pins
-       fell from 1,488 to 191.
+     - Accepted, because every macro meets setup (at least 119 ps at SS on that layout, 95 ps
+       on the released one) and hold. The specification gives the range, and the hold buffers
+       at macro pins fell from 1,488 to 591 in the released layout.
      - sign-off slack, make hold-buffers-r12
 
 Cases that showed no fault: the worst enable path (``clockgate$_20``, fed by a 61-flop cone

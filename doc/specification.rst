@@ -601,10 +601,11 @@ decode as the multiplexer it replaces, which had the full period. The worst enab
 setup by 75 ps at the slow corner, and no ``clk`` gate has an input port in its enable cone.
 
 Each SRAM's clock gate is moved two buffers up the tree after the builder, so the macro is
-clocked ahead of the registers that drive it, by 9 to 77 ps at the slow corner, since the two
-buffers differ from branch to branch. The macros need 50 ps of hold on every input, which in
-1.1 took 1,488 hold buffers. The paths into the macros keep at least 90 ps of setup slack and
-the paths out of them over 300 ps, so they can give up the advance.
+clocked ahead of the registers that drive it, by 9 to 77 ps at the slow corner on the first
+routed 1.2 layout, since the two buffers differ from branch to branch. The macros need 50 ps of hold on every input, which in
+1.1 took 1,488 hold buffers and in 1.2 takes 591. The paths into the macros keep at least 95 ps
+of setup slack at the slow corner and the paths out of them over 370 ps, so they can give up
+the advance.
 
 Scan order and hold
 ~~~~~~~~~~~~~~~~~~~
@@ -612,8 +613,8 @@ Scan order and hold
 The chains are still stitched by location after the first global placement, and ordered again
 after the tree so that flops on one leaf net follow each other. Each chain keeps its flops and
 its ports. A shift path between two flops on one leaf has almost no skew, so only the changes of leaf
-along a chain (about 1,140 of 7,800 connections) should need hold buffers. In the released 1.2
-layout 5 of the 6,644 connections on one leaf have one.
+along a chain (about 1,300 of 7,800 connections) should need hold buffers. In the released 1.2
+layout 8 of the 6,492 connections on one leaf have one.
 
 Hold is repaired where the wire estimate can be trusted. Each stage before routing repairs
 only the endpoints that its estimate shows to fail for certain, so its margin is the largest
