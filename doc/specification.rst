@@ -588,7 +588,8 @@ Clock tree
 
 The tree builder sees each gate's CLK pin as a sink and builds the subtree below every gate,
 with the gate's flops as its sinks. A gate's flops are spread over 42 um on average, so the
-builder puts one to ten buffers behind a gate (562 behind the 247 ``clk`` register gates). The
+builder puts one to ten buffers behind a gate (562 behind the 247 ``clk`` register gates on the
+first routed layout). The
 tree is offered BUFx4f and BUFx6f besides the frozen flow's BUFx12f, BUFx16f and BUFx24, and
 sizes these light leaves by load. It balances the gated branches against the free ones, so a
 gate is reached earlier than its flops by its own delay and that of its subtree: 50 to 103 ps
