@@ -1,3 +1,40 @@
+Release 1.2
+===========
+
+Release 1.2 is commit 2731839. The release run cloned it into a fresh folder beside the
+project, so that the lock could be compared, with an empty build folder, and ran
+``make signoff SIGNOFF_ARGS=--release JOBS=8 FLOW_CORES=8``, which took 63 minutes and exited 0.
+It rebuilt the 1.0 flow, ECO 1, the 1.2 flow and the views of the three releases, then signed
+off each release and ran the own checks on its own layout:
+
+- the three final DEFs came out byte for byte as in the work tree (1.0 sha256 44b0ba17..., 1.1
+  02a8af94..., 1.2 c11380e0...);
+- ``SIGNOFF PASS nmb: 30 passed``, ``SIGNOFF PASS nmb_eco1: 31 passed`` and
+  ``SIGNOFF PASS nmb_r12: 31 passed``, nothing pending, records and rebuilt views equal (1.2:
+  ``record 20 of 20``, ``rebuilt 10 of 10``, ``goals 7 of 7``);
+- the own checks passed on each layout, each on its own files::
+
+    16 chains ... 7756 of 7756 scan flops of build/flow/results/asap7/nmb/base/placed.def
+    16 chains ... 7803 of 7803 scan flops of build/eco1/flow/results/asap7/nmb/base/final.def
+    16 chains ... 7803 of 7803 scan flops of build/r12/flow/results/asap7/nmb/base/placed.def
+    PASS  starting utilization 52.68% ((4289.0 + 26781.1 um2) / 343.440 x 171.720 um)
+    PASS  SLVT 2254 of 29935 standard cells, 7.5% against 35%
+    PASS  VDD_SNS worst static drop 1.87 mV (0.27% of 0.700 V)
+    PASS  1,561 hold buffers, bound 1,936
+
+The 1.2 sign-off's figures equal those of signoff-r12-2 (runs/r12.rst)::
+
+    power_mw=61.391 cell_power_mw=15.745 setup_slack_ns=0.064223 hold_slack_ns=0.006865
+    PASS  goals        7 of 7 items passed
+
+CI's command (``.ci/run``) passed on another clean clone of 2731839 with an empty home folder,
+in 13 minutes, with the new 1.2 steps (synthesis with clock gates, its proof with the hints,
+placement, floorplan check, placed proof and early sign-off).
+
+Not covered: the crossing entry for ``shift`` lists this layout's sources (runs/r12.rst), DRC
+is sampled as for 1.0, LVS traces metal with no device extraction, and every figure through
+the SRAMs rests on their typical-only views. Capture mode is not timed.
+
 Release 1.1
 ===========
 

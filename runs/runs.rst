@@ -486,3 +486,13 @@ taken in that run.
      - -
      - -
      - estimate errors by class; runs/hold_margins.rst
+   * - release-1.2
+     - clean clone of 2731839, ``make signoff SIGNOFF_ARGS=--release JOBS=8``
+     - sign-off
+     - +64.2
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 61,980 die
+     - SIGNOFF PASS for 1.0 (30), ECO 1 (31) and 1.2 (31), records and views equal; 63 minutes; runs/release.rst

@@ -8,10 +8,13 @@ index, output index) pair. It is a flat ASAP7 block at 1.125 GHz (889 ps) with 2
 an AHB-Lite register file on the fabric clock and the power-management team's droop and thermal
 sensor inside.
 
-**Release 1.2** is a new layout of the 1.1 function with register clock gates, which the
-parent can take in place of 1.1. Its sign-off configuration is signoff/nmb_r12.toml. Its
-figures come from run signoff-r12-2 (layout of commit b0f779e) and the own checks on that
-layout (runs/r12.rst); its release run is recorded in runs/release.rst.
+**Release 1.2 is commit 2731839**, a new layout of the 1.1 function with register clock gates,
+which the parent can take in place of 1.1. It is signed off: the release run,
+`make signoff SIGNOFF_ARGS=--release` on a clean checkout of 2731839, ended in SIGNOFF PASS for
+release 1.0 (30 passed), ECO 1 (31) and release 1.2 (31), with nothing pending, records and
+rebuilt views equal, and the own checks passing on each layout (runs/release.rst). Its
+configuration is signoff/nmb_r12.toml, and its figures equal those of run signoff-r12-2
+(layout of commit b0f779e), which the tables below quote (runs/r12.rst).
 
 Changed since release 1.1 (specification, section Clock gating):
 
