@@ -64,9 +64,20 @@ R12_CTS_BUFFERS ?= BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
 # SRAM CLOCKS
 # Buffers by which each SRAM's clock gate moves up the tree (specification, section Clock gating).
 R12_SRAM_CLOCK_ADVANCE ?= 2
+
+# STAGE SETTINGS
+# The stock flow follows the dates of its hooks, not the values of these settings, so they are
+# written to a file that is rewritten only when they change, and that the tree stage depends on.
+R12_SETTINGS = $(R12_DIR)/settings.txt
+
+$(R12_SETTINGS): r12-flow-always
+	@mkdir -p $(@D)
+	@echo '$(R12_OVERRIDES)' > $@.$$$$; if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
+
 R12_ORFS      = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(R12_WORK) NUM_CORES=$(FLOW_CORES) \
-  PNR_EXE=$(PNR_EXE) SYNTH_NETLIST=$(abspath $(R12_NETLIST)) SDC_FILE=$(FLOW_SDC) $(R12_OVERRIDES)
+  PNR_EXE=$(PNR_EXE) SYNTH_NETLIST=$(abspath $(R12_NETLIST)) SDC_FILE=$(FLOW_SDC) $(R12_OVERRIDES) \
+  NMB_STAGE_SETTINGS=$(abspath $(R12_SETTINGS))
 
 .PHONY: r12-place r12-cts r12-route r12-finish r12-final-def r12-flow-always r12-picture
 
@@ -87,7 +98,7 @@ r12-final-def: $(R12_RESULTS)/final.def
 $(R12_RESULTS)/3_place.odb: $(R12_RESULTS)/1_2_yosys.v $(R12_PIN_FILE) flow/pins_fixed.tcl r12-flow-always
 	$(R12_ORFS) place
 
-$(R12_RESULTS)/4_cts.odb: $(R12_RESULTS)/3_place.odb flow/scan_restitch.tcl r12-flow-always
+$(R12_RESULTS)/4_cts.odb: $(R12_RESULTS)/3_place.odb flow/scan_restitch.tcl $(R12_SETTINGS) r12-flow-always
 	$(R12_ORFS) cts
 
 $(R12_RESULTS)/5_route.odb: $(R12_RESULTS)/4_cts.odb flow/grt_pre.tcl r12-flow-always
@@ -109,12 +120,22 @@ $(R12_FINAL_DEF): $(R12_RESULTS)/6_final.odb
 
 r12-flow-always: ;
 
-# HOLD SLACK BY STAGE
-# $(call hold_slacks,RESULTS,ORFS,STAGE,PARASITICS,OUT)
-define hold_slacks
-HOLD_STAGE=$(3) HOLD_PARASITICS=$(4) HOLD_OUT=$(abspath $(5)) \
-  $(2) run RUN_SCRIPT=$(CURDIR)/scripts/hold_slacks.tcl RUN_LOG_NAME_STEM=hold_slacks_$(3) > /dev/null
-endef
+# HOLD ERRORS OF THE ESTIMATES
+# The hold slack of every endpoint of the routed layout under the tree's and global route's
+# estimates and on the extracted wires, and the errors by class (runs/hold_margins.rst).
+R12_HOLD_DIR = $(R12_DIR)/hold
+
+.PHONY: r12-hold-loss
+
+r12-hold-loss: $(R12_RESULTS)/6_final.odb scripts/hold_slacks.tcl scripts/hold_loss.py
+	mkdir -p $(R12_HOLD_DIR)
+	for parasitics in placement global_routing $(R12_RESULTS)/6_final.spef; do \
+	  HOLD_STAGE=6_final HOLD_PARASITICS=$$parasitics HOLD_OUT=$(abspath $(R12_HOLD_DIR))/$$(basename $$parasitics .spef).tsv \
+	    $(R12_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/hold_slacks.tcl RUN_LOG_NAME_STEM=hold_slacks_$$(basename $$parasitics .spef) \
+	    > /dev/null || exit 1; \
+	done
+	python3 scripts/hold_loss.py --final $(R12_HOLD_DIR)/6_final.tsv \
+	  --estimate tree=$(R12_HOLD_DIR)/placement.tsv --estimate grt=$(R12_HOLD_DIR)/global_routing.tsv
 
 # PICTURE
 r12-picture: $(R12_WORK)/routed.png

@@ -89,12 +89,18 @@ paths across clock leaves, and by up to 40 ps on the pessimistic side. No single
 estimate safe: 20 ps was too small for the worst SRAM input and far too large for the median
 endpoint.
 
+On the released 1.2 layout (``make r12-hold-loss``, layout of b0f779e, rebuilt byte for byte
+after commit 2731839) the most pessimistic errors are -18.0 ps for the tree's estimate (a data
+endpoint) and -28.1 ps for global route's; the shift paths on one leaf err by at most 12.2 ps.
+
 Margins of release 1.2
 ----------------------
 
 - After the tree: -15 ps. An endpoint whose estimated slack is below the most pessimistic
-  error (-15.3 ps on 1.0, -14.4 ps on 1.2) fails on the routed wires for certain, so the buffers
-  added there are needed in any case.
+  error (-15.3 ps on 1.0, -14.4 ps on the first 1.2 layout) fails on the routed wires for
+  certain, so the buffers added there are needed in any case. On the released layout that
+  error is -18.0 ps, so an endpoint estimated between -18 and -15 ps may have been padded
+  without need; the tree stage added 35 hold buffers in all there.
 - At global route: -40 ps, from the most pessimistic error on 1.2 (-40.2 ps; -26.9 ps on 1.0).
 - On the extracted routed wires: 10 ps, as in 1.0. That repair's figures were within 3.8 ps of
   sign-off's (runs/route_repair.rst), and the final 1.2 run gives hold +12.3 ps at the fast
