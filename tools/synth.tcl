@@ -54,7 +54,11 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-read_sdc -read_dir /opt/signoff constraints/nmb_func.sdc
+# SYNTH_SDC names the functional SDC of the grade being built, one file.
+if {![info exists env(SYNTH_SDC)] || [llength $env(SYNTH_SDC)] != 1} {
+  error "SYNTH_SDC must name one SDC file"
+}
+read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
 
 # An ICG whose enable is tied high would otherwise dissolve into a plain clock.
 set_dont_touch [get_cells *.u_icg]

@@ -18,7 +18,7 @@ PNR      = $(PNR_EXE)
 # SYNTHESIS
 SYNTH_DIR     ?= build/synth
 SYNTH_NETLIST  = $(SYNTH_DIR)/nmb.v
-SYNTH_SDC      = constraints/nmb_func.sdc
+SYNTH_SDC     ?= constraints/nmb_func.sdc
 ifndef RTL_FILES
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 endif
@@ -34,7 +34,7 @@ $(SYNTH_DIR)/inputs.sha256: synth_input_hash
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	rm -f $@
-	$(if $(LANES),LANES=$(LANES)) $(if $(CLOCK_GATE_BITS),CLOCK_GATE_BITS='$(CLOCK_GATE_BITS)') $(SYNTH) tools/synth.tcl $(SYNTH_DIR) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
+	SYNTH_SDC=$(SYNTH_SDC) $(if $(LANES),LANES=$(LANES)) $(if $(CLOCK_GATE_BITS),CLOCK_GATE_BITS='$(CLOCK_GATE_BITS)') $(SYNTH) tools/synth.tcl $(SYNTH_DIR) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	@cat $(SYNTH_DIR)/nmb_summary.txt
 
