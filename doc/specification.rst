@@ -632,6 +632,110 @@ The pin placer picks slots from the global placement, which the gates change. Th
 therefore places every signal pin where the 1.1 final DEF has it and leaves the placer nothing
 to place.
 
+The 1.25 GHz grade (release 1.3)
+--------------------------------
+
+The accelerator's faster bin runs its clusters at 1.25 GHz. Release 1.3 is the 1.2 function
+and abstract closed at an 800 ps core clock, beside 1.2, which stays the 1.125 GHz grade. Its
+netlist is synthesized again from the same RTL (ECO 1's patched sources, with the same register
+clock gates) at 800 ps and placed and routed anew. Ports, pins and pin order, the outline,
+supplies and feed points, macro places and orientations, the sensor with its halo and blockage,
+the 16 scan chains, the latency of 22 cycles and the tile time are those of 1.2, and the cycle
+behaviour is 1.2's exactly: the testbench, model and ECO bench patch are unchanged. The parent
+sees new timing models, SDCs and power.
+
+Limits
+~~~~~~
+
+Against the 1.125 GHz grade the grade's limits change three things: the core clock in ``func``
+is 800 ps (setup uncertainty 27 ps and hold 8 ps as before); crossings and ``rst_n`` are
+bounded to one core period, 0.800 ns, in every mode; and for the drop analysis the macros draw
+1.34 mW per 256x128 and 0.56 mW per 256x32, the 1.125 GHz figures scaled to 1.25 GHz and
+rounded up. The port budgets are the neighbours' own path times and stay: 400 ps in and out on
+the west stream and 356 ps on the east pair bus and credit. The block's share of a port path
+therefore shrinks from 462 to 373 ps on the west and from 506 to 417 ps on the east, after
+uncertainty. The test ports keep 40% of their clock's period outside ``shift``, which for the
+core's chains and ``scan_en``, ``scan_mode`` and ``sns_test_en`` is 320 ps. ``hclk``, scan
+shift, the sensor's views, corners and OCV, hold at FF, the layers, the drop limits, the SLVT
+share, the tile time, the latency and the outline are those of the 1.125 GHz grade.
+
+The grade's constraints take the core period from one file, read first in both modes, which
+sets it for the functional clock, for the crossing and ``rst_n`` bound in ``func`` and
+``shift``, and for the test ports' share. The 1.125 GHz grade's constraint files stay as they
+are, so the SDCs, views and layouts of 1.0, 1.1 and 1.2 rebuild byte for byte.
+
+Where the time goes
+~~~~~~~~~~~~~~~~~~~
+
+Before any change the routed 1.2 layout was timed with the grade's constraints, at SS for
+setup and FF for hold, one corner a session, on the flow's extracted wires
+(scripts/path_classes.sh, run r13-0 in runs/r13.rst). Every endpoint below +100 ps is sorted
+into the classes below by its start and end point. At 889 ps the same script reads the offset
+path at +57.2 ps, against sign-off's +64.2 ps on its own extraction, so these figures are about
+7 ps pessimistic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class (setup, SS)
+     - failing endpoints
+     - worst at 800 ps
+     - worst path
+   * - offset unit
+     - 2
+     - -31.8 ps
+     - ``u_offset.slot_spill[3]`` to ``u_offset.lookup_code[94]``
+   * - level loop
+     - 5
+     - -20.4 ps
+     - ``g_lane[1].u_lane.level1_node_q[1]`` to ``level1_rank_q[2]``: level 1 select and
+       popcount
+   * - other: the read counters
+     - 4
+     - -12.4 ps
+     - ``u_control.read_counts[128]`` to ``read_counts[159]``: a 32-bit counter's carry
+   * - clock gate enables
+     - 1
+     - -10.4 ps
+     - ``u_build.ingest_code[2]`` to ``clockgate$_34/ENA``
+   * - into the macros
+     - 0
+     - +72.5 ps
+     - ``u_build.list_write_word[5]`` to the voxel list's address
+   * - out of the macros
+     - 0
+     - above +100 ps
+     -
+   * - ports
+     - 0
+     - west +33.3 ps, east +63.4 ps
+     - ``in_valid`` to ``u_control.ready``; ``out_index[2]`` to its port
+   * - sensor
+     - 0
+     - above +100 ps
+     -
+
+Hold at FF held its worst of +12.4 ps, and ``shift`` had no endpoint below +100 ps of setup.
+The level loop from the registered SRAM word through pair select, popcount and add to the next
+macro's address in two cycles has no path below +84 ps on the lanes' levels 3 to 7, and the
+``rst_n`` paths that end at ``out_*`` and ``in_ready`` no path below +100 ps: the release flops
+keep the reset's tree out of them. Twelve endpoints fail, none by more than 32 ps, all inside
+one unit and one or two logic levels short. No class calls for a move of logic between stages,
+a macro move or a change of floorplan, so the plan is synthesis and repair at the grade's
+period first, and RTL restructuring only where a path still fails after that.
+
+Power estimate
+~~~~~~~~~~~~~~
+
+Written before any sign-off figure of the grade was read. At 889 ps release 1.2 drew 61.391 mW
+at the workload, of which 15.745 mW outside the macros and 45.646 mW in them; of the latter
+25.3 mW are the drop analysis's fixed figures (20 x 1.2 mW, 2 x 0.5 mW and 0.3 mW for the
+sensor) and 20.35 mW the macros' Liberty power. Every cycle of the workload does the same work
+at 800 ps, so the Liberty power of cells and macros scales by 889/800: 17.50 and 22.61 mW. The
+fixed figures become 28.22 mW (20 x 1.34, 2 x 0.56 and 0.3). That gives 68.3 mW, and repair at
+the shorter period should add upsizing of about 3% of the cells' power, 0.5 mW, so we expect
+about 68.8 mW against the goal of 70.0 mW.
+
 Floorplan and clocking
 ----------------------
 
