@@ -12,6 +12,7 @@ include flow/flow.mk
 include tools/checks.mk
 include flow/eco.mk
 include flow/r12.mk
+include flow/r13.mk
 include flow/handoff.mk
 
 .PHONY: help ci bench mutants coverage bench-eco mutants-eco coverage-eco early own-checks own-checks-eco1 own-checks-r12 \
@@ -116,8 +117,9 @@ hold-buffers-eco:
 # Each release's views come from its own layout into a folder of their own.
 HANDOFF_1_0 = HANDOFF_RESULTS=$(FLOW_RESULTS) HANDOFF_DIR=$(CURDIR)/build/handoff-1.0 HANDOFF_RELEASE=1.0
 HANDOFF_1_1 = HANDOFF_RESULTS=$(ECO_RESULTS) HANDOFF_DIR=$(CURDIR)/build/handoff-1.1 HANDOFF_RELEASE=1.1
+HANDOFF_1_3 = HANDOFF_RESULTS=$(R13_RESULTS) HANDOFF_DIR=$(CURDIR)/build/handoff-1.3 HANDOFF_RELEASE=1.3
 
-.PHONY: handoff-1.0 handoff-views-1.0 handoff-1.1 handoff-views-1.1
+.PHONY: handoff-1.0 handoff-views-1.0 handoff-1.1 handoff-views-1.1 handoff-1.3 handoff-views-1.3
 
 handoff-1.0:
 	$(MAKE) --no-print-directory handoff $(HANDOFF_1_0)
@@ -130,6 +132,13 @@ handoff-1.1:
 
 handoff-views-1.1:
 	$(MAKE) --no-print-directory handoff-views $(HANDOFF_1_1)
+
+# The grade's layout is built first, since the view rules read its results as they stand.
+handoff-1.3: r13-final-def
+	$(MAKE) --no-print-directory handoff $(HANDOFF_1_3)
+
+handoff-views-1.3: r13-final-def
+	$(MAKE) --no-print-directory handoff-views $(HANDOFF_1_3)
 
 # CI
 ci: bench coverage mutants bench-eco place check-floorplan check-cells equiv-placed early r12-ci

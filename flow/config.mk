@@ -108,7 +108,7 @@ export SKIP_REPORT_METRICS           = 1
 # The stock flow does not list hooks and settings as prerequisites, so a changed one would not
 # rerun its stage.
 FLOW_RESULTS_DIR = $(or $(WORK_HOME),.)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(or $(FLOW_VARIANT),base)
-$(FLOW_RESULTS_DIR)/2_1_floorplan.odb: $(PRE_FLOORPLAN_TCL) $(POST_FLOORPLAN_TCL) $(DESIGN_CONFIG)
+$(FLOW_RESULTS_DIR)/2_1_floorplan.odb: $(PRE_FLOORPLAN_TCL) $(POST_FLOORPLAN_TCL) $(DESIGN_CONFIG) $(NMB_STAGE_SETTINGS)
 $(FLOW_RESULTS_DIR)/2_2_floorplan_macro.odb: $(MACRO_PLACEMENT_TCL) $(SENSOR_TCL)
 $(FLOW_RESULTS_DIR)/2_4_floorplan_pdn.odb: $(PDN_TCL) $(POST_PDN_TCL)
 $(FLOW_RESULTS_DIR)/3_1_place_gp_skip_io.odb: $(POST_GLOBAL_PLACE_SKIP_IO_TCL)

@@ -209,8 +209,13 @@ namespace eval nmb_cts {
   proc advance_sram_gates {levels} {
     set block [ord::get_db_block]
     set moved 0
-    foreach buffer [$block getInsts] {
-      if {![string match nmb_sram_clkbuf_* [$buffer getName]]} continue
+    # The SRAM buffers are listed first, because a tree buffer left with no other load is removed
+    # on the way, and the block's list would still hold it.
+    set buffers {}
+    foreach inst [$block getInsts] {
+      if {[string match nmb_sram_clkbuf_* [$inst getName]]} { lappend buffers $inst }
+    }
+    foreach buffer $buffers {
       set gate [driver [[$buffer findITerm A] getNet]]
       set clock_pin [$gate findITerm CLK]
       for {set level 0} {$level < $levels} {incr level} {

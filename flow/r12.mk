@@ -44,7 +44,10 @@ R12_OVERRIDES = PRE_IO_PLACEMENT_TCL=$(CURDIR)/flow/pins_fixed.tcl NMB_PIN_FILE=
   NMB_SCAN_RESTITCH=$(CURDIR)/flow/scan_restitch.tcl PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/grt_pre.tcl \
   HOLD_SLACK_MARGIN=$(R12_TREE_HOLD_MARGIN) GRT_HOLD_MARGIN=$(R12_GRT_HOLD_MARGIN) \
   NMB_SRAM_CLOCK_ADVANCE=$(R12_SRAM_CLOCK_ADVANCE) CTS_BUF_LIST="$(R12_CTS_BUFFERS)" \
-  ROUTE_REPAIR_DESIGN=1 ROUTE_REPAIR_CASE_PORTS="scan_en=0 scan_mode=0"
+  ROUTE_REPAIR_DESIGN=1 ROUTE_REPAIR_CASE_PORTS="scan_en=0 scan_mode=0"$(if $(R12_MORE_SETTINGS), $(R12_MORE_SETTINGS))
+
+# Settings that another build of these rules adds (flow/r13.mk); none for release 1.2.
+R12_MORE_SETTINGS ?=
 
 # HOLD MARGINS
 # Each stage before routing repairs only what its wire estimate shows to fail for certain: its
@@ -67,7 +70,8 @@ R12_SRAM_CLOCK_ADVANCE ?= 2
 
 # STAGE SETTINGS
 # The stock flow follows the dates of its hooks, not the values of these settings, so they are
-# written to a file that is rewritten only when they change, and that the tree stage depends on.
+# written to a file that is rewritten only when they change, and that the floorplan and the tree
+# stage depend on.
 R12_SETTINGS = $(R12_DIR)/settings.txt
 
 $(R12_SETTINGS): r12-flow-always
@@ -95,7 +99,7 @@ r12-route: $(R12_RESULTS)/5_route.odb
 r12-finish: $(R12_RESULTS)/6_final.odb
 r12-final-def: $(R12_RESULTS)/final.def
 
-$(R12_RESULTS)/3_place.odb: $(R12_RESULTS)/1_2_yosys.v $(R12_PIN_FILE) flow/pins_fixed.tcl r12-flow-always
+$(R12_RESULTS)/3_place.odb: $(R12_RESULTS)/1_2_yosys.v $(R12_PIN_FILE) flow/pins_fixed.tcl $(R12_SETTINGS) r12-flow-always
 	$(R12_ORFS) place
 
 $(R12_RESULTS)/4_cts.odb: $(R12_RESULTS)/3_place.odb flow/scan_restitch.tcl $(R12_SETTINGS) r12-flow-always

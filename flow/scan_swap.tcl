@@ -46,19 +46,29 @@ foreach inst [$block getInsts] {
 
 # CLOCK GATE TEST ENABLES
 # Gates that synthesis inferred have their test enable tied low. Each is joined to scan_en, so
-# that every gate is open in shift.
+# that every gate is open in shift. With NMB_GATE_ENABLE_BRANCH set, every gate's test enable,
+# the SRAM gates' included, hangs on a branch of its own: a buffer on scan_en whose net reaches
+# only gates. The shift constraints hold the gates' test enables at 0 for the timer, and on a
+# branch of their own that value reaches no flop's scan enable.
+set gate_enable $scan_enable
+if {[env_var_exists_and_non_empty NMB_GATE_ENABLE_BRANCH]} {
+  set branch [odb::dbInst_create $block [$db findMaster $::env(NMB_GATE_ENABLE_BRANCH)] scan_en_gates_buffer]
+  set gate_enable [odb::dbNet_create $block scan_en_gates]
+  [$branch findITerm A] connect $scan_enable
+  [$branch findITerm Y] connect $gate_enable
+}
 set joined 0
 foreach inst [$block getInsts] {
   set test_enable [$inst findITerm SE]
-  if {![string match ICG* [[$inst getMaster] getName]] || [$test_enable getNet] eq $scan_enable} {
+  if {![string match ICG* [[$inst getMaster] getName]] || [$test_enable getNet] eq $gate_enable} {
     continue
   }
   $test_enable disconnect
-  $test_enable connect $scan_enable
+  $test_enable connect $gate_enable
   incr joined
 }
 if {$joined} {
-  utl::info FLW 133 "Joined the test enables of $joined clock gates to scan_en."
+  utl::info FLW 133 "Joined the test enables of $joined clock gates to [$gate_enable getName]."
 }
 
 # Exceptions through pins of a destroyed flop are dropped with it, so the constraints are read again
