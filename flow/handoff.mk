@@ -49,6 +49,14 @@ handoff_sdcs_1.1_func  = constraints/nmb_func.sdc
 handoff_sdcs_1.1_shift = constraints/nmb_shift.sdc
 handoff_sdcs_1.2_func  = constraints/nmb_func.sdc
 handoff_sdcs_1.2_shift = constraints/nmb_shift.sdc constraints/nmb_shift_gates.sdc
+handoff_sdcs_1.3_func  = constraints/nmb_1g25_clock.sdc constraints/nmb_1g25_func.sdc
+handoff_sdcs_1.3_shift = constraints/nmb_1g25_clock.sdc constraints/nmb_1g25_shift.sdc constraints/nmb_shift_gates.sdc
+
+# Core period of each release in ps, for the parent's constraints in the readback.
+handoff_period_1.0 = 889
+handoff_period_1.1 = 889
+handoff_period_1.2 = 889
+handoff_period_1.3 = 800
 
 # $(call mode_sdcs,MODE)
 mode_sdcs = $(or $(handoff_sdcs_$(HANDOFF_RELEASE)_$(1)),$(error no SDCs for mode $(1) of release $(HANDOFF_RELEASE)))
@@ -154,6 +162,7 @@ $(HANDOFF_WORK)/readback_%.pass: $(HANDOFF_DIR)/nmb.lef $(HANDOFF_CASES:%=$(HAND
                                  scripts/readback.tcl scripts/readback_top.v scripts/readback_top_%.sdc
 	rm -f $@
 	HANDOFF_DIR=$(HANDOFF_DIR) READBACK_DIR=$(HANDOFF_WORK) READBACK_MODE=$* \
+	  READBACK_CORE_PERIOD=$(or $(handoff_period_$(HANDOFF_RELEASE)),$(error no core period for release $(HANDOFF_RELEASE))) \
 	  $(ORFS) run OPENROAD_EXE=$(READBACK_EXE) RUN_SCRIPT=$(CURDIR)/scripts/readback.tcl LOG_DIR=$(HANDOFF_WORK) \
 	  RUN_LOG_NAME_STEM=readback_$* | grep -E '^(PASS|FAIL|readback)'; test $${PIPESTATUS[0]} -eq 0
 	touch $@

@@ -1,7 +1,7 @@
 source [file join [file dirname [file normalize [info script]]] results.tcl]
 
 # INPUTS
-foreach name {HANDOFF_DIR READBACK_DIR READBACK_MODE TECH_LEF SC_LEF PLACE_SITE} {
+foreach name {HANDOFF_DIR READBACK_DIR READBACK_MODE READBACK_CORE_PERIOD TECH_LEF SC_LEF PLACE_SITE} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     stop "$name is not set" "readback   no input"
   }
@@ -134,6 +134,8 @@ write_def $::env(READBACK_DIR)/nmb_pair_$mode.def
 # TIMING
 # Slack here is not judged. The parent's clock is ideal up to the blocks' pins, while the blocks' budgets
 # count from their trees' mean arrival, so every port figure is off by about one insertion delay.
+# The parent's constraints take the release's core period from here.
+set ::core_period $::env(READBACK_CORE_PERIOD)
 read_sdc $here/readback_top_$mode.sdc
 
 set groups [list \
