@@ -5,6 +5,7 @@ SIGNOFF ?= signoff
 SIGNOFF_CONFIG = signoff/nmb.toml
 ECO_CONFIG     = signoff/nmb_eco1.toml
 R12_CONFIG     = signoff/nmb_r12.toml
+R13_CONFIG     = signoff/nmb_1g25.toml
 JOBS ?= 4
 
 include tools/tools.mk
@@ -15,7 +16,7 @@ include flow/r12.mk
 include flow/r13.mk
 include flow/handoff.mk
 
-.PHONY: help ci bench mutants coverage bench-eco mutants-eco coverage-eco early own-checks own-checks-eco1 own-checks-r12 \
+.PHONY: help ci bench mutants coverage bench-eco mutants-eco coverage-eco early own-checks own-checks-eco1 own-checks-r12 own-checks-r13 \
         signoff check-wires ir-breakdown timing-corners clean
 
 help:
@@ -33,6 +34,9 @@ help:
 	@echo "make handoff   hand-off views of release 1.2 (R12_RESULTS), checked and read back (build/handoff)"
 	@echo "make handoff-1.1  the same for release 1.1, the ECO layout (build/handoff-1.1)"
 	@echo "make handoff-1.0  the same for release 1.0 (build/handoff-1.0)"
+	@echo "make handoff-1.3  the same for release 1.3, the 1.25 GHz grade (build/handoff-1.3)"
+	@echo "make r13-final-def  the 1.25 GHz grade from synthesis to its final DEF (flow/r13.mk)"
+	@echo "make path-classes   failing and near paths by class on a routed layout (PATH_CLASSES_RESULTS)"
 	@echo "make timing-corners  setup and hold by mode and corner, and the sensor pins"
 	@echo "make hold-buffers  hold buffers by cause and stage against HOLD_BUFFERS_MAX (hold-buffers-eco for ECO 1)"
 
@@ -83,6 +87,22 @@ ir-breakdown:
 	python3 scripts/ir_breakdown.py --def $(IR_RUN)/layout/final.def --power $(IR_RUN)/power/instances.tsv --net VSS --out build/ir_breakdown
 	python3 scripts/ir_breakdown.py --def $(IR_RUN)/layout/final.def --power $(IR_RUN)/power/instances.tsv --net VDD --out build/ir_breakdown
 
+# FAILING PATHS BY CLASS
+# Every endpoint below PATH_CLASSES_BOUND ps of a routed layout, in both modes at SS and FF, by
+# the classes of the grade's plan (specification, section The 1.25 GHz grade). The default is
+# the grade's layout with its constraints.
+PATH_CLASSES_RESULTS ?= $(R13_RESULTS)
+PATH_CLASSES_OUT     ?= build/path_classes
+PATH_CLASSES_BOUND   ?= 100
+PATH_CLASSES_FUNC    ?= $(R13_SDCS_func)
+PATH_CLASSES_SHIFT   ?= $(R13_SDCS_shift)
+
+.PHONY: path-classes
+
+path-classes: $(PATH_CLASSES_RESULTS)/final.def
+	scripts/path_classes.sh $(PATH_CLASSES_RESULTS) $(PATH_CLASSES_OUT) $(PATH_CLASSES_BOUND) \
+	  "$(PATH_CLASSES_FUNC)" "$(PATH_CLASSES_SHIFT)"
+
 # HOLD BUFFERS BY CAUSE AND STAGE
 # The stage DEFs are written from the databases in HOLD_BUFFERS_RESULTS, and a buffer counts for the
 # first stage whose DEF names it. The bound is release 1.2's, half of ECO 1's 3,873 hold buffers.
@@ -94,7 +114,7 @@ HOLD_BUFFERS_MAX     ?= 1936
 HOLD_BUFFERS_TSV     ?= build/hold_buffers/hold_buffers.tsv
 HOLD_BUFFERS_INPUTS   = $(HOLD_BUFFERS_DEF) $(foreach stage,$(HOLD_BUFFERS_STAGES),$(lastword $(subst =, ,$(stage))))
 
-.PHONY: hold-buffers hold-buffers-eco hold-buffers-r12
+.PHONY: hold-buffers hold-buffers-eco hold-buffers-r12 hold-buffers-r13
 
 hold-buffers: $(HOLD_BUFFERS_INPUTS)
 	mkdir -p $(dir $(HOLD_BUFFERS_TSV))
@@ -107,6 +127,10 @@ $(addprefix $(HOLD_BUFFERS_RESULTS)/,4_cts.def 5_1_grt.def 5_3_fillcell.def): $(
 # Release 1.2 has stages of its own, and its bound.
 hold-buffers-r12:
 	$(MAKE) --no-print-directory hold-buffers HOLD_BUFFERS_RESULTS=$(R12_RESULTS) HOLD_BUFFERS_TSV=build/hold_buffers/hold_buffers_r12.tsv
+
+# The 1.25 GHz grade keeps release 1.2's bound.
+hold-buffers-r13: r13-final-def
+	$(MAKE) --no-print-directory hold-buffers HOLD_BUFFERS_RESULTS=$(R13_RESULTS) HOLD_BUFFERS_TSV=build/hold_buffers/hold_buffers_r13.tsv
 
 # ECO 1 starts from the 1.0 layout, so its stages are those of 1.0 and the ECO itself.
 hold-buffers-eco:
@@ -141,7 +165,7 @@ handoff-views-1.3: r13-final-def
 	$(MAKE) --no-print-directory handoff-views $(HANDOFF_1_3)
 
 # CI
-ci: bench coverage mutants bench-eco place check-floorplan check-cells equiv-placed early r12-ci
+ci: bench coverage mutants bench-eco place check-floorplan check-cells equiv-placed early r12-ci r13-ci
 
 # Release 1.2 on every landing: synthesis with clock gates and its proof with the gating hints, the
 # flow through placement, the floorplan check, the placed netlist's proof and the early sign-off.
@@ -161,14 +185,17 @@ r12-check-floorplan: $(R12_PLACED_DEF)
 r12-equiv-placed: $(R12_RESULTS)/3_place.odb eco-sources
 	$(MAKE) --no-print-directory equiv-placed $(R12_CHECKS) -o $(R12_RESULTS)/3_place.odb
 
-# The whole sign-off of release 1.0, of ECO 1 (release 1.1) and of release 1.2, each followed by
-# the project's own checks on its own layout. SIGNOFF_ARGS=--release applies the release bars.
-# While signoff/pending holds a row of release 1.2, its configuration runs without them, since
-# nothing may be open under --release, and the target says so.
+# The whole sign-off of release 1.0, of ECO 1 (release 1.1), of release 1.2 and of release 1.3,
+# the 1.25 GHz grade, each followed by the project's own checks on its own layout.
+# SIGNOFF_ARGS=--release applies the release bars. While signoff/pending holds a row of release
+# 1.2 or of the grade, that configuration runs without them, since nothing may be open under
+# --release, and the target says so.
 # Each step runs even when an earlier one fails, and the target fails if any did.
 R12_SIGNOFF_ARGS = $(if $(shell grep -s '^nmb_r12' signoff/pending),$(filter-out --release,$(SIGNOFF_ARGS)),$(SIGNOFF_ARGS))
+R13_SIGNOFF_ARGS = $(if $(shell grep -s '^nmb_1g25' signoff/pending),$(filter-out --release,$(SIGNOFF_ARGS)),$(SIGNOFF_ARGS))
 
-signoff: final-def eco-final-def r12-final-def r12-pin-file handoff-views handoff-views-1.1 handoff-views-1.0
+signoff: final-def eco-final-def r12-final-def r12-pin-file r13-final-def handoff-views handoff-views-1.1 handoff-views-1.0 \
+         handoff-views-1.3
 	status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
@@ -178,6 +205,10 @@ signoff: final-def eco-final-def r12-final-def r12-pin-file handoff-views handof
 	$(SIGNOFF) run $(R12_CONFIG) -j $(JOBS) $(R12_SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks-r12 || status=1; \
 	$(MAKE) --no-print-directory hold-buffers-r12 || status=1; \
+	$(if $(filter --release,$(SIGNOFF_ARGS)),$(if $(filter --release,$(R13_SIGNOFF_ARGS)),,echo "release 1.3 has open rows in signoff/pending, so it runs without --release";)) \
+	$(SIGNOFF) run $(R13_CONFIG) -j $(JOBS) $(R13_SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory own-checks-r13 || status=1; \
+	$(MAKE) --no-print-directory hold-buffers-r13 || status=1; \
 	exit $$status
 
 # OWN CHECKS ON ONE LAYOUT
@@ -220,6 +251,17 @@ own-checks-r12:
 	$(MAKE) --no-print-directory own-checks OWN_RESULTS=$(R12_RESULTS) OWN_IR=build/signoff/nmb_r12/ir \
 	  OWN_PLACED=$(R12_PLACED_DEF) OWN_FINAL_DEF=$(R12_FINAL_DEF) OWN_OUTLINE=$(R12_OUTLINE) \
 	  X_AFTER_RESET_DESIGN=$(R12_DESIGN) X_AFTER_RESET_LABEL=r12_
+
+# The 1.25 GHz grade is placed from its own netlist (flow/r13.mk), with 1.2's RTL.
+# The gates' test enables must also stay on their own branch of scan_en (scripts/check_test_enables.py).
+own-checks-r13: r13-final-def r13-placed-def
+	status=0; \
+	$(MAKE) --no-print-directory own-checks OWN_RESULTS=$(R13_RESULTS) OWN_IR=build/signoff/nmb_1g25/ir \
+	  OWN_PLACED=$(R13_RESULTS)/placed.def OWN_FINAL_DEF=$(R13_RESULTS)/final.def \
+	  OWN_OUTLINE=$(subst /results/,/reports/,$(R13_RESULTS))/2_outline.rpt \
+	  X_AFTER_RESET_DESIGN=design_1g25.json X_AFTER_RESET_LABEL=r13_ || status=1; \
+	python3 scripts/check_test_enables.py $(R13_RESULTS)/final.def || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/*

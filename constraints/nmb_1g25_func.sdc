@@ -94,6 +94,7 @@ set_false_path -hold -from $snapshots -to [get_clocks hclk]
 
 # RESET
 # rst_n is asynchronous. It asserts the reset synchronizer at once and gates in_ready, out_valid and the
-# credit, so it is bounded to one core period and has no hold check.
+# credit, so it is bounded to one core period and has no hold check. nmb_1g25_reset.sdc times that
+# gating through the synchronizer's clears.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

@@ -49,7 +49,7 @@ handoff_sdcs_1.1_func  = constraints/nmb_func.sdc
 handoff_sdcs_1.1_shift = constraints/nmb_shift.sdc
 handoff_sdcs_1.2_func  = constraints/nmb_func.sdc
 handoff_sdcs_1.2_shift = constraints/nmb_shift.sdc constraints/nmb_shift_gates.sdc
-handoff_sdcs_1.3_func  = constraints/nmb_1g25_clock.sdc constraints/nmb_1g25_func.sdc
+handoff_sdcs_1.3_func  = constraints/nmb_1g25_clock.sdc constraints/nmb_1g25_func.sdc constraints/nmb_1g25_reset.sdc
 handoff_sdcs_1.3_shift = constraints/nmb_1g25_clock.sdc constraints/nmb_1g25_shift.sdc constraints/nmb_shift_gates.sdc
 
 # Core period of each release in ps, for the parent's constraints in the readback.

@@ -141,6 +141,20 @@ r12-hold-loss: $(R12_RESULTS)/6_final.odb scripts/hold_slacks.tcl scripts/hold_l
 	python3 scripts/hold_loss.py --final $(R12_HOLD_DIR)/6_final.tsv \
 	  --estimate tree=$(R12_HOLD_DIR)/placement.tsv --estimate grt=$(R12_HOLD_DIR)/global_routing.tsv
 
+# ENABLE TIMING AT THE CLOCK GATES
+# Setup and hold at every gate's enable and the gate's lead on its flops, at the slow corner of
+# the routed layout, with the worst enable and the range of leads of the register gates.
+R12_GATE_ENABLES = $(R12_DIR)/gate_enables.tsv
+
+.PHONY: r12-gate-enables
+
+r12-gate-enables: $(R12_RESULTS)/6_final.odb scripts/gate_enables.tcl
+	GATE_CORNER=slow GATE_OUT=$(abspath $(R12_GATE_ENABLES)) $(R12_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/gate_enables.tcl \
+	  RUN_LOG_NAME_STEM=gate_enables > /dev/null
+	tail -n +2 $(R12_GATE_ENABLES) | sort -t$$'\t' -k3,3g | awk -F'\t' 'NR == 1 { print "worst enable:", $$1, "with", $$2, "flops, setup", $$3, "ps, lead", $$7, "ps" }'
+	awk -F'\t' 'NR > 1 && $$1 !~ /u_clock_gate/ && $$7 != "-" { n++; sum += $$7; if (n == 1 || $$7 < low) low = $$7; if ($$7 > high) high = $$7 } \
+	  END { if (!n) exit 1; printf "leads of %d register gates: %.1f to %.1f ps, mean %.1f ps\n", n, low, high, sum / n }' $(R12_GATE_ENABLES)
+
 # PICTURE
 r12-picture: $(R12_WORK)/routed.png
 

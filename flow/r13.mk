@@ -7,18 +7,20 @@ R13_RESULTS = $(CURDIR)/$(R13_DIR)/flow/results/asap7/nmb/base
 
 # CONSTRAINTS
 # Each mode reads the grade's period file first. Synthesis and the flow take one functional SDC,
-# so they read the files joined, copies that are rewritten only when their content changes. The
-# flow's copy ends with rst_n's hold checks of shift (constraints/nmb_flow_reset_hold.sdc), which
-# neither synthesis nor sign-off reads.
-R13_SDCS_func  = constraints/nmb_1g25_clock.sdc constraints/nmb_1g25_func.sdc
+# so they read the files joined, copies that are rewritten only when their content changes.
+# Synthesis leaves out the timing of the reset's assertion (constraints/nmb_1g25_reset.sdc), and
+# the flow's copy ends with rst_n's hold checks of shift (constraints/nmb_flow_reset_hold.sdc),
+# which sign-off never reads.
+R13_SDCS_func  = constraints/nmb_1g25_clock.sdc constraints/nmb_1g25_func.sdc constraints/nmb_1g25_reset.sdc
 R13_SDCS_shift = constraints/nmb_1g25_clock.sdc constraints/nmb_1g25_shift.sdc constraints/nmb_shift_gates.sdc
+R13_SDCS_synth = constraints/nmb_1g25_clock.sdc constraints/nmb_1g25_func.sdc
 R13_SDCS_flow  = $(R13_SDCS_func) constraints/nmb_flow_reset_hold.sdc
 R13_SYNTH_SDC  = $(R13_DIR)/nmb_1g25_func.sdc
 R13_FLOW_SDC   = $(R13_DIR)/nmb_1g25_flow.sdc
 
-$(R13_SYNTH_SDC): r13-always $(R13_SDCS_func)
+$(R13_SYNTH_SDC): r13-always $(R13_SDCS_synth)
 	@mkdir -p $(@D)
-	@cat $(R13_SDCS_func) > $@.$$$$; if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
+	@cat $(R13_SDCS_synth) > $@.$$$$; if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
 $(R13_FLOW_SDC): r13-always $(R13_SDCS_flow)
 	@mkdir -p $(@D)
@@ -35,12 +37,27 @@ R13_SETTINGS      = R12_MORE_SETTINGS='$(R13_MORE_SETTINGS)'
 R13_MAKE     = $(MAKE) --no-print-directory R12_DIR=$(R13_DIR) FLOW_SDC=$(CURDIR)/$(R13_FLOW_SDC) \
   SYNTH_SDC=$(R13_SYNTH_SDC) $(R13_SETTINGS)
 
-.PHONY: r13-always r13-synth r13-equiv r13-place r13-cts r13-route r13-finish r13-final-def r13-picture r13-hold-loss
+.PHONY: r13-always r13-synth r13-equiv r13-place r13-cts r13-route r13-finish r13-final-def r13-picture r13-hold-loss r13-gate-enables
 
 r13-always: ;
 
-r13-synth r13-equiv r13-place r13-cts r13-route r13-finish r13-final-def r13-picture r13-hold-loss: $(R13_SYNTH_SDC) $(R13_FLOW_SDC)
+r13-synth r13-equiv r13-place r13-cts r13-route r13-finish r13-final-def r13-picture r13-hold-loss r13-gate-enables: $(R13_SYNTH_SDC) $(R13_FLOW_SDC)
 	$(R13_MAKE) $(subst r13-,r12-,$@)
 
 R13_PLACED_DEF = $(R13_RESULTS)/placed.def
 R13_FINAL_DEF  = $(R13_RESULTS)/final.def
+
+R13_PLACED_DEF = $(R13_RESULTS)/placed.def
+R13_FINAL_DEF  = $(R13_RESULTS)/final.def
+
+.PHONY: r13-placed-def r13-early r13-ci
+
+r13-placed-def: $(R13_SYNTH_SDC) $(R13_FLOW_SDC)
+	$(R13_MAKE) $(R13_PLACED_DEF)
+
+# CHECKS ON EVERY LANDING
+# The grade's synthesis and its proof, the flow through placement and the early sign-off.
+r13-early: r13-placed-def eco-sources
+	$(SIGNOFF) run $(R13_CONFIG) --early $(R13_PLACED_DEF) --out build/signoff/r13-early -j $(JOBS)
+
+r13-ci: r13-equiv r13-early

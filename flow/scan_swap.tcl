@@ -56,6 +56,8 @@ if {[env_var_exists_and_non_empty NMB_GATE_ENABLE_BRANCH]} {
   set gate_enable [odb::dbNet_create $block scan_en_gates]
   [$branch findITerm A] connect $scan_enable
   [$branch findITerm Y] connect $gate_enable
+  # Timing-driven placement removes buffers, and repair would then rebuild one tree for both kinds.
+  $branch setDoNotTouch 1
 }
 set joined 0
 foreach inst [$block getInsts] {

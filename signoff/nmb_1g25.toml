@@ -67,10 +67,11 @@ committed = "flow/pins_1.1.tcl"
 built = "build/r12/pins_1.1.tcl"
 
 # MODES
-# Each mode reads the grade's core period first.
+# Each mode reads the grade's core period first. In func the third file times rst_n's gating of the
+# ports through the reset synchronizer's clears.
 [[mode]]
 name = "func"
-sdc = ["constraints/nmb_1g25_clock.sdc", "constraints/nmb_1g25_func.sdc"]
+sdc = ["constraints/nmb_1g25_clock.sdc", "constraints/nmb_1g25_func.sdc", "constraints/nmb_1g25_reset.sdc"]
 
 # The third file keeps the flops behind clock gates timed in shift.
 [[mode]]
