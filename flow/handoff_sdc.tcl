@@ -67,6 +67,7 @@ if {![dict size $references]} {
 # Input budgets get the reference register's arrival added and output budgets have it taken off,
 # the late arrival for -max and the early one for -min, as the timer counts a reference pin.
 set labels {slow SS fast FF}
+set output_budgets {}
 set stream [open $::env(RESOLVED_SDC) w]
 foreach line $lines mode_sdc $sources {
   set trimmed [string trim $line]
@@ -88,10 +89,36 @@ foreach line $lines mode_sdc $sources {
     set arrival [expr {$side eq "max" ? $late : $early}]
     set figure [expr {$command eq "set_input_delay" ? $budget + $arrival : $budget - $arrival}]
     puts $stream "$command -clock $clock -$side [format %.2f $figure] $ports"
+    if {$command eq "set_output_delay" && $side eq "max"} {
+      lappend output_budgets $ports $arrival
+    }
   } elseif {[regexp {^source |at_mean_arrival|\{\*\}\$} $trimmed]} {
     error "not resolved: $line"
   } else {
     puts $stream $line
+  }
+}
+
+# RESET AT THE PORTS
+# Where the timer passes the reset synchronizer's clears, rst_n reaches the output ports. Its bound
+# ignores clock latency, so it takes an output budget as written, without the reference register's
+# arrival. The resolved budgets have that arrival taken off, so the bound is repeated for each
+# output budget with the same arrival taken off, which leaves each path its time.
+if {[info exists ::sta_preset_clear_arcs_enabled] && $::sta_preset_clear_arcs_enabled} {
+  set bound ""
+  foreach line $lines {
+    if {[regexp {^set_max_delay (\S+) -ignore_clock_latency -from \[get_ports rst_n\]$} [string trim $line] -> word]} {
+      set bound [uplevel #0 [list subst $word]]
+    }
+  }
+  if {$bound eq ""} {
+    error "the clears are passed, but no bound from rst_n was found"
+  }
+  puts $stream "\n# rst_n reaches these outputs through the reset synchronizer's clears. Its bound of $bound ps, which"
+  puts $stream "# ignores clock latency, met each budget above before the reference arrival was taken off it, so"
+  puts $stream "# it is given again for each with the same arrival taken off."
+  foreach {ports arrival} $output_budgets {
+    puts $stream "set_max_delay [format %.2f [expr {$bound - $arrival}]] -ignore_clock_latency -from \[get_ports rst_n\] -to $ports"
   }
 }
 close $stream
