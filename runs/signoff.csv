@@ -16,6 +16,23 @@ nmb,setup_slack_ns,0.08508
 nmb,synth_cells,25930
 nmb,timed_endpoints,35897
 nmb,wire_length_um,419479
+nmb_1g25,bench_lookup_latency_cycles,22
+nmb_1g25,bench_lookup_latency_min_cycles,22
+nmb_1g25,bench_tile_cycles,15900
+nmb_1g25,cell_area_um2,4780.14
+nmb_1g25,core_area_um2,58975.5
+nmb_1g25,die_area_um2,61980.2
+nmb_1g25,excepted_endpoints,3090
+nmb_1g25,exceptions,26
+nmb_1g25,hold_slack_ns,0.012594
+nmb_1g25,lookup_latency_spread_cycles,0
+nmb_1g25,max_delays_ns,0.8
+nmb_1g25,period_ns,0.8
+nmb_1g25,power_mw,67.4026
+nmb_1g25,setup_slack_ns,0.045743
+nmb_1g25,synth_cells,23634
+nmb_1g25,timed_endpoints,36615
+nmb_1g25,wire_length_um,422508
 nmb_eco1,bench_lookup_latency_cycles,22
 nmb_eco1,bench_lookup_latency_min_cycles,22
 nmb_eco1,bench_tile_cycles,15900
