@@ -214,3 +214,108 @@ constraint file times all 2,738 gated flops, which are untimed without it; no ga
 flop has a synchronous reset, and every ``hclk`` gate has ``ahb_hresetn`` in its enable cone;
 the pins come from the 1.1 file. IR under the new activity could not be read then (G1) and is
 now sign-off's ir check.
+
+The 1.25 GHz grade
+------------------
+
+The outline of the grade's job was read once against the requirements, the plan of the block and
+the project as released. Rows S1 to S5 of this table are its findings; they are separate from rows
+S1 to S3 of the first table. The grade's own plan, the specification's section The 1.25 GHz grade
+written from the failing-path table, was then reviewed by working concrete cases on the second
+800 ps layout (r13-2) with the open timer. Rows T1 to T7 are those findings. Runs are in
+runs/r13.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - S1
+     - ``shift`` bounds its crossings at 889 ps, and the grade's limit is 0.800 ns in every mode,
+       so the sdc check would fail in ``shift``.
+     - high
+     - The grade's shift SDC takes the bound from the grade's period file, as its func SDC does.
+     - sign-off sdc, 23 of 23 (signoff-r13-2); figure max_delays_ns = 0.8
+   * - S2
+     - Budgets of 360 and 320 ps would take 40 and 36 ps from the voxelizer and the gather unit,
+       whose 400 and 356 ps are their own path times.
+     - medium
+     - The locked limits and the grade's func SDC keep 400 and 356 ps.
+     - sign-off slack and sdc (signoff-r13-2); west inputs +44.5 ps, ``rst_n`` to ``out_*``
+       +54.6 ps on the flow's wires
+   * - S3
+     - Building the grade's views into build/handoff/ breaks 1.2's rebuilt check.
+     - medium
+     - ``make handoff-1.3`` builds them into build/handoff-1.3/, held to views/1.3/.
+     - 1.2's rebuilt views after a clean ``make signoff`` (runs/release.rst)
+   * - S4
+     - Nine reset cycles are 7.2 ns at 800 ps, short of the three ``hclk`` periods that the
+       specification gives as their reason.
+     - low
+     - The mechanism needs one ``hclk`` edge and two ``clk`` edges, 4.1 ns; nine cycles stay
+       the minimum (specification, section Minimum core reset).
+     - ``reset_min`` at 800 ps in sign-off's bench (signoff-r13-2)
+   * - S5
+     - Floorplan regions for the logic that feeds the macros held only the registers in run
+       place-4 and cost 520 ps of setup.
+     - low
+     - Not used. No class needed a placement change.
+     - runs/r13.rst, fixes by class
+   * - T1
+     - ``rst_n`` to ``out_*`` and ``in_ready`` was untimed: the timer stops at the release
+       flops' asynchronous clears. Timed through them, 114 endpoints failed, -296.3 ps on r13-2
+       (and -219.1 ps on 1.2 at 889 ps).
+     - high
+     - The grade's func mode passes the clears (constraints/nmb_1g25_reset.sdc) and keeps the
+       bound at the ports only; the flow repairs the path; the stand-alone SDCs repeat the
+       bound per output budget. 1.2 keeps the gap, listed in its notes.
+     - path tables of r13-3 (+54.6 ps); sign-off slack and the SDC check of ``make handoff-1.3``
+   * - T2
+     - The gates' ``scan_en`` branch was removed by timing-driven placement: 282 of 288 gates
+       shared a net with 2,115 flops, three synchronizer first stages among them, so the
+       crossing check passed by chance.
+     - medium
+     - The branch buffer is kept (do-not-touch) and scripts/check_test_enables.py fails a
+       layout with a shared net (it fails on 1.2's 119).
+     - own checks of 1.3 (0 shared nets); sign-off crossings with no shift entry
+   * - T3
+     - The reset minimum falls to 7.2 ns; the finding asked for ten cycles (8.0 ns).
+     - medium
+     - Not taken: three ``hclk`` periods were a margin, not the mechanism, which needs 4.1 ns.
+       The specification and the integration notes give the derivation and the 7.2 ns.
+     - ``reset_min`` at 800 ps with both resets at 14 offsets (signoff-r13-2)
+   * - T4
+     - runs/r13.rst and the grade's figures for the parent did not exist yet.
+     - low
+     - Written: runs/r13.rst and the integration notes' section Release 1.3.
+     - these documents, with signoff-r13-2's figures
+   * - T5
+     - Static drop on VSS 2.77% on r13-2 against 3%, above the 2.62% that scaling 1.2 gives.
+     - low
+     - None possible without a grid change, which the grade may not make. On r13-3 it is 2.97%
+       at one leaf clock buffer at a row end; listed as open with its breakdown.
+     - sign-off ir (signoff-r13-2); ``make ir-breakdown``
+   * - T6
+     - The plan says ``rst_n`` is bounded in every mode, but ``shift`` times it as a clocked
+       input; the test ports' 320 ps is a number, not taken from the period file.
+     - low
+     - The plan is reworded. The 320 ps stays a number, because the hand-off resolver reads
+       budgets as figures, and the period file's comment gives it.
+     - sign-off sdc, constrained and exceptions (signoff-r13-2)
+   * - T7
+     - The clock figures in the plan were 1.2's: gate leads grew to 47 to 128 ps and one SRAM
+       advance to 92 ps on r13-2.
+     - low
+     - runs/r13.rst gives the released layout's figures (leads 45.1 to 122.9 ps). Nothing
+       fails on it.
+     - ``make r13-gate-enables``; path tables (into the macros above +100 ps)
+
+Cases that held in the review: gate enables (worst +105.8 ps with a lead of 82.7 ps), the SRAM
+output path (+295.6 ps with 239.8 ps of derated clock to output), the level loop (address
+paths +93.1 ps), the east outputs (+134.5 ps) and west ports (+101.3 ps) on clocked paths,
+crossings (+484.8 ps in func), the sensor alarm (+542.4 ps), hold at FF (+12.8 ps, SRAM inputs
++13.2 ps after their 50 ps), and ``scan_en`` slew (296.3 ps against 320 ps).

@@ -649,7 +649,8 @@ Limits
 
 Against the 1.125 GHz grade the grade's limits change three things: the core clock in ``func``
 is 800 ps (setup uncertainty 27 ps and hold 8 ps as before); crossings and ``rst_n`` are
-bounded to one core period, 0.800 ns, in every mode; and for the drop analysis the macros draw
+bounded to one core period, 0.800 ns, in every mode (in ``shift`` ``rst_n`` is a clocked input
+with the tester's budget, so the bound there covers the crossings); and for the drop analysis the macros draw
 1.34 mW per 256x128 and 0.56 mW per 256x32, the 1.125 GHz figures scaled to 1.25 GHz and
 rounded up. The port budgets are the neighbours' own path times and stay: 400 ps in and out on
 the west stream and 356 ps on the east pair bus and credit. The block's share of a port path
@@ -657,12 +658,13 @@ therefore shrinks from 462 to 373 ps on the west and from 506 to 417 ps on the e
 uncertainty. The test ports keep 40% of their clock's period outside ``shift``, which for the
 core's chains and ``scan_en``, ``scan_mode`` and ``sns_test_en`` is 320 ps. ``hclk``, scan
 shift, the sensor's views, corners and OCV, hold at FF, the layers, the drop limits, the SLVT
-share, the tile time, the latency and the outline are those of the 1.125 GHz grade.
+share, the tile time, the latency and the outline are those of the 1.125 GHz grade. The test
+ports' 320 ps is written as a figure, since the hand-off resolver reads budgets as figures.
 
 The grade's constraints take the core period from one file, read first in both modes, which
-sets it for the functional clock, for the crossing and ``rst_n`` bound in ``func`` and
-``shift``, and for the test ports' share. The 1.125 GHz grade's constraint files stay as they
-are, so the SDCs, views and layouts of 1.0, 1.1 and 1.2 rebuild byte for byte.
+sets it for the functional clock, for the crossing bound in ``func`` and ``shift`` and for the
+bound on ``rst_n`` in ``func``. The 1.125 GHz grade's constraint files stay as they are, so the
+SDCs, views and layouts of 1.0, 1.1 and 1.2 rebuild byte for byte.
 
 Where the time goes
 ~~~~~~~~~~~~~~~~~~~
@@ -718,11 +720,112 @@ path at +57.2 ps, against sign-off's +64.2 ps on its own extraction, so these fi
 Hold at FF held its worst of +12.4 ps, and ``shift`` had no endpoint below +100 ps of setup.
 The level loop from the registered SRAM word through pair select, popcount and add to the next
 macro's address in two cycles has no path below +84 ps on the lanes' levels 3 to 7, and the
-``rst_n`` paths that end at ``out_*`` and ``in_ready`` no path below +100 ps: the release flops
-keep the reset's tree out of them. Twelve endpoints fail, none by more than 32 ps, all inside
+``rst_n`` paths that end at ``out_*`` and ``in_ready`` showed no path below +100 ps. That figure
+was the release flops' clocked paths: the paths from ``rst_n`` itself pass the flops'
+asynchronous clears, where the timer stopped, and were found untimed in the plan's review
+(section Reset gating at the ports). Twelve endpoints fail, none by more than 32 ps, all inside
 one unit and one or two logic levels short. No class calls for a move of logic between stages,
 a macro move or a change of floorplan, so the plan is synthesis and repair at the grade's
 period first, and RTL restructuring only where a path still fails after that.
+
+Fixes by class
+~~~~~~~~~~~~~~
+
+Synthesis maps the grade's netlist at 800 ps, and the flow places, builds the tree and repairs
+against the grade's constraints with release 1.2's settings (runs r13-1 to r13-3 in
+runs/r13.rst). That closed every class of the table without a change of RTL, floorplan or
+macro place:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - path that called for the fix, 1.2 layout at 800 ps
+     - fix
+     - worst on the released 1.3 layout (flow's wires)
+   * - offset unit
+     - ``slot_spill[3]`` to ``lookup_code[94]``, -31.8 ps
+     - mapping and sizing at 800 ps
+     - above +100 ps
+   * - level loop
+     - ``level1_node_q[1]`` to ``level1_rank_q[2]``, -20.4 ps
+     - mapping and sizing at 800 ps
+     - +70.5 ps (level 2 select)
+   * - read counters
+     - ``read_counts[128]`` to ``read_counts[159]``, -12.4 ps
+     - mapping and sizing at 800 ps
+     - +62.6 ps
+   * - clock gate enables
+     - ``ingest_code[2]`` to ``clockgate$_34/ENA``, -10.4 ps
+     - placement beside the gate and sizing at 800 ps; leads of 45 to 123 ps leave each
+       enable more than 112 ps
+     - +112.2 ps at the enable (``clockgate$_95``)
+   * - west inputs
+     - ``in_valid`` to ``u_control.ready``, +33.3 ps
+     - none needed
+     - +44.5 ps
+   * - ``rst_n`` to ``out_*`` and ``in_ready``
+     - not timed in 1.2, -219.1 ps once timed (below)
+     - timed through the clears, then repaired
+     - +54.6 ps
+
+The grade's tree stage reads its constraints again after the tree, so the enable of a gate that
+is reached earlier than its flops is repaired against the gate's own early clock. No enable
+needed a gate clone or a new gating width.
+
+Reset gating at the ports
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``rst_n`` gates ``in_ready`` and the east outputs through the release flops of the reset
+synchronizer, which it clears asynchronously. The timer stops at an asynchronous clear unless
+it is told to pass it, so neither 1.2 nor the first grade layouts timed these paths, and the
+bound of one core period from ``rst_n`` covered only its paths to the clear pins. Timed through
+the clears, ``rst_n`` reached ``out_*`` in about 750 ps on both layouts, against 444 ps (the
+period less the east budget) at 800 ps and 533 ps at 889 ps: it enters on the west edge and
+the east release flop sits by the east pins, behind eleven repair buffers that only mended slew.
+
+The grade's functional mode reads a third file (constraints/nmb_1g25_reset.sdc) that has the
+timer pass the clears and takes every register out of that bound, since a register that the
+clears reach takes the core reset at the next edge and is held for at least nine cycles. The
+flow then repairs the crossing like any other path. Synthesis reads the first two files only,
+because an exception into every register leaves its clock gating no enable to take. The
+stand-alone SDCs keep the same bound (section Hand-off views of the integration notes).
+
+Test enables
+~~~~~~~~~~~~
+
+In the grade every clock gate's test enable, the SRAM gates' included, hangs on a buffer of its
+own behind ``scan_en``, whose net reaches no flop. The buffer is kept through timing-driven
+placement, which otherwise removes it and lets repair build one tree for gates and flops. The
+shift constraints hold the gates' test enables at 0 for the timer, and on their own branch that
+value reaches no flop's scan enable, so the crossing search sees every flop in shift with its
+scan enable at 1 and the grade needs no crossing entry for ``shift``. scripts/check_test_enables.py
+fails a layout where any net drives both kinds of pin.
+
+Hold and the reset in shift
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In ``shift`` ``rst_n`` is a synchronous input with a minimum delay of 0, and its removal checks
+at the reset synchronizer count there. The flow repairs with the functional constraints, where
+``rst_n`` has no hold check, and the first grade layout missed removal by 25.7 ps at FF in
+``shift``. The grade's flow reads a last file that gives ``rst_n`` its shift minimum delay and
+its hold checks back (constraints/nmb_flow_reset_hold.sdc). Sign-off never reads it.
+
+The hold margins of 1.2 stand. On the grade's layout (``make r13-hold-loss``) the most
+pessimistic errors are -17.4 ps for the tree's estimate and -33.0 ps for global route's,
+against 1.2's -18.0 and -28.1 ps on its released layout and -40.2 ps on its first, so the
+margins of -15 and -40 ps and the 10 ps on the extracted wires are kept.
+
+Minimum core reset
+~~~~~~~~~~~~~~~~~~
+
+The core's synchronizers have no reset, so ``rst_n`` must last until they hold settled levels.
+When both resets start together, the register file's levels are known one ``hclk`` edge after
+its reset starts (2.5 ns at most) and pass the core's two stages in two ``clk`` edges (1.6 ns at
+800 ps), so the mechanism needs 4.1 ns. The grade keeps nine ``clk`` cycles as the minimum,
+7.2 ns at 800 ps, which covers the 4.1 ns. The 1.125 GHz grade's nine cycles (8.0 ns) also
+covered three ``hclk`` periods, which the mechanism does not need. The testbench's
+``reset_min`` run applies nine cycles at 800 ps, with both resets at 14 offsets.
 
 Power estimate
 ~~~~~~~~~~~~~~
@@ -734,7 +837,8 @@ sensor) and 20.35 mW the macros' Liberty power. Every cycle of the workload does
 at 800 ps, so the Liberty power of cells and macros scales by 889/800: 17.50 and 22.61 mW. The
 fixed figures become 28.22 mW (20 x 1.34, 2 x 0.56 and 0.3). That gives 68.3 mW, and repair at
 the shorter period should add upsizing of about 3% of the cells' power, 0.5 mW, so we expect
-about 68.8 mW against the goal of 70.0 mW.
+about 68.8 mW against the goal of 70.0 mW. The sign-off run of the released layout measured
+67.4 mW, 16.9 mW of it outside the macros (runs/r13.rst, run signoff-r13-2).
 
 Floorplan and clocking
 ----------------------
