@@ -867,3 +867,40 @@ parent this means:
 - Chain lengths are 1.1's, but the order of flops within each chain changed, so test patterns
   must be generated again from the 1.2 netlist.
 - ID still reads version 2, so software sees no difference between 1.1 and 1.2.
+
+Release 1.3, the 1.25 GHz grade
+-------------------------------
+
+Release 1.3 is the 1.2 function and abstract closed at an 800 ps core clock for the faster bin
+(specification, section The 1.25 GHz grade). Release 1.2 stays the 1.125 GHz grade. The parent
+takes either with no pin, outline or supply change. Figures below are from sign-off run
+signoff-r13-2 and the views built from the same layout (runs/r13.rst). What differs for the
+parent:
+
+- The abstract ``views/1.3/nmb.lef`` is byte for byte that of release 1.2 (``views/nmb.lef``).
+  Pins, pin order, outline, supplies, feed points and keep-outs are unchanged.
+- ``clk`` runs at 800 ps in ``func``. The timing models and stand-alone SDCs are in
+  ``views/1.3/``. The mean ``clk`` arrival at the registers is 286 ps at SS and 188 ps at FF
+  (1.2: 273 ps at SS), and port budgets still count from it. The west and east budgets are 1.2's
+  (400 and 356 ps); the test ports get 40% of the period in ``func``, 320 ps. ``hclk``, AHB and
+  ``shift`` are 1.2's.
+- Crossings are bounded to 800 ps in both modes, and ``rst_n`` to 800 ps in ``func``. The
+  grade's constraints time ``rst_n`` through the reset synchronizer's clears to ``in_ready``
+  and the east outputs, which therefore fall within 444 ps of ``rst_n`` at the pins (800 ps
+  less the east budget). The ``func`` models carry these arcs from ``rst_n``, and the
+  stand-alone ``func`` SDCs set ``sta_preset_clear_arcs_enabled`` and repeat the bound for each
+  output budget. Read them as they are. In 1.2 these paths are untimed: on its layout ``rst_n``
+  reaches ``out_*`` in about 750 ps.
+- The minimum ``rst_n`` is nine ``clk`` cycles, 7.2 ns at 800 ps (8.0 ns in 1.2). The core's
+  unreset synchronizers need one ``hclk`` edge and two ``clk`` edges, 4.1 ns, when both resets
+  start together. ``ahb_hresetn`` keeps three ``hclk`` cycles. ``hclk`` must still be more than
+  twice as long as ``clk`` (2.5 ns against 1.6 ns).
+- Power at the workload is 67.4 mW, 16.9 mW of it outside the macros. The drop analysis takes
+  the macros at 1.34 mW per 256x128 and 0.56 mW per 256x32. The static drop is 1.89% on VDD,
+  2.97% on VSS and 0.27% on VDD_SNS, from the same feed points, so the VSS bumps leave 0.03
+  points of the block's 3%.
+- Every clock gate's test enable hangs on its own branch of ``scan_en``. The tester sees no
+  difference, but the flops' order within each chain is new, so test patterns must be generated
+  again from the 1.3 netlist.
+- ID reads version 2 in both grades, so software cannot tell them apart; the parent knows which
+  it placed.
