@@ -496,3 +496,53 @@ taken in that run.
      - 0
      - 61,980 die
      - SIGNOFF PASS for 1.0 (30), ECO 1 (31) and 1.2 (31), records and views equal; 63 minutes; runs/release.rst
+   * - r13-0
+     - 1.2 layout of b0f779e, the grade's constraints, ``make path-classes``
+     - timing only
+     - -31.8
+     - -
+     - +12.4 (FF)
+     - -
+     - -
+     - -
+     - 12 setup endpoints fail at 800 ps; runs/r13.rst
+   * - r13-1
+     - 588fd53, flow of e400b72 without the branch
+     - GDS
+     - +77.0
+     - 0
+     - -25.7 (FF, shift)
+     - 0
+     - -
+     - -
+     - first stop in the SRAM clock advance, mended; ``rst_n`` removal in shift
+   * - r13-2, signoff-r13-1
+     - e400b72
+     - sign-off
+     - +70.6
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 61,980 die
+     - 67.875 mW; failed only rebuilt (no views) and record; the review found the reset gating untimed
+   * - r13-3, signoff-r13-2
+     - a46146e, views of 44cef7a
+     - sign-off
+     - +45.7
+     - 0
+     - +12.6
+     - 0
+     - 0
+     - 61,980 die
+     - 67.403 mW; 29 passed, rebuilt failed on the 1.1 pin file not built then; figures recorded
+   * - r13-rebuilt
+     - the same, ``--only rebuilt``
+     - sign-off (part)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - rebuilt 10 of 10
