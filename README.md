@@ -4,31 +4,41 @@ Heathercock-NMB is the octree neighbor-map builder of a point-cloud accelerator'
 sparse-convolution cluster. It takes a Morton-sorted tile of up to 2,048 voxel codes, builds a
 pointer-free octree of the tile in SRAM, and looks up the 27 kernel neighbors of every voxel,
 four lookups a cycle, each leaving the east edge 22 cycles after issue as an (offset, input
-index, output index) pair. It is a flat ASAP7 block at 1.125 GHz (889 ps) with 22 SRAM macros,
+index, output index) pair. It is a flat ASAP7 block at 1.125 GHz (889 ps) or 1.25 GHz (800 ps) with 22 SRAM macros,
 an AHB-Lite register file on the fabric clock and the power-management team's droop and thermal
 sensor inside.
 
+The block comes in two speed grades, the same function, abstract, pins and supplies at two core
+clocks:
+
+| grade | release | commit | signed off by | power, workload | setup / hold | drop VDD, VSS, VDD_SNS |
+|---|---|---|---|---|---|---|---|
+| 1.125 GHz (889 ps) | 1.2 | 2731839 | release run of 2731839 (runs/release.rst), figures of signoff-r12-2, layout of b0f779e | 61.4 mW | +64.2 / +6.9 ps | 2.00, 2.35, 0.27% |
+| 1.25 GHz (800 ps) | 1.3 | this commit, whose release run runs/release.rst records | signoff-r13-2 and r13-rebuilt (runs/r13.rst), layout of a46146e | 67.4 mW (goal 70.0) | +45.7 / +12.6 ps | 1.89, 2.97, 0.27% |
+
+**Release 1.3** is the 1.2 function closed at 800 ps for the accelerator's faster bin
+(specification, section The 1.25 GHz grade; runs/r13.rst). Its configuration is
+signoff/nmb_1g25.toml with the locked limits of the grade, and its views are in views/1.3/.
+Changed against 1.2:
+
+- Synthesis and the flow read the grade's constraints (constraints/nmb_1g25_*.sdc), which take
+  the core period and the crossing bound from one file. The 1.2 layout at 800 ps failed 12
+  endpoints by up to 31.8 ps; mapping and repair at the new period closed them with no change of
+  RTL, floorplan or macro place.
+- `rst_n`'s gating of `in_ready` and the east outputs is timed through the reset synchronizer's
+  clears (untimed in 1.2) and meets 444 ps at the pins; every clock gate's test enable hangs on
+  its own branch of `scan_en`, so `shift` needs no crossing entry of its own; the flow repairs
+  the reset's removal in `shift`.
+- The LEF abstract equals 1.2's byte for byte. Timing models, SDCs and power are new; the
+  minimum `rst_n` is nine cycles, 7.2 ns (doc/integration.rst, section Release 1.3).
+
 **Release 1.2 is commit 2731839**, a new layout of the 1.1 function with register clock gates,
-which the parent can take in place of 1.1. It is signed off: the release run,
-`make signoff SIGNOFF_ARGS=--release` on a clean checkout of 2731839, ended in SIGNOFF PASS for
-release 1.0 (30 passed), ECO 1 (31) and release 1.2 (31), with nothing pending, records and
-rebuilt views equal, and the own checks passing on each layout (runs/release.rst). Its
-configuration is signoff/nmb_r12.toml, and its figures equal those of run signoff-r12-2
-(layout of commit b0f779e), which the tables below quote (runs/r12.rst).
-
-Changed since release 1.1 (specification, section Clock gating):
-
-- Synthesis turns register enables into 266 ICGx1 clock gates for 2,738 bits, whose test
-  enables are joined to `scan_en`, so every flop shifts. The RTL is 1.1's.
-- Power at the workload falls from 65.4 to 61.4 mW, and outside the macros from 19.8 to
-  15.7 mW (goals 62.5 and 16.8 mW). Hold buffers fall from 3,873 to 1,561 (bound 1,936).
-- The chains are ordered again by clock leaf after the tree, each SRAM's clock gate is clocked
-  two buffers up the tree, and hold is repaired where the wire estimate can be trusted
-  (runs/hold_margins.rst).
-- Nothing changes at the pins: ports, pins and their order, outline, supplies and feed points,
-  macro places, the sensor and its keep-outs, the 16 chains, the latency and the tile time are
-  1.1's, and the LEF abstract equals 1.1's byte for byte. The timing models and the shift SDCs
-  are new (views/); `shift` reads a second constraint file that keeps gated flops timed.
+which the parent can take in place of 1.1. Its release run, `make signoff SIGNOFF_ARGS=--release`
+on a clean checkout of 2731839, ended in SIGNOFF PASS for release 1.0 (30 passed), ECO 1 (31)
+and release 1.2 (31). Against 1.1, 266 ICGx1 gates for 2,738 bits took the power at the workload
+from 65.4 to 61.4 mW and the hold buffers from 3,873 to 1,561 (runs/r12.rst). It keeps its
+crossing entry for `shift`, whose list follows its own layout, because its gates share
+`scan_en` nets with flops (the grade moved them to a branch of their own).
 
 **Release 1.1 is commit d38a30f**, the ECO of release 1.0 that adds the DROOP_PEAK register,
 signed off by its release run (runs/release.rst) with the figures of run signoff-eco-1 (commit
@@ -36,10 +46,11 @@ b53c032). Its views are in views/1.1/. **Release 1.0 is commit b5438b9**, signed
 release run; its layout is that of commit 4c79cf1, which every later commit rebuilds byte for
 byte. Its views are in views/1.0/.
 
-![Layout of release 1.2](doc/r12.png)
+![Layout of release 1.2](doc/r12.png) ![Layout of release 1.3](doc/r13.png)
 
-The routed design of release 1.2, layout of b0f779e (macros blue, the sensor red in channel 5,
-standard-cell rows dark with the M8 and M9 straps drawn over them). The picture of release 1.0
+The routed designs of release 1.2 (layout of b0f779e, left) and release 1.3 (layout of a46146e,
+right): macros blue, the sensor red in channel 5, standard-cell rows dark with the M8 and M9
+straps drawn over them. The macros, grid and pins are the same; the cells differ. The picture of release 1.0
 is doc/routed.png. Release 1.1 added 248 cells to it:
 
 ![Cells of ECO 1](doc/eco1.png)
@@ -51,33 +62,34 @@ file at the north edge.
 
 Runs are listed in runs/runs.rst. The sign-off figures of record are in runs/signoff.csv.
 
-| target | limit | release 1.0 | release 1.1 | release 1.2 |
-|---|---|---|---|---|
-| tile time, full 2,048-voxel tile | 16,500 cycles | 15,900 cycles | 15,900 cycles | 15,900 cycles |
-| lookup latency, fixed | at most 23 cycles, spread 0 | 22 cycles, spread 0 | 22 cycles, spread 0 | 22 cycles, spread 0 |
-| setup at 889 ps, SS with OCV, both modes | slack not negative | +85.1 ps | +85.1 ps | +64.2 ps |
-| hold at SS and FF, both modes | slack not negative | +12.5 ps | +13.0 ps | +6.9 ps |
-| sensor interface, SS and FF, both modes | slack not negative | setup +480.8 ps, hold +30.5 ps (`make timing-corners`, 4c79cf1) | setup +481.1 ps, hold +30.7 ps (`make timing-corners TIMING_RESULTS=$(ECO_RESULTS)`, eco-5) | setup +475.9 ps, hold +31.5 ps (`make timing-corners TIMING_RESULTS=$(R12_RESULTS)`, b0f779e) |
-| DRC, LVS with VDD, VSS and VDD_SNS | clean | clean (DRC on 130 of 648 windows) | clean (the same sample) | clean (the same sample) |
-| static IR drop, VDD | 3% | 1.99% (13.9 mV) | 2.02% (14.2 mV) | 2.00% (14.0 mV) |
-| static IR drop, VSS | 3% | 2.49% (17.4 mV) | 2.49% (17.4 mV) | 2.35% (16.5 mV) |
-| static IR drop, VDD_SNS | 2% | 0.27% (1.87 mV) | 0.27% (1.87 mV) | 0.27% (1.87 mV) |
-| VDD_SNS reaches only the sensor | held | held | held | held |
-| sensor in the middle third, halo, no signal on M1 to M4 over it | held | held | held | held |
-| starting utilization, outline 2:1 | 53%, 2:1 | 53.00%; die 352.08 x 176.04 um (61,980 um2) | the same outline, held by [frozen] | 52.68%, the same outline, held by [frozen] |
-| SLVT share | at most 35% of cells | 5.4% | 5.3% | 7.5% |
-| placed cells | about 50,000 | 33,670 (runs/lane_count.rst) | 33,857 | 29,935 |
-| scan chains | 16, one clock each | 16, 7,756 flops, shift clean | 16, 7,803 flops, shift clean | 16, 7,803 flops, shift clean |
-| no unknown control output after reset | held | 0 unknown samples, RTL and routed netlist | 0, patched RTL and routed netlist | 0, RTL and routed netlist |
-| mutants, coverage | 85% and 70%, 90% | 28 of 30 and 20 of 20; lines and branches 100% | 28 of 30 and 20 of 20; 100% | 28 of 30 and 20 of 20; 100% |
-| ECO cells added, nets rerouted | at most 520 and 800 (twice the estimate) | | 248 and 561 | |
-| power, workload | (figure) | 65.4 mW, an estimate | 65.4 mW, an estimate | 61.4 mW, an estimate (goal 62.5) |
-| power outside the macros | (goal of 1.2) | 19.8 mW | 19.8 mW | 15.7 mW (goal 16.8) |
-| hold buffers | (1.2: at most 1,936) | 3,873 | 3,873 | 1,561 (`make hold-buffers-r12`) |
+| target | limit | release 1.0 | release 1.1 | release 1.2 | release 1.3 (800 ps) |
+|---|---|---|---|---|---|
+| tile time, full 2,048-voxel tile | 16,500 cycles | 15,900 cycles | 15,900 cycles | 15,900 cycles | 15,900 cycles |
+| lookup latency, fixed | at most 23 cycles, spread 0 | 22 cycles, spread 0 | 22 cycles, spread 0 | 22 cycles, spread 0 | 22 cycles, spread 0 |
+| setup at 889 ps, SS with OCV, both modes | slack not negative | +85.1 ps | +85.1 ps | +64.2 ps | +45.7 ps at 800 ps |
+| hold at SS and FF, both modes | slack not negative | +12.5 ps | +13.0 ps | +6.9 ps | +12.6 ps |
+| sensor interface, SS and FF, both modes | slack not negative | setup +480.8 ps, hold +30.5 ps (`make timing-corners`, 4c79cf1) | setup +481.1 ps, hold +30.7 ps (`make timing-corners TIMING_RESULTS=$(ECO_RESULTS)`, eco-5) | setup +475.9 ps, hold +31.5 ps (`make timing-corners TIMING_RESULTS=$(R12_RESULTS)`, b0f779e) | setup above +100 ps, hold +27.4 ps (`make path-classes`, a46146e) |
+| DRC, LVS with VDD, VSS and VDD_SNS | clean | clean (DRC on 130 of 648 windows) | clean (the same sample) | clean (the same sample) | clean (the same sample) |
+| static IR drop, VDD | 3% | 1.99% (13.9 mV) | 2.02% (14.2 mV) | 2.00% (14.0 mV) | 1.89% (13.2 mV) |
+| static IR drop, VSS | 3% | 2.49% (17.4 mV) | 2.49% (17.4 mV) | 2.35% (16.5 mV) | 2.97% (20.8 mV) |
+| static IR drop, VDD_SNS | 2% | 0.27% (1.87 mV) | 0.27% (1.87 mV) | 0.27% (1.87 mV) | 0.27% (1.87 mV) |
+| VDD_SNS reaches only the sensor | held | held | held | held | held |
+| sensor in the middle third, halo, no signal on M1 to M4 over it | held | held | held | held | held |
+| starting utilization, outline 2:1 | 53%, 2:1 | 53.00%; die 352.08 x 176.04 um (61,980 um2) | the same outline, held by [frozen] | 52.68%, the same outline, held by [frozen] | 52.70%, the same outline, held by [frozen] |
+| SLVT share | at most 35% of cells | 5.4% | 5.3% | 7.5% | 9.3% |
+| placed cells | about 50,000 | 33,670 (runs/lane_count.rst) | 33,857 | 29,935 | 29,289 |
+| scan chains | 16, one clock each | 16, 7,756 flops, shift clean | 16, 7,803 flops, shift clean | 16, 7,803 flops, shift clean | 16, 7,803 flops, shift clean |
+| no unknown control output after reset | held | 0 unknown samples, RTL and routed netlist | 0, patched RTL and routed netlist | 0, RTL and routed netlist | 0, RTL and routed netlist |
+| mutants, coverage | 85% and 70%, 90% | 28 of 30 and 20 of 20; lines and branches 100% | 28 of 30 and 20 of 20; 100% | 28 of 30 and 20 of 20; 100% | 28 of 30 and 20 of 20; 100% |
+| ECO cells added, nets rerouted | at most 520 and 800 (twice the estimate) | | 248 and 561 | | |
+| power, workload | (figure) | 65.4 mW, an estimate | 65.4 mW, an estimate | 61.4 mW, an estimate (goal 62.5) | 67.4 mW, an estimate (goal 70.0) |
+| power outside the macros | (goal of 1.2) | 19.8 mW | 19.8 mW | 15.7 mW (goal 16.8) | 16.9 mW |
+| hold buffers | (1.2: at most 1,936) | 3,873 | 3,873 | 1,561 (`make hold-buffers-r12`) | 990 (`make hold-buffers-r13`) |
 
 The 1.0 column comes from the release 1.0 run (mutants and coverage from runs mutants-2 and
 coverage with `test=reset_scan`, runs/mutants.rst), the 1.1 column from signoff-eco-1 and the
-1.2 column from signoff-r12-2 (layout of b0f779e), each with the own checks on its layout. Figures that rest on the SRAMs' typical-only views (every path
+1.2 column from signoff-r12-2 (layout of b0f779e) and the 1.3 column from signoff-r13-2
+(layout of a46146e), each with the own checks on its layout. Figures that rest on the SRAMs' typical-only views (every path
 through a macro, macro power and IR drop) are estimates.
 
 ## Status
@@ -113,7 +125,24 @@ Closed:
   entry for that mode then passed (signoff-r12-3, `--only crossings`). The plan's review is in
   doc/design_review.rst (rows G1 to G6). The own checks of each layout read only that layout.
 
+- Release 1.3, the 1.25 GHz grade (flow/r13.mk, signoff/nmb_1g25.toml): the grade's constraints
+  with the period from one file, the failing-path table of 1.2 at 800 ps and at the end
+  (`make path-classes`), synthesis and repair at 800 ps, the reset gating timed through the
+  clears, the test-enable branch and its check, the reset's removal in `shift`, the views
+  (`make handoff-1.3`), the power goal and the hold-buffer bound met (runs/r13.rst). The plan's
+  reviews are rows S1 to S5 and T1 to T7 of doc/design_review.rst.
+
 Open (no check fails; these are weaknesses and limits of what was checked):
+
+- Release 1.3: the VSS drop is 2.97% against 3%, at one leaf clock buffer at a row end
+  (runs/r13.rst); the grid and feed points are 1.2's and may not change. Its sensor paths were
+  read from the path tables, not from `make timing-corners`, which reads the 1.125 GHz grade's
+  constraints.
+- Release 1.2: `rst_n`'s gating of `in_ready` and the east outputs passes the reset
+  synchronizer's asynchronous clears, where the timer stops, so it is untimed there. Timed through
+  the clears on its layout, `rst_n` reaches `out_*` in about 750 ps, 219 ps beyond the 533 ps
+  that its constraints meant (runs/r13.rst). The release stays as signed off, and the integration
+  notes give the figure.
 
 - Release 1.2: the crossing entry for `shift` lists the sources that this layout shows, because
   the crossing search reads the gates' test enables, which the shift constraints hold at 0 for
@@ -146,19 +175,25 @@ It runs the sign-off command's lock, design, bench, coverage and mutant checks, 
 design and bench checks on ECO 1's patched sources, the flow to placement, the floorplan and cell
 checks, equivalence of the placed netlist with the RTL, and the early sign-off on the placed DEF;
 then for release 1.2 the synthesis with clock gates and its proof, the flow to placement, the
-floorplan check, the placed netlist's proof and the early sign-off (`make r12-ci`).
+floorplan check, the placed netlist's proof and the early sign-off (`make r12-ci`), and for
+release 1.3 the synthesis at 800 ps and its proof, the flow to placement and the early sign-off
+(`make r13-ci`).
 
 `make signoff` rebuilds everything from the committed files: the 1.0 flow to GDS, ECO 1 on its
-routed database, the 1.2 flow to GDS, the hand-off views of the three releases, then the whole
-sign-off of release 1.0 (signoff/nmb.toml), of ECO 1 (signoff/nmb_eco1.toml) and of release 1.2
-(signoff/nmb_r12.toml), each followed by the project's own checks on its own layout, and the
-hold-buffer count of 1.2 against its bound. `SIGNOFF_ARGS=--release` applies
+routed database, the 1.2 and 1.3 flows to GDS, the hand-off views of the four releases, then the
+whole sign-off of release 1.0 (signoff/nmb.toml), of ECO 1 (signoff/nmb_eco1.toml), of release
+1.2 (signoff/nmb_r12.toml) and of release 1.3 (signoff/nmb_1g25.toml), each followed by the
+project's own checks on its own layout, and the hold-buffer counts of 1.2 and 1.3 against their
+bound. While signoff/pending holds a row of 1.2 or 1.3, that configuration runs without the
+release bars and the target says so. `SIGNOFF_ARGS=--release` applies
 the release bars. The own checks of a layout read only that layout: `make own-checks` the 1.0
 layout, `make own-checks-eco1` the ECO's, whose floorplan check takes only the starting
 utilization from the placed DEF of 1.0, and `make own-checks-r12` that of release 1.2. `make handoff` builds and reads back the views of release 1.2 from its
 layout (`R12_RESULTS`) in build/handoff/, `make handoff-1.1` release 1.1's in build/handoff-1.1/
-and `make handoff-1.0` release 1.0's in build/handoff-1.0/, each with the mode SDCs of its
-release (flow/handoff.mk). The ECO's stages are `eco-sources`, `eco-synth`, `eco-plan`,
+and `make handoff-1.0` release 1.0's in build/handoff-1.0/, and `make handoff-1.3` the grade's
+in build/handoff-1.3/, each with the mode SDCs of its release (flow/handoff.mk). The grade's
+stages are `r13-synth`, `r13-equiv`, `r13-place` and on to `r13-final-def`, with
+`r13-gate-enables`, `r13-hold-loss` and `own-checks-r13` (flow/r13.mk). The ECO's stages are `eco-sources`, `eco-synth`, `eco-plan`,
 `eco-route` and `eco-final-def` (flow/eco.mk). `make hold-buffers` counts
 the hold buffers of a layout by cause and by the stage that added them, and fails above
 `HOLD_BUFFERS_MAX`, release 1.2's bound. It fails on both released layouts (run record Hold
@@ -176,9 +211,9 @@ and `patch` come with the machine.
 |---|---|
 | rtl/ | the RTL, one module per file |
 | model/, tb/ | reference model and testbench |
-| views/ | hand-off views by release (views/1.0/, views/1.1/), sensor views, SRAM simulation models |
+| views/ | hand-off views by release (1.2 in views/, views/1.0/, views/1.1/, views/1.3/), sensor views, SRAM simulation models |
 | eco/ | ECO 1's RTL and bench patches and its design file |
-| constraints/ | SDC for `func` and `shift` |
+| constraints/ | SDC for `func` and `shift`, and the 1.25 GHz grade's (nmb_1g25_*.sdc) |
 | flow/ | flow settings and hooks: outline, floorplan, grid, pins, scan, clock tree, repair, hand-off |
 | tools/ | the tool layer: make includes, synthesis script, equivalence job |
 | scripts/ | the project's own checks and measurements |
