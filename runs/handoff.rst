@@ -513,3 +513,25 @@ groups of ``scan_out[7]``, and on one without only its late group::
 
 Every other line of the readback passed on both copies, so the readback before this check
 passed them.
+
+Views of the 1.25 GHz grade
+---------------------------
+
+``make handoff-1.3`` builds release 1.3's views from the grade's layout into build/handoff-1.3/
+with the grade's mode SDCs, and they are committed in views/1.3/. The abstract equals 1.2's byte
+for byte. The readback's parent constraints take each release's core period (800 ps for 1.3,
+889 ps for the others) and give the test ports 40% of it.
+
+The first views of the third layout failed the SDC check::
+
+    FAIL  nmb_func_ss: 459 port slacks against the original SDC's, largest difference 269.761 ps,
+          115 over 1 ps apart or missing: in_ready setup 163.414 against 62.835, ...
+
+The grade's func mode passes the reset synchronizer's clears, so ``rst_n`` reaches the output
+ports under its bound of 800 ps, which ignores clock latency and so counts each output budget
+as written. The resolved SDC takes the reference arrival off each output budget, which left
+that bound 100 to 270 ps looser. The resolver now repeats the bound for each output budget with
+the same arrival taken off, when the clears are passed, and the check gives a largest
+difference of 0.005 ps in both modes and corners. Releases whose constraints do not pass the
+clears resolve as before, and their rebuilt views stay equal. The func models of 1.3 carry 228
+arcs from ``rst_n``, which 1.2's have none of.
