@@ -57,7 +57,11 @@ What failed and why
   through the clears, 114 endpoints failed: -296.3 ps on r13-2 and -219.1 ps on 1.2 at 889 ps
   (``rst_n`` to ``out_out_index[18]``, this project's run on the released 1.2 layout). The
   grade's constraints now pass the clears (specification, section Reset gating at the ports),
-  and r13-3 reads +54.6 ps.
+  and r13-3 reads +54.6 ps. With the clears passed and no exception, the same bound also reached
+  687 endpoints on r13-2, 567 of them registers behind the core reset and the release flops (338
+  failing, worst -234.2 ps at ``u_control.tile_count[20]``), which take the core reset at the next
+  edge anyway. The new exception takes registers out of that bound; afterwards 123 endpoints
+  remain: the 114 ports, the six clear pins and the three scan-mode selects.
 - **No clock gates (first try of r13-3).** With the new exception into every register in the
   file that synthesis read, synthesis reported "no clock gates: no enable can be taken" and
   mapped 22 gates, the SRAMs' alone. The run was stopped before the tree; the exception moved to
