@@ -296,8 +296,10 @@ runs/r13.rst.
    * - T5
      - Static drop on VSS 2.77% on r13-2 against 3%, above the 2.62% that scaling 1.2 gives.
      - low
-     - None possible without a grid change, which the grade may not make. On r13-3 it is 2.97%
-       at one leaf clock buffer at a row end; listed as open with its breakdown.
+     - None in this release: the grid and feed points are 1.2's and stay. On r13-3 it is 2.97%
+       at one leaf clock buffer at the end of a row beside a macro column, 9.0 mV of it on the
+       rails. Keeping large leaf buffers off such row ends could lower it; that was not tried.
+       Listed as open with its breakdown.
      - sign-off ir (signoff-r13-2); ``make ir-breakdown``
    * - T6
      - The plan says ``rst_n`` is bounded in every mode, but ``shift`` times it as a clocked

@@ -226,7 +226,8 @@ the pessimistic side, global route's by -33.0 ps, so 1.2's -15 and -40 ps stand
 Not run or open
 ---------------
 
-- The VSS drop has 0.03 points of margin on this layout, at one leaf clock buffer.
+- The VSS drop has 0.03 points of margin on this layout, at one leaf clock buffer at a row end.
+  Keeping large leaf buffers off row ends beside macro columns could lower it; not tried.
 - Release 1.2 keeps the untimed reset gating: on its layout ``rst_n`` reaches ``out_*`` in about
   750 ps, against the 533 ps that its constraints meant. Its configuration, views and layout stay
   as released, and the integration notes give the figure.
