@@ -1,3 +1,40 @@
+Release 1.3
+===========
+
+Release 1.3, the 1.25 GHz grade, is commit 741aa08. The release run cloned it into a fresh
+folder beside the project with an empty build folder and ran
+``make signoff SIGNOFF_ARGS=--release JOBS=8 FLOW_CORES=8``, which took 84 minutes and exited 0.
+It rebuilt the 1.0 flow, ECO 1, the 1.2 and 1.3 flows and the views of the four releases, then
+signed off each release with the release bars and ran the own checks on its own layout:
+
+- the four final DEFs came out byte for byte as in the work tree (1.0 sha256 44b0ba17..., 1.1
+  02a8af94..., 1.2 c11380e0..., 1.3 ab3b9e25...), so 1.0, ECO 1 and 1.2 rebuild unchanged;
+- ``SIGNOFF PASS nmb: 30 passed``, ``SIGNOFF PASS nmb_eco1: 31 passed``,
+  ``SIGNOFF PASS nmb_r12: 31 passed`` and ``SIGNOFF PASS nmb_1g25: 31 passed``, nothing pending;
+  for 1.3 ``rebuilt 10 of 10`` (views/1.3 and the 1.1 pin file), ``record 19 of 19``,
+  ``goals 6 of 6``, ``crossings 8 of 8`` with no entry for ``shift``;
+- the own checks passed on each layout, each on its own files; on 1.3::
+
+    PASS  every chain of build/r13/flow/results/asap7/nmb/base/final.def shifts its stream through
+    PASS  SLVT 2726 of 29289 standard cells, 9.3% against 35%
+    PASS  VDD_SNS worst static drop 1.87 mV (0.27% of 0.700 V)
+    PASS  288 gate and 7803 flop SE pins, 0 nets with both
+    PASS  990 hold buffers, bound 1,936
+
+  and on 1.2 ``PASS  1,561 hold buffers, bound 1,936`` as before.
+
+The 1.3 sign-off's figures equal those of signoff-r13-2 (runs/r13.rst)::
+
+    power_mw=67.403 period_ns=0.8 setup_slack_ns=0.045743 hold_slack_ns=0.012594
+
+CI's command (``.ci/run``) passed on a clean clone of cac4943, whose build inputs are those of
+741aa08, with an empty home folder, in 15 minutes, with the grade's synthesis, proof, placement
+and early sign-off (``make r13-ci``).
+
+Not covered: the VSS drop of 1.3 is 2.97% against 3% (runs/r13.rst); 1.2's reset gating stays
+untimed as released; DRC is sampled, LVS traces metal with no device extraction, and every
+figure through the SRAMs rests on their typical-only views. Capture mode is not timed.
+
 Release 1.2
 ===========
 

@@ -546,3 +546,13 @@ taken in that run.
      - -
      - -
      - rebuilt 10 of 10
+   * - release-1.3
+     - clean clone of 741aa08, ``make signoff SIGNOFF_ARGS=--release JOBS=8 FLOW_CORES=8``
+     - sign-off
+     - +45.7
+     - 0
+     - +12.6
+     - 0
+     - 0
+     - 61,980 die
+     - SIGNOFF PASS for 1.0 (30), ECO 1 (31), 1.2 (31) and 1.3 (31), records and views equal; 84 minutes; runs/release.rst

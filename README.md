@@ -14,10 +14,13 @@ clocks:
 | grade | release | commit | signed off by | power, workload | setup / hold | drop VDD, VSS, VDD_SNS |
 |---|---|---|---|---|---|---|---|
 | 1.125 GHz (889 ps) | 1.2 | 2731839 | release run of 2731839 (runs/release.rst), figures of signoff-r12-2, layout of b0f779e | 61.4 mW | +64.2 / +6.9 ps | 2.00, 2.35, 0.27% |
-| 1.25 GHz (800 ps) | 1.3 | this commit, whose release run runs/release.rst records | signoff-r13-2 and r13-rebuilt (runs/r13.rst), layout of a46146e | 67.4 mW (goal 70.0) | +45.7 / +12.6 ps | 1.89, 2.97, 0.27% |
+| 1.25 GHz (800 ps) | 1.3 | 741aa08 | release run of 741aa08 (runs/release.rst), figures of signoff-r13-2, layout of a46146e | 67.4 mW (goal 70.0) | +45.7 / +12.6 ps | 1.89, 2.97, 0.27% |
 
-**Release 1.3** is the 1.2 function closed at 800 ps for the accelerator's faster bin
-(specification, section The 1.25 GHz grade; runs/r13.rst). Its configuration is
+**Release 1.3 is commit 741aa08**, the 1.2 function closed at 800 ps for the accelerator's
+faster bin (specification, section The 1.25 GHz grade; runs/r13.rst). Its release run,
+`make signoff SIGNOFF_ARGS=--release` on a clean checkout of 741aa08, ended in SIGNOFF PASS for
+release 1.0 (30 passed), ECO 1 (31), release 1.2 (31) and release 1.3 (31), with nothing
+pending, the four final DEFs rebuilt byte for byte and the own checks passing on each layout. Its configuration is
 signoff/nmb_1g25.toml with the locked limits of the grade, and its views are in views/1.3/.
 Changed against 1.2:
 
