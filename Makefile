@@ -73,11 +73,23 @@ check-wires: $(FINAL_DEF)
 # TIMING_RESULTS=$(ECO_RESULTS) reads the ECO layout.
 TIMING_RESULTS ?= $(FLOW_RESULTS)
 
+# TIMING_SDC_FUNC and TIMING_SDC_SHIFT list each mode's SDCs in the order they are read; the
+# defaults are release 1.0's and 1.1's. The grade's: make timing-corners-r13.
+TIMING_SDC_FUNC  ?= constraints/nmb_func.sdc
+TIMING_SDC_SHIFT ?= constraints/nmb_shift.sdc
+
 timing-corners: $(TIMING_RESULTS)/final.def
+	TIMING_SDC_FUNC="$(abspath $(TIMING_SDC_FUNC))" TIMING_SDC_SHIFT="$(abspath $(TIMING_SDC_SHIFT))" \
 	TIMING_DEF=$(TIMING_RESULTS)/final.def TIMING_NETLIST=$(TIMING_RESULTS)/6_final.v \
 	  TIMING_SPEF_SLOW=$(TIMING_RESULTS)/6_final.spef TIMING_SPEF_FAST=$(TIMING_RESULTS)/6_final.spef \
 	  TIMING_OUT=$(TIMING_RESULTS)/timing_corners TIMING_THREADS=$(FLOW_CORES) \
 	  $(PNR_EXE) -exit -no_init -threads $(FLOW_CORES) scripts/timing_corners.tcl
+
+.PHONY: timing-corners-r13
+
+timing-corners-r13: r13-final-def
+	$(MAKE) --no-print-directory timing-corners TIMING_RESULTS=$(R13_RESULTS) \
+	  TIMING_SDC_FUNC="$(R13_SDCS_func)" TIMING_SDC_SHIFT="$(R13_SDCS_shift)"
 
 # SUPPLY DROP BY LAYER
 # Reads the layout and the instance power of the last whole sign-off run.
@@ -257,10 +269,10 @@ own-checks-r12:
 own-checks-r13: r13-final-def r13-placed-def
 	status=0; \
 	$(MAKE) --no-print-directory own-checks OWN_RESULTS=$(R13_RESULTS) OWN_IR=build/signoff/nmb_1g25/ir \
-	  OWN_PLACED=$(R13_RESULTS)/placed.def OWN_FINAL_DEF=$(R13_RESULTS)/final.def \
+	  OWN_PLACED=$(R13_PLACED_DEF) OWN_FINAL_DEF=$(R13_FINAL_DEF) \
 	  OWN_OUTLINE=$(subst /results/,/reports/,$(R13_RESULTS))/2_outline.rpt \
 	  X_AFTER_RESET_DESIGN=design_1g25.json X_AFTER_RESET_LABEL=r13_ || status=1; \
-	python3 scripts/check_test_enables.py $(R13_RESULTS)/final.def || status=1; \
+	python3 scripts/check_test_enables.py $(R13_FINAL_DEF) || status=1; \
 	exit $$status
 
 clean:

@@ -47,9 +47,6 @@ r13-synth r13-equiv r13-place r13-cts r13-route r13-finish r13-final-def r13-pic
 R13_PLACED_DEF = $(R13_RESULTS)/placed.def
 R13_FINAL_DEF  = $(R13_RESULTS)/final.def
 
-R13_PLACED_DEF = $(R13_RESULTS)/placed.def
-R13_FINAL_DEF  = $(R13_RESULTS)/final.def
-
 .PHONY: r13-placed-def r13-early r13-ci
 
 r13-placed-def: $(R13_SYNTH_SDC) $(R13_FLOW_SDC)

@@ -231,8 +231,10 @@ Not run or open
 - Release 1.2 keeps the untimed reset gating: on its layout ``rst_n`` reaches ``out_*`` in about
   750 ps, against the 533 ps that its constraints meant. Its configuration, views and layout stay
   as released, and the integration notes give the figure.
-- The sensor interface was read from the path tables (setup above +100 ps, hold +27.4 ps), not
-  from ``make timing-corners``, which reads the 1.125 GHz grade's constraints.
+- The sensor interface (``make timing-corners-r13``, which now takes each mode's SDC list) meets
+  setup by 448.7 ps and hold by 27.4 ps over both modes and corners on r13-3. The 1.2 figure in
+  the README came from the same target before it took lists, so its ``shift`` rows were timed
+  without the gates' constraint file.
 - DRC ran on sign-off's sample of 130 of 648 windows; the SRAMs have typical views only.
 - Mutant survivors 11 and 16 (``u_voxel_list.read_pending`` and a level 3 ``enter_read_q`` stuck
   at 1) are those listed for 1.2 in runs/mutants.rst.

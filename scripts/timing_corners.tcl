@@ -1,6 +1,5 @@
 # INPUTS
 set project [file dirname [file dirname [file normalize [info script]]]]
-set modes [list func $project/constraints/nmb_func.sdc shift $project/constraints/nmb_shift.sdc]
 set corners {SS FF}
 set sensor_groups {
   threshold  {threshold[*]}
@@ -23,6 +22,10 @@ proc setting {name {default ""}} {
   }
   return $default
 }
+
+# Each mode's SDCs, read in order.
+set modes [list func [setting TIMING_SDC_FUNC $project/constraints/nmb_func.sdc] \
+                shift [setting TIMING_SDC_SHIFT $project/constraints/nmb_shift.sdc]]
 
 set platform [setting FLOW_HOME]/platforms/asap7
 set lib_dir $platform/lib/NLDM
@@ -74,7 +77,9 @@ proc time_mode {mode sdc facts} {
   # The SDC's set_load is then only counted once the files are read again.
   read_parasitics
   set ::clock_tree_built 1
-  read_sdc $sdc
+  foreach file $sdc {
+    read_sdc $file
+  }
   set_propagated_clock [all_clocks]
   read_parasitics
   check_annotation
@@ -207,7 +212,7 @@ foreach name {FLOW_HOME TIMING_DEF TIMING_SPEF_SLOW TIMING_SPEF_FAST} {
     fail "$name is not set"
   }
 }
-set inputs [concat $lefs [cell_libraries SS] [cell_libraries FF] [dict values $modes]]
+set inputs [concat $lefs [cell_libraries SS] [cell_libraries FF] {*}[dict values $modes]]
 foreach name {TIMING_DEF TIMING_SPEF_SLOW TIMING_SPEF_FAST TIMING_NETLIST} {
   if {[setting $name] ne ""} {
     lappend inputs [setting $name]

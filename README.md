@@ -71,7 +71,7 @@ Runs are listed in runs/runs.rst. The sign-off figures of record are in runs/sig
 | lookup latency, fixed | at most 23 cycles, spread 0 | 22 cycles, spread 0 | 22 cycles, spread 0 | 22 cycles, spread 0 | 22 cycles, spread 0 |
 | setup at 889 ps, SS with OCV, both modes | slack not negative | +85.1 ps | +85.1 ps | +64.2 ps | +45.7 ps at 800 ps |
 | hold at SS and FF, both modes | slack not negative | +12.5 ps | +13.0 ps | +6.9 ps | +12.6 ps |
-| sensor interface, SS and FF, both modes | slack not negative | setup +480.8 ps, hold +30.5 ps (`make timing-corners`, 4c79cf1) | setup +481.1 ps, hold +30.7 ps (`make timing-corners TIMING_RESULTS=$(ECO_RESULTS)`, eco-5) | setup +475.9 ps, hold +31.5 ps (`make timing-corners TIMING_RESULTS=$(R12_RESULTS)`, b0f779e) | setup above +100 ps, hold +27.4 ps (`make path-classes`, a46146e) |
+| sensor interface, SS and FF, both modes | slack not negative | setup +480.8 ps, hold +30.5 ps (`make timing-corners`, 4c79cf1) | setup +481.1 ps, hold +30.7 ps (`make timing-corners TIMING_RESULTS=$(ECO_RESULTS)`, eco-5) | setup +475.9 ps, hold +31.5 ps (`make timing-corners TIMING_RESULTS=$(R12_RESULTS)`, b0f779e) | setup +448.7 ps, hold +27.4 ps (`make timing-corners-r13`, a46146e) |
 | DRC, LVS with VDD, VSS and VDD_SNS | clean | clean (DRC on 130 of 648 windows) | clean (the same sample) | clean (the same sample) | clean (the same sample) |
 | static IR drop, VDD | 3% | 1.99% (13.9 mV) | 2.02% (14.2 mV) | 2.00% (14.0 mV) | 1.89% (13.2 mV) |
 | static IR drop, VSS | 3% | 2.49% (17.4 mV) | 2.49% (17.4 mV) | 2.35% (16.5 mV) | 2.97% (20.8 mV) |
@@ -138,9 +138,7 @@ Closed:
 Open (no check fails; these are weaknesses and limits of what was checked):
 
 - Release 1.3: the VSS drop is 2.97% against 3%, at one leaf clock buffer at a row end
-  (runs/r13.rst); the grid and feed points are 1.2's and may not change. Its sensor paths were
-  read from the path tables, not from `make timing-corners`, which reads the 1.125 GHz grade's
-  constraints.
+  (runs/r13.rst); the grid and feed points are 1.2's and may not change.
 - Release 1.2: `rst_n`'s gating of `in_ready` and the east outputs passes the reset
   synchronizer's asynchronous clears, where the timer stops, so it is untimed there. Timed through
   the clears on its layout, `rst_n` reaches `out_*` in about 750 ps, 219 ps beyond the 533 ps
