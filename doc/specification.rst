@@ -840,6 +840,176 @@ the shorter period should add upsizing of about 3% of the cells' power, 0.5 mW, 
 about 68.8 mW against the goal of 70.0 mW. The sign-off run of the released layout measured
 67.4 mW, 16.9 mW of it outside the macros (runs/r13.rst, run signoff-r13-2).
 
+One layout for both grades (release 1.4)
+----------------------------------------
+
+The accelerator sorts each die into one of its two bins by test, so the parent tapes out one
+layout of this block and sells it at 1.125 GHz or at 1.25 GHz. Release 1.4 is that layout: the
+1.3 netlist (the same RTL, synthesized at 800 ps with the same register clock gates) placed and
+routed anew with a pool of spare cells for metal-only ECOs, with the tree's leaf buffers kept
+off the row ends where 1.3's drop on ``VSS`` came within 0.03 points of its limit. Pins, pin
+order, outline, supplies, feed points, macro places, the sensor's halo and blockage and the 16
+scan chains are those of 1.3 (which are 1.2's). The testbench, model and ECO bench patch are
+unchanged, and the cycle behaviour is that of 1.2 and 1.3.
+
+Two configurations
+~~~~~~~~~~~~~~~~~~
+
+One final DEF and GDS are signed off twice:
+
+- the 1.25 GHz grade, with the grade's limits, its design file at 800 ps and the grade's
+  constraints in both modes, as for 1.3;
+- the 1.125 GHz grade, with the limits of the 1.125 GHz grade, a design file at 889 ps and the
+  1.125 GHz constraint files (the functional file, then in ``shift`` the shift file and the
+  gates' file), with the reset gating file read after the functional one. ``rst_n``'s gating of
+  ``in_ready`` and the east outputs through the reset synchronizer's clears is then timed at
+  889 ps as well: 533 ps to the east pins (889 less the 356 ps budget) and 489 ps to
+  ``in_ready``. Release 1.2 left these paths untimed at about 750 ps.
+
+The functional files of the two grades differ only in the period, the crossing and ``rst_n``
+bounds and the test ports' literal budgets (320 ps at 800 ps, 356 ps at 889 ps, each at least
+40% of its period). No constraint file that 1.2 or 1.3 reads changes, because their views are
+rebuilt from them byte for byte and the hand-off writer resolves only literal budgets. The
+layout is closed at 800 ps. The 889 ps sign-off needs no layout step of its own: a miss that
+only it shows (a hold check, a port budget, the reset gating at 533 ps) is mended in the one
+layout for both.
+
+Each grade gets its own views (timing models and stand-alone SDCs in both modes at SS and FF),
+in a folder of its own, because the two sets have the same names. The LEF abstract and the
+netlist are written once.
+
+Spare cells
+~~~~~~~~~~~
+
+A metal-only ECO rewires cells that are already on the die. The pool is sized from the changes
+that this block can be expected to take after tape-out, judged from ECO 1 (a status register,
+a clear and an ID change) and from the control, status and error logic that such a change
+touches:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - cells it needs
+   * - a gate or two on a control or error path (an extra condition on a clear, an error
+       that must also stop a lane)
+     - NAND2 or NOR2, or one AOI22 or OAI21 for an and-or term
+   * - a mask or an inversion on a status or handshake bit (``out_tile_credit``, the alarm
+       hold)
+     - an inverter, or a NAND2 and an inverter for an AND
+   * - a register bit with its enable (a sticky flag, a held level)
+     - a flop, an AO22 as the enable's multiplexer and an inverter for the select
+   * - a compare widened by a bit (a count or threshold bit more)
+     - an XNOR2 for the bit's equality and a NAND2 or NOR2 to join it to the old result
+
+One cluster holds each of these once, and the commonest twice: two INVx2, two NAND2x1, a
+NOR2x1, an AOI22x1, an OAI21x1, an AO22x1, an XNOR2x1 and an SDFHx1, with one TIELOx1 in the
+middle that holds every input low (24 inputs within 2.5 um of it). All are regular Vt, like the
+frozen netlist's flops, so a cell taken into a path has the delay that the RTL's mapping would
+have given it; a path that needs faster cells gets them by the layout's own sizing of its other
+cells. The flop is a scan flop, so that a metal-only ECO can also stitch it into a chain. The
+cells abut in one row, 5.02 um long.
+
+Reach. A spare taken into a net adds the way from the net's cells to the cluster and back. The
+registers and gates that such changes touch are the register file, the control and error logic
+and the output unit; on the 1.3 layout at 800 ps the register-to-pin path of
+``out_tile_credit`` has +161.3 ps of slack and the alarm hold counter's worst input +196.4 ps
+(SS, the flow's wires, release 1.3's constraints), and the level loop, which no such change
+touches, +45 to +70 ps. With the clusters no more than 27 um (Manhattan, cell centre to cluster
+centre) from any cell of the logic, a rewired net grows by at most 54 um. On M3 at the slow
+corner (36 ohm and 0.154 fF per um) that is about 2 kohm and 8 fF: about 7 ps of wire and
+30 ps for an x1 spare to drive it, about 45 ps with the spare gate itself, which the paths
+above carry at 800 ps with more than 100 ps left. The reach is therefore 27 um.
+
+Number and pitch. The rows form seven regions: the west logic (37.9 um wide), five level
+channels (17.3 um) and the east edge (19.7 um), each 171.5 um tall. A region up to 30 um wide
+gets one column of clusters at its centre, the west logic two, at a quarter and three quarters
+of its width; each column holds six clusters, at the centres of six equal bands of the rows'
+height, each on the row nearest its band's centre, so 28.6 um apart in y (28.3 to 31.9 um where
+the rows step over the M8 bands). The farthest cell of a channel is then 8.7 um across and at
+most 16 um along from a cluster centre, 24.6 um in all, and of the west and east regions 25.4
+and 25.8 um; the 27 um reach leaves about 1 um for the cluster's half width. That gives 8
+columns and 48 clusters: 528 cells, about 1.8% of the 1.3 layout's 29,289 placed cells, and
+65.1 um2, 0.2 points of utilization of the free core area (32,194 um2). The starting
+utilization of 53% that fixed the outline is unchanged and stays the reference.
+
+Placement. The clusters go in after global placement, at the places that
+scripts/spare_plan.py writes from the floorplan's rows into flow/spare_pool.tsv, and are fixed
+there before legalization, so that the logic is legalized around them. No cluster lies within
+the sensor's 3 um halo or under its M1 to M4 blockage, since no row reaches there, and each is
+centred in its region, more than 6 um from any row end, so none takes the access that a
+macro's pins need from the rows beside them. Every spare gate and tie is dont_touch, and so is
+each cluster's tie net, so that repair, the tree, timing-driven steps and the hold fix never
+size, move, remove, buffer or use them. Outputs stay open.
+
+The spare flops' clock. Each cluster's flop has its clock joined to ``clk`` before the tree is
+built, so the tree builder takes it as a sink on the leaf nearest it, and a metal-only ECO uses
+it with the tree's skew and no clock reroute. Its place is fixed and it has no dont_touch,
+because a dont_touch flop stops the tree builder. Its D, SI and SE are tied low; it stays off
+the scan chains, and the scan check lists it as an off-chain spare. The 48 flops add about 22 fF
+to the leaves and about 0.1 mW of clock power at 800 ps. A spare flop with a tied clock would
+have needed a clock reroute when used, with its skew unknown until then.
+
+Checks. scripts/check_spares.py reads a DEF and flow/spare_pool.tsv and fails when a cluster is
+missing, a spare is moved, resized or connected to anything but its cluster's tie (and, for
+the flop's clock, a clock net reached from ``clk`` through tree buffers only), a cluster lies
+outside the plan's pitch, or a cell of the logic lies more than 27 um from every cluster. It
+prints the pool's table from the layout. The spares count in every cell figure. The scan shift
+simulation, the gate-level bench, the equivalence of the placed netlist and sign-off's
+structure checks run with them in.
+
+The drop on VSS
+~~~~~~~~~~~~~~~
+
+On the 1.3 layout the worst ``VSS`` pin is ``clkbuf_leaf_11_clk``, a BUFx12f leaf buffer of
+the ``clk`` tree drawing 33 uW (47 uA) at the workload, placed at the west end of a row of the
+level 7 channel (x 290.1 um, y 33.2 um), against the level 7 macro column of lanes 0 and 1. It
+drops 20.76 mV (2.97%), and the breakdown by layer (``make ir-breakdown`` with the 1.3 run and
+the grade's configuration, whose total equals sign-off's 20.8 mV) gives 9.06 mV to the M1 and
+M2 rails, 5.76 mV to the via stacks, 4.40 mV to M8 and 9.23 mV to M9 (each figure is what the
+drop loses when that layer group alone is made near ideal). Each channel has two M9 pairs, and
+each pair puts its ``VDD`` strap west of its ``VSS`` strap. In the level 7 channel the nearest
+``VSS`` stack to the west row ends is therefore 6.3 um away (at 296.3 um), while the nearest
+``VDD`` stack is 2.3 um away, and the east row ends have it the other way round. The second
+worst pin, ``clkbuf_leaf_9_clk`` (17.9 mV), is a leaf buffer at the west row end of the level 6
+channel. The cause is the largest standard cells on the tree, each drawing about as much as 30
+logic cells, at the rail points farthest from their stack.
+
+The fix is the leaf buffers' placement: once the tree is built, no tree buffer stays within
+3 um of a row end; a buffer there moves inward along its row to 3 um from the end, before the
+timing repair and legalization of the tree stage. A row end then lies at most 3.3 um of rail
+from the buffer's nearest stack of either net. Moving the two buffers 3 um inward on the 1.3
+layout, with nothing else changed, gave a worst ``VSS`` drop of 16.70 mV (2.39%) at the same
+row end, now without the buffer, and removing the current of every leaf buffer gave 15.35 mV.
+The grid stays as it is: power on M8 and M9, rails on M1 and M2, no strap on M3 to M7, the
+same bumps, feed points and straps. More cuts in the existing stacks (they keep to four a layer)
+would be the grid's only change, if the placement falls short.
+
+The goal is 2.8% on each supply at 800 ps (19.6 mV of 700 mV), a margin of 0.2 points for the
+next metal-only change; ``VDD_SNS`` stays within 2%. At 889 ps the macros draw 1.2 and 0.5 mW
+instead of 1.34 and 0.56 mW, so the drop there is lower.
+
+Timing and hold
+~~~~~~~~~~~~~~~
+
+The layout is closed at 800 ps with 1.3's settings: margins, tree cells, SRAM clock advance and
+repair. Uncertainty, derates, port budgets, hold margins and exceptions are unchanged. The
+timing classes of section Where the time goes are measured on the first routed 1.4 layout and
+on the released one, at both periods, and a miss is mended in the layout (placement, the tree
+or sizing). Hold margins are measured again on the 1.4 layout by the method of section Hold
+and the reset in shift, and kept if its errors stay within them.
+
+Power estimate of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Written before any sign-off figure of 1.4 was read. At 800 ps release 1.3 drew 67.403 mW, of
+which 16.9 mW outside the macros. The spares add the 48 flops' clock pins and their share of
+the leaves, about 0.1 mW, and 528 cells' leakage, below 0.01 mW at TT, so we expect about
+67.5 mW against the goal of 70.0 mW. At 889 ps the same layout does the same work per cycle:
+the Liberty power of cells and macros scales by 800/889 (16.9 to 15.2 mW outside the macros,
+22.3 to 20.1 mW in them) and the macros' fixed figures return to 25.3 mW, so we expect about
+60.7 mW against the goal of 62.5 mW (1.2 drew 61.391 mW).
+
 Floorplan and clocking
 ----------------------
 
