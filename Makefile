@@ -6,6 +6,8 @@ SIGNOFF_CONFIG = signoff/nmb.toml
 ECO_CONFIG     = signoff/nmb_eco1.toml
 R12_CONFIG     = signoff/nmb_r12.toml
 R13_CONFIG     = signoff/nmb_1g25.toml
+R14_CONFIG     = signoff/nmb_r14.toml
+R14_889_CONFIG = signoff/nmb_r14_889.toml
 JOBS ?= 4
 
 include tools/tools.mk
@@ -14,9 +16,10 @@ include tools/checks.mk
 include flow/eco.mk
 include flow/r12.mk
 include flow/r13.mk
+include flow/r14.mk
 include flow/handoff.mk
 
-.PHONY: help ci bench mutants coverage bench-eco mutants-eco coverage-eco early own-checks own-checks-eco1 own-checks-r12 own-checks-r13 \
+.PHONY: help ci bench mutants coverage bench-eco mutants-eco coverage-eco early own-checks own-checks-eco1 own-checks-r12 own-checks-r13 own-checks-r14 \
         signoff check-wires ir-breakdown timing-corners clean
 
 help:
@@ -85,11 +88,19 @@ timing-corners: $(TIMING_RESULTS)/final.def
 	  TIMING_OUT=$(TIMING_RESULTS)/timing_corners TIMING_THREADS=$(FLOW_CORES) \
 	  $(PNR_EXE) -exit -no_init -threads $(FLOW_CORES) scripts/timing_corners.tcl
 
-.PHONY: timing-corners-r13
+.PHONY: timing-corners-r13 timing-corners-r14 timing-corners-r14-889
 
 timing-corners-r13: r13-final-def
 	$(MAKE) --no-print-directory timing-corners TIMING_RESULTS=$(R13_RESULTS) \
 	  TIMING_SDC_FUNC="$(R13_SDCS_func)" TIMING_SDC_SHIFT="$(R13_SDCS_shift)"
+
+timing-corners-r14: r14-final-def
+	$(MAKE) --no-print-directory timing-corners TIMING_RESULTS=$(R14_RESULTS) \
+	  TIMING_SDC_FUNC="$(R13_SDCS_func)" TIMING_SDC_SHIFT="$(R13_SDCS_shift)"
+
+timing-corners-r14-889: r14-final-def
+	$(MAKE) --no-print-directory timing-corners TIMING_RESULTS=$(R14_RESULTS) \
+	  TIMING_SDC_FUNC="$(handoff_sdcs_1.4-889_func)" TIMING_SDC_SHIFT="$(handoff_sdcs_1.4-889_shift)"
 
 # SUPPLY DROP BY LAYER
 # Reads the layout and the instance power of the last whole sign-off run.
@@ -126,7 +137,7 @@ HOLD_BUFFERS_MAX     ?= 1936
 HOLD_BUFFERS_TSV     ?= build/hold_buffers/hold_buffers.tsv
 HOLD_BUFFERS_INPUTS   = $(HOLD_BUFFERS_DEF) $(foreach stage,$(HOLD_BUFFERS_STAGES),$(lastword $(subst =, ,$(stage))))
 
-.PHONY: hold-buffers hold-buffers-eco hold-buffers-r12 hold-buffers-r13
+.PHONY: hold-buffers hold-buffers-eco hold-buffers-r12 hold-buffers-r13 hold-buffers-r14
 
 hold-buffers: $(HOLD_BUFFERS_INPUTS)
 	mkdir -p $(dir $(HOLD_BUFFERS_TSV))
@@ -144,6 +155,9 @@ hold-buffers-r12:
 hold-buffers-r13: r13-final-def
 	$(MAKE) --no-print-directory hold-buffers HOLD_BUFFERS_RESULTS=$(R13_RESULTS) HOLD_BUFFERS_TSV=build/hold_buffers/hold_buffers_r13.tsv
 
+hold-buffers-r14: r14-final-def
+	$(MAKE) --no-print-directory hold-buffers HOLD_BUFFERS_RESULTS=$(R14_RESULTS) HOLD_BUFFERS_TSV=build/hold_buffers/hold_buffers_r14.tsv
+
 # ECO 1 starts from the 1.0 layout, so its stages are those of 1.0 and the ECO itself.
 hold-buffers-eco:
 	$(MAKE) --no-print-directory hold-buffers HOLD_BUFFERS_DEF=$(ECO_FINAL_DEF) \
@@ -154,8 +168,10 @@ hold-buffers-eco:
 HANDOFF_1_0 = HANDOFF_RESULTS=$(FLOW_RESULTS) HANDOFF_DIR=$(CURDIR)/build/handoff-1.0 HANDOFF_RELEASE=1.0
 HANDOFF_1_1 = HANDOFF_RESULTS=$(ECO_RESULTS) HANDOFF_DIR=$(CURDIR)/build/handoff-1.1 HANDOFF_RELEASE=1.1
 HANDOFF_1_3 = HANDOFF_RESULTS=$(R13_RESULTS) HANDOFF_DIR=$(CURDIR)/build/handoff-1.3 HANDOFF_RELEASE=1.3
+HANDOFF_1_4 = HANDOFF_RESULTS=$(R14_RESULTS) HANDOFF_DIR=$(CURDIR)/build/handoff-1.4 HANDOFF_RELEASE=1.4
+HANDOFF_1_4_889 = HANDOFF_RESULTS=$(R14_RESULTS) HANDOFF_DIR=$(CURDIR)/build/handoff-1.4-889 HANDOFF_RELEASE=1.4-889
 
-.PHONY: handoff-1.0 handoff-views-1.0 handoff-1.1 handoff-views-1.1 handoff-1.3 handoff-views-1.3
+.PHONY: handoff-1.0 handoff-views-1.0 handoff-1.1 handoff-views-1.1 handoff-1.3 handoff-views-1.3 handoff-1.4 handoff-views-1.4
 
 handoff-1.0:
 	$(MAKE) --no-print-directory handoff $(HANDOFF_1_0)
@@ -175,6 +191,16 @@ handoff-1.3: r13-final-def
 
 handoff-views-1.3: r13-final-def
 	$(MAKE) --no-print-directory handoff-views $(HANDOFF_1_3)
+
+# Release 1.4's one layout has the views of both grades, each in a folder of its own, since the
+# two sets have the same names. The abstract of the first serves both.
+handoff-1.4: r14-final-def
+	$(MAKE) --no-print-directory handoff $(HANDOFF_1_4)
+	$(MAKE) --no-print-directory handoff $(HANDOFF_1_4_889)
+
+handoff-views-1.4: r14-final-def
+	$(MAKE) --no-print-directory handoff-views $(HANDOFF_1_4)
+	$(MAKE) --no-print-directory handoff-views $(HANDOFF_1_4_889)
 
 # CI
 ci: bench coverage mutants bench-eco place check-floorplan check-cells equiv-placed early r12-ci r13-ci
@@ -205,9 +231,10 @@ r12-equiv-placed: $(R12_RESULTS)/3_place.odb eco-sources
 # Each step runs even when an earlier one fails, and the target fails if any did.
 R12_SIGNOFF_ARGS = $(if $(shell grep -s '^nmb_r12' signoff/pending),$(filter-out --release,$(SIGNOFF_ARGS)),$(SIGNOFF_ARGS))
 R13_SIGNOFF_ARGS = $(if $(shell grep -s '^nmb_1g25' signoff/pending),$(filter-out --release,$(SIGNOFF_ARGS)),$(SIGNOFF_ARGS))
+R14_SIGNOFF_ARGS = $(if $(shell grep -s '^nmb_r14' signoff/pending),$(filter-out --release,$(SIGNOFF_ARGS)),$(SIGNOFF_ARGS))
 
-signoff: final-def eco-final-def r12-final-def r12-pin-file r13-final-def handoff-views handoff-views-1.1 handoff-views-1.0 \
-         handoff-views-1.3
+signoff: final-def eco-final-def r12-final-def r12-pin-file r13-final-def r14-final-def handoff-views handoff-views-1.1 \
+         handoff-views-1.0 handoff-views-1.3 handoff-views-1.4
 	status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
@@ -221,6 +248,11 @@ signoff: final-def eco-final-def r12-final-def r12-pin-file r13-final-def handof
 	$(SIGNOFF) run $(R13_CONFIG) -j $(JOBS) $(R13_SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks-r13 || status=1; \
 	$(MAKE) --no-print-directory hold-buffers-r13 || status=1; \
+	$(if $(filter --release,$(SIGNOFF_ARGS)),$(if $(filter --release,$(R14_SIGNOFF_ARGS)),,echo "release 1.4 has open rows in signoff/pending, so it runs without --release";)) \
+	$(SIGNOFF) run $(R14_CONFIG) -j $(JOBS) $(R14_SIGNOFF_ARGS) || status=1; \
+	$(SIGNOFF) run $(R14_889_CONFIG) -j $(JOBS) $(R14_SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory own-checks-r14 || status=1; \
+	$(MAKE) --no-print-directory hold-buffers-r14 || status=1; \
 	exit $$status
 
 # OWN CHECKS ON ONE LAYOUT
@@ -273,6 +305,19 @@ own-checks-r13: r13-final-def r13-placed-def
 	  OWN_OUTLINE=$(subst /results/,/reports/,$(R13_RESULTS))/2_outline.rpt \
 	  X_AFTER_RESET_DESIGN=design_1g25.json X_AFTER_RESET_LABEL=r13_ || status=1; \
 	python3 scripts/check_test_enables.py $(R13_FINAL_DEF) || status=1; \
+	exit $$status
+
+# Release 1.4 is one layout signed off as both grades. The own checks read it once, with the drop
+# of each grade's sign-off run, and add the test enables and the spare pool (flow/r14.mk).
+own-checks-r14: r14-final-def r14-placed-def
+	status=0; \
+	$(MAKE) --no-print-directory own-checks OWN_RESULTS=$(R14_RESULTS) OWN_IR=build/signoff/nmb_r14/ir \
+	  OWN_PLACED=$(R14_PLACED_DEF) OWN_FINAL_DEF=$(R14_FINAL_DEF) \
+	  OWN_OUTLINE=$(subst /results/,/reports/,$(R14_RESULTS))/2_outline.rpt \
+	  X_AFTER_RESET_DESIGN=design_1g25.json X_AFTER_RESET_LABEL=r14_ || status=1; \
+	$(MAKE) --no-print-directory check-power POWER_IR_DIR=build/signoff/nmb_r14_889/ir POWER_DEF=$(R14_FINAL_DEF) || status=1; \
+	python3 scripts/check_test_enables.py $(R14_FINAL_DEF) || status=1; \
+	$(MAKE) --no-print-directory check-spares-r14 || status=1; \
 	exit $$status
 
 clean:

@@ -52,11 +52,19 @@ handoff_sdcs_1.2_shift = constraints/nmb_shift.sdc constraints/nmb_shift_gates.s
 handoff_sdcs_1.3_func  = constraints/nmb_1g25_clock.sdc constraints/nmb_1g25_func.sdc constraints/nmb_1g25_reset.sdc
 handoff_sdcs_1.3_shift = constraints/nmb_1g25_clock.sdc constraints/nmb_1g25_shift.sdc constraints/nmb_shift_gates.sdc
 
+# Release 1.4 is one layout with the views of both grades, each from its own grade's files.
+handoff_sdcs_1.4_func      = $(handoff_sdcs_1.3_func)
+handoff_sdcs_1.4_shift     = $(handoff_sdcs_1.3_shift)
+handoff_sdcs_1.4-889_func  = constraints/nmb_func.sdc constraints/nmb_1g25_reset.sdc
+handoff_sdcs_1.4-889_shift = $(handoff_sdcs_1.2_shift)
+
 # Core period of each release in ps, for the parent's constraints in the readback.
 handoff_period_1.0 = 889
 handoff_period_1.1 = 889
 handoff_period_1.2 = 889
 handoff_period_1.3 = 800
+handoff_period_1.4 = 800
+handoff_period_1.4-889 = 889
 
 # $(call mode_sdcs,MODE)
 mode_sdcs = $(or $(handoff_sdcs_$(HANDOFF_RELEASE)_$(1)),$(error no SDCs for mode $(1) of release $(HANDOFF_RELEASE)))
