@@ -39,7 +39,7 @@ summary = pya.Layout()
 summary.dbu = placed.dbu
 canvas = summary.create_cell("placed")
 layers = {name: summary.layer(index, 0, name) for index, name in
-          enumerate(["die", "cells", "srams", "sensor", "halo", "M8", "M9", "eco"], start=1)}
+          enumerate(["die", "cells", "srams", "sensor", "halo", "M8", "M9", "eco", "spares"], start=1)}
 
 canvas.shapes(layers["die"]).insert(top.bbox())
 eco_area = pya.Box()
@@ -49,6 +49,10 @@ for instance in top.each_inst():
         layer = "srams"
     elif name.startswith("droop_thermal_sensor"):
         layer = "sensor"
+    elif str(instance.property("name") or "").startswith("spare_"):
+        # A cluster is one row high, so it is drawn 3 um taller to show at the picture's scale.
+        canvas.shapes(layers["spares"]).insert(instance.bbox().enlarged(0, 1500))
+        continue
     elif start is not None and "_ASAP7_75t_" in name and not any(kind in name for kind in ("FILL", "TAP", "DECAP")) \
             and str(instance.property("name") or "").replace("\\", "") not in start:
         layer = "eco"
@@ -73,7 +77,8 @@ view.set_config("grid-visible", "false")
 view.show_layout(summary, False)
 style = {"die": (0x808080, 1, False), "cells": (0xc8c8c8, 0, False), "srams": (0x3070b0, 0, False),
          "sensor": (0xe04040, 0, False), "halo": (0xe04040, 1, True), "M8": (0x50c050, 1, True),
-         "M9": (0xe0a030, 1, True), "eco": (0xffe020, 0, False)}
+         "M9": (0xe0a030, 1, True), "eco": (0xffe020, 0, False),
+         "spares": (0xff40ff, 0, False)}
 node = view.begin_layers()
 while not node.at_end():
     name = node.current().source.split()[0]

@@ -52,7 +52,10 @@ check-spares-r14-placed: r14-placed-def
 R14_CHECKS = SYNTH_DIR=$(R13_DIR)/synth RTL_FILES="$(ECO_RTL_FILES)" CLOCK_GATE_BITS="$(R12_GATE_BITS)" \
   SYNTH_SDC=$(R13_SYNTH_SDC) CHECK_RESULTS=$(R14_RESULTS) FLOW_WORK=$(R14_WORK)
 
-.PHONY: r14-equiv-placed r14-early r14-ci
+.PHONY: r14-equiv-placed r14-early r14-check-floorplan r14-ci
+
+r14-check-floorplan: r14-placed-def
+	PLACED_DEF=$(R14_PLACED_DEF) FLOW_CONFIG=$(CURDIR)/flow/config.mk openroad -exit -no_init $(CURDIR)/scripts/check_floorplan.tcl
 
 r14-equiv-placed: r14-placed-def eco-sources
 	$(MAKE) --no-print-directory equiv-placed $(R14_CHECKS) -o $(R14_RESULTS)/3_place.odb
@@ -61,4 +64,4 @@ r14-early: r14-placed-def eco-sources
 	$(SIGNOFF) run $(R14_CONFIG) --early $(R14_PLACED_DEF) --out build/signoff/r14-early -j $(JOBS)
 	$(SIGNOFF) run $(R14_889_CONFIG) --early $(R14_PLACED_DEF) --out build/signoff/r14-889-early -j $(JOBS)
 
-r14-ci: r13-equiv r14-equiv-placed check-spares-r14-placed r14-early
+r14-ci: r13-equiv r14-check-floorplan r14-equiv-placed check-spares-r14-placed r14-early

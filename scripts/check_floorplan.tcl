@@ -484,14 +484,20 @@ for {set chain 0} {$chain < 16} {incr chain} {
   }
   incr stitched $length
 }
+# The spare pool's flops stay off the chains until a metal-only ECO uses them.
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] findMTerm SI] ne "NULL"} {
+  if {[[$inst getMaster] findMTerm SI] eq "NULL"} continue
+  if {[string match spare_c*_flop* [$inst getName]]} {
+    incr spare_flops
+  } else {
     incr scan_flops
   }
 }
+set spares [expr {$spare_flops ? ", $spare_flops spare flops off the chains" : ""}]
 report [expr {[llength $broken] == 0 && $stitched == $scan_flops}] \
-  "16 chains from scan_in to scan_out, one clock each, none ending on a synchronizer, $stitched of $scan_flops scan flops of $layout_name [lrange $broken 0 3]"
+  "16 chains from scan_in to scan_out, one clock each, none ending on a synchronizer, $stitched of $scan_flops scan flops$spares of $layout_name [lrange $broken 0 3]"
 
 puts "$checks checks, $failures failed"
 exit [expr {$failures > 0 ? 1 : 0}]
