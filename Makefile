@@ -103,12 +103,25 @@ timing-corners-r14-889: r14-final-def
 	  TIMING_SDC_FUNC="$(handoff_sdcs_1.4-889_func)" TIMING_SDC_SHIFT="$(handoff_sdcs_1.4-889_shift)"
 
 # SUPPLY DROP BY LAYER
-# Reads the layout and the instance power of the last whole sign-off run.
-IR_RUN ?= build/signoff/nmb
+# Reads the layout and the instance power of the last whole sign-off run of IR_CONFIG, whose
+# macro figures and feed points it takes. The total must equal that run's before the shares are
+# read. make ir-breakdown-r13 and ir-breakdown-r14 read the grade's runs.
+IR_CONFIG ?= signoff/nmb.toml
+IR_RUN    ?= build/signoff/$(basename $(notdir $(IR_CONFIG)))
+IR_OUT    ?= build/ir_breakdown
 
 ir-breakdown:
-	python3 scripts/ir_breakdown.py --def $(IR_RUN)/layout/final.def --power $(IR_RUN)/power/instances.tsv --net VSS --out build/ir_breakdown
-	python3 scripts/ir_breakdown.py --def $(IR_RUN)/layout/final.def --power $(IR_RUN)/power/instances.tsv --net VDD --out build/ir_breakdown
+	python3 scripts/ir_breakdown.py --def $(IR_RUN)/layout/final.def --power $(IR_RUN)/power/instances.tsv --config $(IR_CONFIG) --net VSS --out $(IR_OUT)
+	python3 scripts/ir_breakdown.py --def $(IR_RUN)/layout/final.def --power $(IR_RUN)/power/instances.tsv --config $(IR_CONFIG) --net VDD --out $(IR_OUT)
+	grep -h 'Worstcase IR drop' $(IR_RUN)/ir/VSS.log $(IR_RUN)/ir/VDD.log
+
+.PHONY: ir-breakdown-r13 ir-breakdown-r14
+
+ir-breakdown-r13:
+	$(MAKE) --no-print-directory ir-breakdown IR_CONFIG=$(R13_CONFIG) IR_OUT=build/ir_breakdown_r13
+
+ir-breakdown-r14:
+	$(MAKE) --no-print-directory ir-breakdown IR_CONFIG=$(R14_CONFIG) IR_OUT=build/ir_breakdown_r14
 
 # FAILING PATHS BY CLASS
 # Every endpoint below PATH_CLASSES_BOUND ps of a routed layout, in both modes at SS and FF, by

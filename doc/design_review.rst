@@ -321,3 +321,63 @@ output path (+295.6 ps with 239.8 ps of derated clock to output), the level loop
 paths +93.1 ps), the east outputs (+134.5 ps) and west ports (+101.3 ps) on clocked paths,
 crossings (+484.8 ps in func), the sensor alarm (+542.4 ps), hold at FF (+12.8 ps, SRAM inputs
 +13.2 ps after their 50 ps), and ``scan_en`` slew (296.3 ps against 320 ps).
+
+One layout for both grades
+--------------------------
+
+The outline of release 1.4 was read once against the requirements, the plan of the block and the
+project as released. Rows U1 to U5 are its findings. The specification's section One layout for
+both grades, written from them, was then reviewed by working concrete cases on the 1.3 layout
+and the planned pool before the first 1.4 layout was routed; rows V1 onward are those findings.
+Runs are in runs/r14.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - U1
+     - Taking the test ports' 40% from a period file would change the grade's functional file.
+       The hand-off SDC writer resolves only literal budgets, so ``make handoff-1.3`` would stop
+       on an expression, and any edit that still resolves changes 1.3's views and fails its
+       rebuilt check.
+     - high
+     - The 889 ps configuration reads the 1.125 GHz files (356 ps, at least 40% of 889 ps, which
+       is 355.6 ps). No file that 1.2 or 1.3 reads changes.
+     - 1.3's rebuilt check after a clean ``make signoff``; the port check of nmb_r14_889
+   * - U2
+     - M3 to M7 supply straps would break the rule that power uses M8 and M9 and fail the
+       floorplan check, and a new via has nothing new to land on with M8 and M9 kept. Of the
+       20.8 mV at the hot spot 9.2 mV lie in the M9 straps, so rails, stacks and currents must
+       give up at least 1.2 mV.
+     - medium
+     - The tree buffers are kept 3 um off the row ends. More cuts in the existing stacks stay the
+       grid's only possible change.
+     - floorplan check; sign-off ir at 800 ps
+   * - U3
+     - A spare flop on a tree leaf fails a check that allows only ties, and a dont_touch flop
+       stops the tree builder.
+     - medium
+     - The flop's clock is joined to ``clk`` before the tree, its place is fixed and it has no
+       dont_touch; the spare check allows a clock net reached from ``clk`` through tree buffers.
+     - scripts/check_spares.py on the final DEF, and its failure on a spare flop wired into the
+       logic
+   * - U4
+     - Both grades' views have the same names and the hand-off rules remove what a run did not
+       write, so one folder for both loses one grade's views and fails a rebuilt check.
+     - medium
+     - A folder per grade (views/1.4 and views/1.4/889); the abstract is written once.
+     - both configurations' rebuilt checks after a clean ``make signoff``
+   * - U5
+     - ``make ir-breakdown`` takes release 1.0's run and configuration by default, with the
+       889 ps macro figures, about 2.8 mW less in the macro columns than at 800 ps, while the
+       margin sought is 1.2 mV.
+     - low
+     - The breakdown is run with the grade's run and configuration, and its total (20.76 mV)
+       equals sign-off's 20.8 mV before the shares are read. The outline's offer of an RTL
+       restructuring would have broken 1.2's and 1.3's rebuilds; the RTL stays 1.3's.
+     - runs/r14.rst, drop before the change
