@@ -32,11 +32,12 @@ r14-placed-def: $(R13_SYNTH_SDC) $(R13_FLOW_SDC)
 	$(R14_MAKE) $(R14_PLACED_DEF)
 
 # SPARE POOL
-# The plan is written from the rows of the floorplan, which 1.2, 1.3 and 1.4 share.
+# The plan is written from release 1.3's placed DEF, whose rows 1.4 shares and whose registers
+# tell which clusters need a flop on hclk.
 .PHONY: spare-plan check-spares-r14 check-spares-r14-placed
 
-spare-plan: $(R14_PLACED_DEF)
-	python3 scripts/spare_plan.py $< flow/spare_pool.tsv
+spare-plan: r13-placed-def
+	python3 scripts/spare_plan.py $(R13_PLACED_DEF) flow/spare_pool.tsv
 
 R14_SPARE_TABLE = $(R14_DIR)/spare_pool.tsv
 
@@ -45,6 +46,15 @@ check-spares-r14: r14-final-def
 
 check-spares-r14-placed: r14-placed-def
 	python3 scripts/check_spares.py $(R14_PLACED_DEF) --pool flow/spare_pool.tsv --reach 27
+
+# The check must fail on copies of a layout with a spare removed, a spare gate's input on a logic
+# net and a spare flop's output on a logic net. SPARE_TEST_DEF defaults to the placed DEF.
+SPARE_TEST_DEF ?= $(R14_PLACED_DEF)
+
+.PHONY: check-spares-test
+
+check-spares-test: r14-placed-def
+	bash tests/spare_check.sh $(SPARE_TEST_DEF) $(R14_DIR)/spare_check_test flow/spare_pool.tsv
 
 # CHECKS ON EVERY LANDING
 # The placed netlist, spares in, is proved against the grade's RTL reference, and both
@@ -64,4 +74,4 @@ r14-early: r14-placed-def eco-sources
 	$(SIGNOFF) run $(R14_CONFIG) --early $(R14_PLACED_DEF) --out build/signoff/r14-early -j $(JOBS)
 	$(SIGNOFF) run $(R14_889_CONFIG) --early $(R14_PLACED_DEF) --out build/signoff/r14-889-early -j $(JOBS)
 
-r14-ci: r13-equiv r14-check-floorplan r14-equiv-placed check-spares-r14-placed r14-early
+r14-ci: r13-equiv r14-check-floorplan r14-equiv-placed check-spares-r14-placed check-spares-test r14-early

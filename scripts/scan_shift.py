@@ -12,6 +12,8 @@ MODELS = ["droop_thermal_sensor_pkg.sv", "droop_thermal_sensor.sv", "fakeram_256
 PLATFORM = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7"
 CHAINS = 16
 HCLK_CHAINS = {15}
+SPARE_FLOP = r"spare_c\d+_flop\d+"
+RESET_SYNC = "u_reset_sync."
 SIM_SECONDS = 1800
 
 
@@ -309,6 +311,7 @@ for name, (master, pins) in netlist.cells.items():
 plusargs = []
 broken = []
 stitched = 0
+on_chains = set()
 for chain in range(CHAINS):
     stages, inverted, problem = trace(netlist, chain)
     clocks = sorted({clock_port(netlist, flop) for flop in stages})
@@ -320,12 +323,26 @@ for chain in range(CHAINS):
     elif clocks != [expected]:
         broken.append(f"chain {chain} is clocked by {' '.join(clocks)}, not {expected}")
     stitched += len(stages)
+    on_chains.update(stages)
     plusargs += [f"+length{chain}={len(stages)}", f"+clock{chain}={int(expected == 'hclk')}", f"+invert{chain}={inverted}"]
 scan_flops = sum(1 for master, pins in netlist.cells.values() if "SI" in pins)
 print(f"{stitched} of {scan_flops} scan flops on the chains")
 if broken:
     fail(f"the chains of {sys.argv[1]} are not whole: {'; '.join(broken[:4])}",
          f"scan_shift   {len(broken)} of {CHAINS} chains broken, first: {broken[0]}")
+
+# FLOPS OFF THE CHAINS
+# Only the spare pool's flops and the reset synchronizer's, which have no scan input, may stay off.
+off_chains = sorted(name for name, (master, pins) in netlist.cells.items()
+                    if ("SI" in pins or master.startswith(("DFF", "SDF"))) and name not in on_chains)
+spares = [name for name in off_chains if re.fullmatch(SPARE_FLOP, name)]
+synchronizer = [name for name in off_chains if name.startswith(RESET_SYNC) and "SI" not in netlist.cells[name][1]]
+others = [name for name in off_chains if name not in spares and name not in synchronizer]
+print(f"off the chains: {len(spares)} spare flops (spare pool)")
+print(f"off the chains: {len(synchronizer)} reset synchronizer flops (no scan input)")
+if others:
+    fail(f"{len(others)} flops of {sys.argv[1]} are on no chain: {' '.join(others[:4])}",
+         f"scan_shift   {len(others)} flops off the chains, first: {others[0]}")
 
 # SIMULATION
 source_list = run / "sources.f"
