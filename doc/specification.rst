@@ -903,8 +903,9 @@ touches:
      - an XNOR2 for the bit's equality and a NAND2 or NOR2 to join it to the old result
 
 One cluster holds each of these once, and the commonest twice: two INVx2, two NAND2x1, a
-NOR2x1, an AOI22x1, an OAI21x1, an AO22x1, an XNOR2x1 and an SDFHx1, with one TIELOx1 in the
-middle that holds every input low (24 inputs within 2.5 um of it). All are regular Vt, like the
+NOR2x1, an AOI22x1, an OAI21x1, an AO22x1, an XNOR2x1 and an SDFHx1, with one TIELOx1 at the
+middle of the cluster's length that holds every input low (24 inputs, none more than 2.6 um from
+it). All are regular Vt, like the
 frozen netlist's flops, so a cell taken into a path has the delay that the RTL's mapping would
 have given it; a path that needs faster cells gets them by the layout's own sizing of its other
 cells. The flop is a scan flop, so that a metal-only ECO can also stitch it into a chain. The
@@ -912,14 +913,22 @@ cells abut in one row, 5.02 um long.
 
 Reach. A spare taken into a net adds the way from the net's cells to the cluster and back. The
 registers and gates that such changes touch are the register file, the control and error logic
-and the output unit; on the 1.3 layout at 800 ps the register-to-pin path of
-``out_tile_credit`` has +161.3 ps of slack and the alarm hold counter's worst input +196.4 ps
-(SS, the flow's wires, release 1.3's constraints), and the level loop, which no such change
-touches, +45 to +70 ps. With the clusters no more than 27 um (Manhattan, cell centre to cluster
+and the output unit. With the clusters no more than 27 um (Manhattan, cell centre to cluster
 centre) from any cell of the logic, a rewired net grows by at most 54 um. On M3 at the slow
 corner (36 ohm and 0.154 fF per um) that is about 2 kohm and 8 fF: about 7 ps of wire and
-30 ps for an x1 spare to drive it, about 45 ps with the spare gate itself, which the paths
-above carry at 800 ps with more than 100 ps left. The reach is therefore 27 um.
+30 ps for an x1 spare to drive it, about 45 ps with the spare gate itself. On the 1.3 layout at
+800 ps (SS, the flow's wires, release 1.3's constraints) the credit register
+``u_output.credit`` reaches ``out_tile_credit`` with +178.3 ps and the alarm hold
+configuration reaches its counter with +196.4 ps, so either carries such a change with more than
+100 ps left. The level loop, which no such change touches, has +45 to +70 ps. The reach is
+therefore 27 um.
+
+The east outputs and ``in_ready`` are gated by the reset synchronizer's release flops, and
+their worst path is ``rst_n`` through the clears, +54.6 to +63 ps at 800 ps. A change on such an
+output goes before its reset gate (for ``out_tile_credit`` on the input of the OR2 that gates
+it, with the cluster 14 um away and about +125 ps left); after the gate it would lengthen the
+``rst_n`` path, where an inverter 21 um away left +25.5 ps on placement estimates, and it would
+also change the output's value during reset.
 
 Number and pitch. The rows form seven regions: the west logic (37.9 um wide), five level
 channels (17.3 um) and the east edge (19.7 um), each 171.5 um tall. A region up to 30 um wide
@@ -942,17 +951,23 @@ macro's pins need from the rows beside them. Every spare gate and tie is dont_to
 each cluster's tie net, so that repair, the tree, timing-driven steps and the hold fix never
 size, move, remove, buffer or use them. Outputs stay open.
 
-The spare flops' clock. Each cluster's flop has its clock joined to ``clk`` before the tree is
-built, so the tree builder takes it as a sink on the leaf nearest it, and a metal-only ECO uses
-it with the tree's skew and no clock reroute. Its place is fixed and it has no dont_touch,
-because a dont_touch flop stops the tree builder. Its D, SI and SE are tied low; it stays off
-the scan chains, and the scan check lists it as an off-chain spare. The 48 flops add about 22 fF
-to the leaves and about 0.1 mW of clock power at 800 ps. A spare flop with a tied clock would
-have needed a clock reroute when used, with its skew unknown until then.
+The spare flops' clock. Each cluster's flop has its clock joined to a clock port before the tree
+is built, so the tree builder takes it as a sink on the leaf nearest it, and a metal-only ECO
+uses it with the tree's skew and no clock reroute. Its place is fixed and it has no dont_touch,
+because a dont_touch flop stops the tree builder. The register file runs on ``hclk``, and most of
+ECO 1's 47 new registers were its bits, so the flops of the clusters that bring every ``hclk``
+register within 27 um of an ``hclk`` spare are on ``hclk`` (three clusters of channels 5 and 6,
+chosen by the plan's script for the 321 ``hclk`` registers of the 1.3 layout) and the other 45
+on ``clk``. The pool's table names each flop's clock. D, SI and SE are tied low; the flops stay
+off the scan chains, and the scan and floorplan checks list them as off-chain spares. The 48
+flops add about 23 fF to the leaves and about 0.1 mW of clock power at 800 ps. Some of the
+clusters lie far from any ungated register, so the tree can add leaf buffers for them; the
+count is recorded with the tree. A spare flop with a tied clock would have needed a clock
+reroute when used, with its skew unknown until then.
 
 Checks. scripts/check_spares.py reads a DEF and flow/spare_pool.tsv and fails when a cluster is
 missing, a spare is moved, resized or connected to anything but its cluster's tie (and, for
-the flop's clock, a clock net reached from ``clk`` through tree buffers only), a cluster lies
+the flop's clock, a clock net reached from its planned port through tree buffers only), a cluster lies
 outside the plan's pitch, or a cell of the logic lies more than 27 um from every cluster. It
 prints the pool's table from the layout. The spares count in every cell figure. The scan shift
 simulation, the gate-level bench, the equivalence of the placed netlist and sign-off's
@@ -961,8 +976,9 @@ structure checks run with them in.
 The drop on VSS
 ~~~~~~~~~~~~~~~
 
-On the 1.3 layout the worst ``VSS`` pin is ``clkbuf_leaf_11_clk``, a BUFx12f leaf buffer of
-the ``clk`` tree drawing 33 uW (47 uA) at the workload, placed at the west end of a row of the
+On the 1.3 layout the worst ``VSS`` pin is ``clkbuf_leaf_11_clk``, a BUFx12f buffer of the
+``clk`` tree (named a leaf by the tree builder, it drives four buffers and two clock gates)
+drawing 33 uW (47 uA) at the workload, placed at the west end of a row of the
 level 7 channel (x 290.1 um, y 33.2 um), against the level 7 macro column of lanes 0 and 1. It
 drops 20.76 mV (2.97%), and the breakdown by layer (``make ir-breakdown`` with the 1.3 run and
 the grade's configuration, whose total equals sign-off's 20.8 mV) gives 9.06 mV to the M1 and
@@ -975,19 +991,25 @@ worst pin, ``clkbuf_leaf_9_clk`` (17.9 mV), is a leaf buffer at the west row end
 channel. The cause is the largest standard cells on the tree, each drawing about as much as 30
 logic cells, at the rail points farthest from their stack.
 
-The fix is the leaf buffers' placement: once the tree is built, no tree buffer stays within
-3 um of a row end; a buffer there moves inward along its row to 3 um from the end, before the
-timing repair and legalization of the tree stage. A row end then lies at most 3.3 um of rail
-from the buffer's nearest stack of either net. Moving the two buffers 3 um inward on the 1.3
-layout, with nothing else changed, gave a worst ``VSS`` drop of 16.70 mV (2.39%) at the same
-row end, now without the buffer, and removing the current of every leaf buffer gave 15.35 mV.
+The fix is the tree buffers' placement: once the tree is built, no tree buffer stays within
+3 um of a row end; a buffer there moves inward along its row to 3 um from the end, or further
+where a buffer moved before stands within two rows and 1 um of the spot, before the timing
+repair and legalization of the tree stage. A row end then lies at most 3.3 um of rail from the
+buffer's nearest stack of either net. The SRAM clock buffers are fixed beside their macros' clock
+pins and stay (the worst of them drops 16.1 mV on 1.3). Moving the two buffers 3 um inward on
+the 1.3 layout, with nothing else changed, gave a worst ``VSS`` drop of 16.70 mV (2.39%) at the
+same row end, now without the buffer, and removing the current of every leaf buffer gave
+15.35 mV. Moving all 291 such buffers to exactly 3 um, unspread, left ``VSS`` at 16.70 mV but
+raised ``VDD`` from 13.22 to 14.77 mV (2.11%) where two buffers landed on one spot in channel 5,
+so both nets are judged.
 The grid stays as it is: power on M8 and M9, rails on M1 and M2, no strap on M3 to M7, the
 same bumps, feed points and straps. More cuts in the existing stacks (they keep to four a layer)
 would be the grid's only change, if the placement falls short.
 
 The goal is 2.8% on each supply at 800 ps (19.6 mV of 700 mV), a margin of 0.2 points for the
 next metal-only change; ``VDD_SNS`` stays within 2%. At 889 ps the macros draw 1.2 and 0.5 mW
-instead of 1.34 and 0.56 mW, so the drop there is lower.
+instead of 1.34 and 0.56 mW, and the same 1.3 layout with its dynamic power scaled drops
+18.70 mV (2.67%) there.
 
 Timing and hold
 ~~~~~~~~~~~~~~~
@@ -1008,7 +1030,9 @@ the leaves, about 0.1 mW, and 528 cells' leakage, below 0.01 mW at TT, so we exp
 67.5 mW against the goal of 70.0 mW. At 889 ps the same layout does the same work per cycle:
 the Liberty power of cells and macros scales by 800/889 (16.9 to 15.2 mW outside the macros,
 22.3 to 20.1 mW in them) and the macros' fixed figures return to 25.3 mW, so we expect about
-60.7 mW against the goal of 62.5 mW (1.2 drew 61.391 mW).
+60.7 mW against the goal of 62.5 mW (1.2 drew 61.391 mW). The plan's review found that this
+scales leakage (2.89 mW on 1.3) with the clock too; with leakage held, 1.3 gives 60.85 mW at
+889 ps and 1.4 about 61.0 mW.
 
 Floorplan and clocking
 ----------------------

@@ -4,10 +4,10 @@ source [file join [file dirname [info script]] resize_pre.tcl]
 # The clusters of NMB_SPARE_POOL go in after global placement, fixed at their planned places, so
 # that legalization moves the logic around them. Gates, ties and tie nets are dont_touch, so no
 # repair or timing step sizes, moves, buffers or uses them. The flops keep no dont_touch, since
-# the tree builder stops on one, and their clock joins clk here so that the tree takes them.
+# the tree builder stops on one, and their clock joins the pool's clock port here so that the tree
+# takes them.
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
-set clock_net [[$block findBTerm clk] getNet]
 set orients {N R0 FS MX FN MY S R180}
 
 set handle [open $::env(NMB_SPARE_POOL)]
@@ -15,9 +15,10 @@ set pool [split [read $handle] "\n"]
 close $handle
 
 set clusters {}
+set clocks {}
 foreach line $pool {
   if {$line eq "" || [string match "#*" $line]} continue
-  lassign [split $line "\t"] cluster name master_name x y orient
+  lassign [split $line "\t"] cluster name master_name x y orient clock
   set master [[ord::get_db] findMaster $master_name]
   if {$master eq "NULL"} {
     utl::error FLW 150 "Spare $name: no master $master_name."
@@ -30,6 +31,9 @@ foreach line $pool {
   $inst setLocation [expr {round($x * $units)}] [expr {round($y * $units)}]
   $inst setPlacementStatus FIRM
   dict lappend clusters $cluster $inst
+  if {$clock ne "-"} {
+    dict set clocks $name [[$block findBTerm $clock] getNet]
+  }
 }
 
 set tied 0
@@ -42,7 +46,7 @@ dict for {cluster insts} $clusters {
       if {[$iterm isOutputSignal]} {
         if {[string match *TIELO* [[$inst getMaster] getName]]} { $iterm connect $tie_net }
       } elseif {$pin eq "CLK"} {
-        $iterm connect $clock_net
+        $iterm connect [dict get $clocks [$inst getName]]
       } else {
         $iterm connect $tie_net
         incr tied

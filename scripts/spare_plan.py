@@ -1,36 +1,40 @@
 #!/usr/bin/env python3
-"""Write the spare-cell pool's plan (flow/spare_pool.tsv) from the rows of a floorplan DEF.
+"""Write the spare-cell pool's plan (flow/spare_pool.tsv) from the rows and registers of a placed DEF.
 
 The rules are the specification's (section Spare cells): one column of clusters in every row
 region up to 30 um wide and two in a wider one, at a quarter and three quarters of its width; six
 clusters a column, at the centres of six equal bands of the rows' height; each cluster one row of
 abutting cells in the order of MIX, centred on its column, on the row nearest the band's centre
-that holds the whole cluster clear of every fixed cell. Positions are on the site grid.
+that holds the whole cluster clear of every fixed cell. Positions are on the site grid. A
+cluster's flop is clocked by hclk where it is needed to bring every hclk register within the
+reach of an hclk spare, the cluster that reaches most of the registers left first, and by clk
+otherwise.
 
-    spare_plan.py FLOORPLAN.def OUT.tsv
+    spare_plan.py PLACED.def OUT.tsv
 """
 import os
 import re
 import sys
 
 # CLUSTER
-# Slot name and master of every cell of a cluster, west to east. The tie sits in the middle, so
-# that no tied input is more than half a cluster away from it.
+# Slot name and master of every cell of a cluster, west to east. The tie sits at the middle of
+# the cluster's length, so that no tied input is more than 2.6 um from it.
 MIX = [
     ("inv0", "INVx2_ASAP7_75t_R"),
     ("inv1", "INVx2_ASAP7_75t_R"),
     ("nand0", "NAND2x1_ASAP7_75t_R"),
     ("nand1", "NAND2x1_ASAP7_75t_R"),
     ("nor0", "NOR2x1_ASAP7_75t_R"),
-    ("tie", "TIELOx1_ASAP7_75t_R"),
     ("aoi0", "AOI22x1_ASAP7_75t_R"),
     ("oai0", "OAI21x1_ASAP7_75t_R"),
+    ("tie", "TIELOx1_ASAP7_75t_R"),
     ("ao0", "AO22x1_ASAP7_75t_R"),
     ("xnor0", "XNOR2x1_ASAP7_75t_R"),
     ("flop0", "SDFHx1_ASAP7_75t_R"),
 ]
 CLUSTERS_PER_COLUMN = 6
 WIDE_REGION_UM = 30.0
+REACH_UM = 27.0
 
 if len(sys.argv) != 3:
     sys.exit("usage: spare_plan.py FLOORPLAN.def OUT.tsv")
@@ -86,6 +90,39 @@ for master, x, y in re.findall(r"^\s+- \S+ (\S+) .*?\+ FIXED \( (-?\d+) (-?\d+) 
         w, h = sizes[master]
         fixed.append((int(x), int(y), int(x) + round(w * units), int(y) + round(h * units)))
 
+# REGISTERS BY CLOCK
+# A register's clock pin is followed up through clock gates and buffers to a clock port.
+masters = dict(re.findall(r"^\s+- (\S+) (\S+) ", text[text.index("\nCOMPONENTS"):], re.M))
+nets = {}
+driver = {}
+for statement in text[text.index("\nNETS"):].split(";"):
+    header = re.match(r"\s*- (\S+)", statement)
+    if not header:
+        continue
+    for instance, pin in re.findall(r"\( (\S+) (\S+) \)", statement):
+        nets[(instance, pin)] = header.group(1)
+        if pin in ("GCLK", "Y") or instance == "PIN":
+            driver.setdefault(header.group(1), (instance, pin))
+
+
+def clock_of(net):
+    for _ in range(32):
+        instance, pin = driver.get(net, (None, None))
+        if instance == "PIN":
+            return pin
+        if instance is None:
+            return None
+        net = nets.get((instance, "CLK" if pin == "GCLK" else "A"))
+    return None
+
+
+places = {name: (int(x), int(y)) for name, x, y in
+          re.findall(r"^\s+- (\S+) \S+ .*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", text, re.M)}
+hclk_registers = [places[name] for name, master in masters.items()
+                  if master.startswith(("SDF", "DFF")) and name in places and clock_of(nets.get((name, "CLK"))) == "hclk"]
+if not hclk_registers:
+    sys.exit(f"spare_plan: no register on hclk found in {layout}")
+
 # REGIONS
 # Rows that start at the same x form one region between macro columns or the core's edges.
 regions = {}
@@ -93,9 +130,7 @@ for x, y, orient, end, _ in rows:
     regions.setdefault((x, end), []).append((y, orient))
 cluster_width = sum(round(widths[cell] * units) for _, cell in MIX)
 
-lines = ["# SPARE-CELL POOL (specification, section Spare cells)",
-         f"# Written by scripts/spare_plan.py from the rows of {os.path.basename(layout)}; make spare-plan writes it again.",
-         "# cluster\tinstance\tmaster\tx_um\ty_um\torient"]
+placed_clusters = []
 number = 0
 for (lx, ux), region_rows in sorted(regions.items()):
     region_rows.sort()
@@ -118,13 +153,38 @@ for (lx, ux), region_rows in sorted(regions.items()):
             if choice is None:
                 sys.exit(f"spare_plan: no clear row for a cluster at x {centre / units:.3f} um")
             y, orient = choice
-            cluster = f"c{number:02d}"
+            placed_clusters.append((f"c{number:02d}", start, y, orient))
             number += 1
-            x = start
-            for slot, cell in MIX:
-                lines.append(f"{cluster}\tspare_{cluster}_{slot}\t{cell}\t{x / units:.3f}\t{y / units:.3f}\t{orient}")
-                x += round(widths[cell] * units)
+
+# FLOP CLOCKS
+reach = REACH_UM * units
+half_height = row_height / 2
+uncovered = set(range(len(hclk_registers)))
+hclk_clusters = set()
+while uncovered:
+    best, covered = None, set()
+    for cluster, start, y, _ in placed_clusters:
+        centre = (start + cluster_width / 2, y + half_height)
+        near = {index for index in uncovered
+                if abs(hclk_registers[index][0] - centre[0]) + abs(hclk_registers[index][1] - centre[1]) <= reach}
+        if len(near) > len(covered):
+            best, covered = cluster, near
+    if best is None:
+        sys.exit(f"spare_plan: {len(uncovered)} hclk registers lie beyond the reach of every cluster")
+    hclk_clusters.add(best)
+    uncovered -= covered
+
+lines = ["# SPARE-CELL POOL (specification, section Spare cells)",
+         f"# Written by scripts/spare_plan.py from the rows and registers of {os.path.basename(layout)}; make spare-plan writes it again.",
+         "# cluster\tinstance\tmaster\tx_um\ty_um\torient\tclock"]
+for cluster, start, y, orient in placed_clusters:
+    x = start
+    for slot, cell in MIX:
+        clock = ("hclk" if cluster in hclk_clusters else "clk") if cell.startswith(("SDF", "DFF")) else "-"
+        lines.append(f"{cluster}\tspare_{cluster}_{slot}\t{cell}\t{x / units:.3f}\t{y / units:.3f}\t{orient}\t{clock}")
+        x += round(widths[cell] * units)
 
 with open(out, "w") as handle:
     handle.write("\n".join(lines) + "\n")
-print(f"spare_plan: {number} clusters of {len(MIX)} cells, {cluster_width / units:.3f} um each, in {out}")
+print(f"spare_plan: {number} clusters of {len(MIX)} cells, {cluster_width / units:.3f} um each, flops of "
+      f"{' '.join(sorted(hclk_clusters))} on hclk for {len(hclk_registers)} hclk registers, in {out}")
