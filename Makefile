@@ -216,7 +216,9 @@ handoff-views-1.4: r14-final-def
 	$(MAKE) --no-print-directory handoff-views $(HANDOFF_1_4_889)
 
 # CI
-ci: bench coverage mutants bench-eco place check-floorplan check-cells equiv-placed early r12-ci r13-ci
+# Release 1.3's synthesis is also 1.4's, and 1.4's placement is 1.3's with the spare pool, so CI
+# places 1.4 only and runs the early sign-off of both its grades there (flow/r14.mk).
+ci: bench coverage mutants bench-eco place check-floorplan check-cells equiv-placed early r12-ci r14-ci
 
 # Release 1.2 on every landing: synthesis with clock gates and its proof with the gating hints, the
 # flow through placement, the floorplan check, the placed netlist's proof and the early sign-off.
