@@ -36,9 +36,11 @@ foreach line $pool {
   }
 }
 
+# The tie's net must not take the tie's own name: the SPEF and the Verilog netlist would then give
+# one name to a net and an instance, and the parasitics and netlist readers take the instance.
 set tied 0
 dict for {cluster insts} $clusters {
-  set tie_net [odb::dbNet_create $block spare_${cluster}_tie]
+  set tie_net [odb::dbNet_create $block spare_${cluster}_low]
   foreach inst $insts {
     foreach iterm [$inst getITerms] {
       if {[$iterm getSigType] in {POWER GROUND}} continue
@@ -64,6 +66,6 @@ foreach inst [dict values $clusters] {
   }
 }
 foreach cluster [dict keys $clusters] {
-  set_dont_touch [get_nets spare_${cluster}_tie]
+  set_dont_touch [get_nets spare_${cluster}_low]
 }
 puts "nmb_spares: [dict size $clusters] clusters, [llength [concat {*}[dict values $clusters]]] cells, $tied inputs tied"

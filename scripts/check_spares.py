@@ -154,7 +154,7 @@ if not sensors:
 margin = round(KEEP_OUT_UM * units)
 checked = 0
 for cluster, members in clusters.items():
-    tie_net = f"spare_{cluster}_tie"
+    tie_net = f"spare_{cluster}_low"
     expected = set()
     cells = []
     for instance in members:
