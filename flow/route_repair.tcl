@@ -94,7 +94,15 @@ if { [env_var_equals ROUTE_REPAIR_DESIGN 1] } {
   }
 }
 repair_timing -setup -setup_margin $::env(ROUTE_REPAIR_SETUP_MARGIN) {*}[env_var_or_empty ROUTE_REPAIR_SETUP_ARGS]
+# ROUTE_REPAIR_HOLD_CELLS names delay cells that this hold repair alone may use.
+set hold_cells [env_var_or_empty ROUTE_REPAIR_HOLD_CELLS]
+if { [llength $hold_cells] } {
+  unset_dont_use [get_lib_cells $hold_cells]
+}
 repair_timing -hold -hold_margin $::env(ROUTE_REPAIR_HOLD_MARGIN) {*}[env_var_or_empty ROUTE_REPAIR_HOLD_ARGS]
+if { [llength $hold_cells] } {
+  set_dont_use [get_lib_cells $hold_cells]
+}
 if { [llength $kept] } {
   unset_dont_touch $kept
 }
