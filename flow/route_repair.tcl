@@ -79,10 +79,9 @@ if { [env_var_exists_and_non_empty ROUTE_REPAIR_KEEP] } {
   set_dont_touch $kept
 }
 
-global_route -start_incremental
-if { [env_var_equals ROUTE_REPAIR_DESIGN 1] } {
-  # The repair skips nets that case analysis holds, where sign-off still checks slew and load.
-  # ROUTE_REPAIR_CASE_PORTS lists PORT=VALUE cases that are lifted for this repair and set again.
+# The repair skips nets that case analysis holds, where sign-off still checks slew and load.
+# ROUTE_REPAIR_CASE_PORTS lists PORT=VALUE cases that are lifted for this repair and set again.
+proc route_repair_design {} {
   set case_ports [env_var_or_empty ROUTE_REPAIR_CASE_PORTS]
   foreach entry $case_ports {
     unset_case_analysis [get_ports [lindex [split $entry =] 0]]
@@ -93,14 +92,24 @@ if { [env_var_equals ROUTE_REPAIR_DESIGN 1] } {
     set_case_analysis $value [get_ports $port]
   }
 }
+
+global_route -start_incremental
+if { [env_var_equals ROUTE_REPAIR_DESIGN 1] } {
+  route_repair_design
+}
 repair_timing -setup -setup_margin $::env(ROUTE_REPAIR_SETUP_MARGIN) {*}[env_var_or_empty ROUTE_REPAIR_SETUP_ARGS]
-# ROUTE_REPAIR_HOLD_CELLS names delay cells that this hold repair alone may use.
+
+# ROUTE_REPAIR_HOLD_CELLS names delay cells that the hold repair may use. A delay cell drives
+# weakly, so slew and load are repaired once more behind it.
 set hold_cells [env_var_or_empty ROUTE_REPAIR_HOLD_CELLS]
 if { [llength $hold_cells] } {
   unset_dont_use [get_lib_cells $hold_cells]
 }
 repair_timing -hold -hold_margin $::env(ROUTE_REPAIR_HOLD_MARGIN) {*}[env_var_or_empty ROUTE_REPAIR_HOLD_ARGS]
 if { [llength $hold_cells] } {
+  if { [env_var_equals ROUTE_REPAIR_DESIGN 1] } {
+    route_repair_design
+  }
   set_dont_use [get_lib_cells $hold_cells]
 }
 if { [llength $kept] } {
