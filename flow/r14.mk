@@ -10,14 +10,14 @@ R14_RESULTS = $(R14_WORK)/results/asap7/nmb/base
 # FLOW
 # Settings of 1.4 beyond the grade's, each with its reason.
 # - PRE_RESIZE_TCL: the spare clusters of flow/spare_pool.tsv go in after global placement.
-# - PRE_CTS_TCL, NMB_TREE_STACK_REACH: every tree buffer within 2.5 um of a stack of each supply.
+# - PRE_CTS_TCL, NMB_TREE_STACK_REACH: every tree buffer within 3 um of a stack of each supply.
 # - ROUTE_REPAIR_HOLD_CELLS: the hold repair on the routed wires may use the kit's delay cells.
 # - NMB_R14_SOURCES: the hooks above read files that the stock flow does not track, so their
 #   content is part of the stage settings, and a change reruns the layout.
 R14_TRACKED        = flow/resize_pre.tcl flow/cts_pre.tcl flow/spare_pool.tsv
 R14_MORE_SETTINGS  = $(R13_MORE_SETTINGS) PRE_RESIZE_TCL=$(CURDIR)/flow/resize_spares.tcl \
   NMB_SPARE_POOL=$(CURDIR)/flow/spare_pool.tsv PRE_CTS_TCL=$(CURDIR)/flow/cts_pre_r14.tcl \
-  NMB_TREE_STACK_REACH=2.5 ROUTE_REPAIR_HOLD_CELLS=HB*xp67_ASAP7_75t_R NMB_R14_SOURCES=$(shell cat $(R14_TRACKED) | sha1sum | cut -c1-16)
+  NMB_TREE_STACK_REACH=3.0 ROUTE_REPAIR_HOLD_CELLS=HB*xp67_ASAP7_75t_R NMB_R14_SOURCES=$(shell cat $(R14_TRACKED) | sha1sum | cut -c1-16)
 R14_MAKE = $(MAKE) --no-print-directory R12_DIR=$(R14_DIR) R12_SYNTH_DIR=$(R13_DIR)/synth \
   FLOW_SDC=$(CURDIR)/$(R13_FLOW_SDC) SYNTH_SDC=$(R13_SYNTH_SDC) R12_MORE_SETTINGS='$(R14_MORE_SETTINGS)'
 
