@@ -135,6 +135,19 @@ Closed:
   (`make handoff-1.3`), the power goal and the hold-buffer bound met (runs/r13.rst). The plan's
   reviews are rows S1 to S5 and T1 to T7 of doc/design_review.rst.
 
+In progress: release 1.4, one layout for both grades with a spare-cell pool (flow/r14.mk,
+signoff/nmb_r14.toml at 800 ps, signoff/nmb_r14_889.toml at 889 ps; specification, section One
+layout for both grades; runs/r14.rst; review rows U1 to U5 in doc/design_review.rst). Landed:
+the plan and its review, the 48-cluster pool with its check (scripts/check_spares.py, shown to
+fail by `make check-spares-test`), tree buffers kept within 3 um of the supply stacks, delay
+cells for the routed hold repair, both configurations with their goals, the views' rules
+(`make handoff-1.4`) and CI's 1.4 steps. On the layout of commit c434bbc, sign-off's clocks,
+slack, electrical, power and drop checks pass at 800 ps (67.915 mW, setup +59.3 ps, hold
++12.1 ps, VSS 2.79% against the 2.8% goal) with 1,836 hold buffers; the own checks passed on
+the same layout at r14-3. Open: the whole sign-off of that layout in both configurations, its
+committed views and the release run were not run, so 1.4 is not released and 1.2 and 1.3
+remain the released grades. Releases 1.0 to 1.3 rebuilt byte for byte after these changes.
+
 Open (no check fails; these are weaknesses and limits of what was checked):
 
 - Release 1.3: the VSS drop is 2.97% against 3%, at one leaf clock buffer at a row end
