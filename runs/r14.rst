@@ -234,7 +234,7 @@ sign-off's.
 Spare pool
 ----------
 
-``make check-spares-r14`` passes on the r14-3 and r14-8 final DEF (one layout): 528 of 528
+``make check-spares-r14`` passes on the r14-7 final DEF: 528 of 528
 spares in place, 1,728 pins on their ties, open or on their clock, 48 clusters in 8 columns
 within 32 um, 3 um clear of row ends and the sensor, reach at most 25.25 um (``_32689_``,
 from c04) against 27 um. ``make check-spares-test`` shows the check failing on a spare removed,

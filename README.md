@@ -143,8 +143,8 @@ fail by `make check-spares-test`), tree buffers kept within 3 um of the supply s
 cells for the routed hold repair, both configurations with their goals, the views' rules
 (`make handoff-1.4`) and CI's 1.4 steps. On the layout of commit c434bbc, sign-off's clocks,
 slack, electrical, power and drop checks pass at 800 ps (67.915 mW, setup +59.3 ps, hold
-+12.1 ps, VSS 2.79% against the 2.8% goal) with 1,836 hold buffers; the own checks passed on
-the same layout at r14-3. Open: the whole sign-off of that layout in both configurations, its
++12.1 ps, VSS 2.79% against the 2.8% goal) with 1,836 hold buffers; the own checks other than the
+drop check passed on the layout before it (r14-7). Open: the whole sign-off of that layout in both configurations, its
 committed views and the release run were not run, so 1.4 is not released and 1.2 and 1.3
 remain the released grades. Releases 1.0 to 1.3 rebuilt byte for byte after these changes.
 
