@@ -991,11 +991,11 @@ worst pin, ``clkbuf_leaf_9_clk`` (17.9 mV), is a leaf buffer at the west row end
 channel. The cause is the largest standard cells on the tree, each drawing about as much as 30
 logic cells, at the rail points farthest from their stack.
 
-The fix is the tree buffers' placement: once the tree is built, no tree buffer stays within
-3 um of a row end; a buffer there moves inward along its row to 3 um from the end, or further
-where a buffer moved before stands within two rows and 1 um of the spot, before the timing
-repair and legalization of the tree stage. A row end then lies at most 3.3 um of rail from the
-buffer's nearest stack of either net. The SRAM clock buffers are fixed beside their macros' clock
+The fix is the tree buffers' placement: once the tree is built, every tree buffer whose centre
+lies more than 3 um from the nearest M9 stack of either supply moves along its row to the nearest
+place within that reach, skipping places within 1 um of a buffer moved before, ahead of the
+timing repair and legalization of the tree stage (a first rule that only kept buffers 3 um off
+the row ends left 2.90%, runs/r14.rst). The SRAM clock buffers are fixed beside their macros' clock
 pins and stay (the worst of them drops 16.1 mV on 1.3). Moving the two buffers 3 um inward on
 the 1.3 layout, with nothing else changed, gave a worst ``VSS`` drop of 16.70 mV (2.39%) at the
 same row end, now without the buffer, and removing the current of every leaf buffer gave
