@@ -355,8 +355,9 @@ Runs are in runs/r14.rst.
        20.8 mV at the hot spot 9.2 mV lie in the M9 straps, so rails, stacks and currents must
        give up at least 1.2 mV.
      - medium
-     - The tree buffers are kept 3 um off the row ends. More cuts in the existing stacks stay the
-       grid's only possible change.
+     - The tree buffers are placed within 3 um of a via stack of each supply (a first rule that
+       kept them 3 um off the row ends left 2.90%). More cuts in the existing stacks stay the
+       grid's only possible change, and were not needed.
      - floorplan check; sign-off ir at 800 ps
    * - U3
      - A spare flop on a tree leaf fails a check that allows only ties, and a dont_touch flop
@@ -381,3 +382,63 @@ Runs are in runs/r14.rst.
        equals sign-off's 20.8 mV before the shares are read. The outline's offer of an RTL
        restructuring would have broken 1.2's and 1.3's rebuilds; the RTL stays 1.3's.
      - runs/r14.rst, drop before the change
+   * - V1
+     - A one-bit inversion on ``out_tile_credit`` traced at 800 ps: the plan argued the reach
+       from the credit register (+178.3 ps), but the output's worst path is ``rst_n`` through
+       the reset synchronizer's clears and the OR2 that gates it (+62.2 ps). An inverter placed
+       after that gate, 21 um away, left +25.5 ps on placement estimates, and would change the
+       output's value during reset.
+     - medium
+     - The specification states that a change on a reset-gated output goes before its gate
+       (about +125 ps left for ``out_tile_credit`` with the cluster 14 um away); the reach stays
+       27 um.
+     - specification, section One layout for both grades, Spare cells; timing classes of r14-1
+       and r14-7 in runs/r14.rst (``rst_n`` class +61.8 and +60.2 ps)
+   * - V2
+     - A mask on the alarm hold, or any register-file bit added as ECO 1 added 47: the register
+       file runs on ``hclk``, and the planned pool had every spare flop on ``clk``, so such a
+       bit had no usable spare flop without a clock reroute.
+     - medium
+     - The flops of the three clusters that bring every one of the 321 ``hclk`` registers within
+       27 um of an ``hclk`` spare (c29, c34, c35, chosen by scripts/spare_plan.py) are on
+       ``hclk``; the pool's table has a clock column.
+     - scripts/check_spares.py on the final DEF (each flop's clock net traced to its planned
+       port)
+   * - V3
+     - The row-end rule for tree buffers would also have moved the SRAM clock buffers, which are
+       fixed beside their macros' clock pins (the worst of them drops 16.1 mV on 1.3), and so
+       undone the SRAM clock advance.
+     - low
+     - The rule leaves fixed buffers where they are.
+     - flow/cts_pre_r14.tcl; clock and port-skew checks of sign-off
+   * - V4
+     - Moving all 291 row-end buffers of 1.3 to exactly 3 um, unspread, left ``VSS`` at 16.70 mV
+       but raised ``VDD`` from 13.22 to 14.77 mV where two buffers landed on one spot in
+       channel 5.
+     - medium
+     - Moved buffers skip places within 1 um of a buffer moved before, and both supplies are
+       judged.
+     - sign-off ir at 800 ps (``VDD`` 1.89%, ``VSS`` 2.79% on r14-8)
+   * - V5
+     - The power estimate at 889 ps scaled the leakage (2.89 mW on 1.3) with the clock, as it
+       does the switching.
+     - low
+     - The estimate holds leakage: 60.85 mW for 1.3 at 889 ps, about 61.0 mW for 1.4, against
+       the goal of 62.5 mW. The goal was left at 1.2's.
+     - sign-off power at 889 ps
+   * - V6
+     - Fifteen of the 48 spare flops lie far from any ungated register, so the tree could give
+       them leaf buffers of their own, which add clock power and a leaf that nothing but a
+       spare uses.
+     - low
+     - None before the layout; the count is recorded with the tree. On the final 1.4 layout
+       (r14-8) 8 of the 48 flops have a leaf buffer of their own (6 on ``clk``, 2 on ``hclk``):
+       open; their power is in the sign-off figure and was not split out. They are kept so that each spare flop is on the
+       tree when an ECO takes it.
+     - runs/r14.rst, spare pool (leaf nets read from the final DEF)
+   * - V7
+     - The tie cell at one end of a 5 um cluster leaves its farthest tied input about 5 um away
+       on one net of 24 pins.
+     - low
+     - The tie goes at the middle of the cluster's length: no input more than 2.6 um from it.
+     - scripts/check_spares.py (every spare input on its cluster's tie net)

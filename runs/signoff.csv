@@ -68,3 +68,37 @@ nmb_r12,setup_slack_ns,0.064223
 nmb_r12,synth_cells,23492
 nmb_r12,timed_endpoints,36615
 nmb_r12,wire_length_um,440690
+nmb_r14,bench_lookup_latency_cycles,22
+nmb_r14,bench_lookup_latency_min_cycles,22
+nmb_r14,bench_tile_cycles,15900
+nmb_r14,cell_area_um2,4884.71
+nmb_r14,core_area_um2,58975.5
+nmb_r14,die_area_um2,61980.2
+nmb_r14,excepted_endpoints,3090
+nmb_r14,exceptions,26
+nmb_r14,hold_slack_ns,0.012124
+nmb_r14,lookup_latency_spread_cycles,0
+nmb_r14,max_delays_ns,0.8
+nmb_r14,period_ns,0.8
+nmb_r14,power_mw,67.9145
+nmb_r14,setup_slack_ns,0.059261
+nmb_r14,synth_cells,23634
+nmb_r14,timed_endpoints,36615
+nmb_r14,wire_length_um,433497
+nmb_r14_889,bench_lookup_latency_cycles,22
+nmb_r14_889,bench_lookup_latency_min_cycles,22
+nmb_r14_889,bench_tile_cycles,15900
+nmb_r14_889,cell_area_um2,4884.71
+nmb_r14_889,core_area_um2,58975.5
+nmb_r14_889,die_area_um2,61980.2
+nmb_r14_889,excepted_endpoints,3090
+nmb_r14_889,exceptions,26
+nmb_r14_889,hold_slack_ns,0.012124
+nmb_r14_889,lookup_latency_spread_cycles,0
+nmb_r14_889,max_delays_ns,0.889
+nmb_r14_889,period_ns,0.889
+nmb_r14_889,power_mw,61.3539
+nmb_r14_889,setup_slack_ns,0.148261
+nmb_r14_889,synth_cells,23634
+nmb_r14_889,timed_endpoints,36615
+nmb_r14_889,wire_length_um,433497
