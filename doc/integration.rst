@@ -904,3 +904,42 @@ parent:
   again from the 1.3 netlist.
 - ID reads version 2 in both grades, so software cannot tell them apart; the parent knows which
   it placed.
+
+Release 1.4, one layout for both grades
+---------------------------------------
+
+Release 1.4 is the layout that the parent tapes out for both bins: the 1.3 netlist placed and
+routed anew with a pool of spare cells for metal-only ECOs, signed off from one final DEF and
+GDS as the 1.25 GHz grade (800 ps) and as the 1.125 GHz grade (889 ps) (specification, section
+One layout for both grades). It can replace 1.2 and 1.3 with no pin, outline or supply change.
+Figures below are from sign-off runs signoff-r14-9 and signoff-r14-889-9 of the layout of
+c434bbc and the views built from it (runs/r14.rst). What differs for the parent:
+
+- The abstract ``views/1.4/nmb.lef`` is byte for byte that of releases 1.2 and 1.3. Pins, pin
+  order, outline, supplies, feed points and keep-outs are unchanged; both grades share it, the
+  GDS and the netlist.
+- Each grade has its own timing models and stand-alone SDCs: the 1.25 GHz grade in
+  ``views/1.4/``, the 1.125 GHz grade in ``views/1.4/889/``. Load the folder of the bin that the
+  die was sorted into. The mean ``clk`` arrival at the port registers is 268 ps at SS and
+  176 ps at FF (1.3: 286 and 188 ps), and port budgets count from it; the ``hclk`` mean is
+  219 ps at SS.
+- At 889 ps the grade's constraints are 1.2's with the reset gating file added, so ``rst_n``'s
+  gating of ``in_ready`` and the east outputs is timed through the reset synchronizer's clears
+  at 889 ps as well: the east outputs fall within 533 ps of ``rst_n`` at the pins and
+  ``in_ready`` within 489 ps (1.2 left these paths untimed, at about 750 ps). At 800 ps the
+  bounds are 1.3's (444 ps). The ``func`` models and SDCs of both folders carry these arcs;
+  read them as they are.
+- Power at the workload is 67.9 mW at 800 ps (17.4 mW outside the macros) and 61.4 mW at
+  889 ps (15.7 mW). The static drop at 800 ps is 1.89% on VDD, 2.79% on VSS and 0.27% on
+  VDD_SNS, and at 889 ps 1.70%, 2.52% and 0.27%, from the same feed points. The worst VSS
+  point is now the west row end of channel 6, not 1.3's leaf buffer in the level 7 channel.
+- The minimum ``rst_n`` is nine ``clk`` cycles: 7.2 ns at 800 ps, 8.0 ns at 889 ps.
+- The chains are 1.3's in length and in order of leaves, but the order of flops within each
+  chain changed with the new placement, so test patterns must be generated again from the 1.4
+  netlist. The 48 spare flops are on no chain.
+- The block holds 48 spare clusters of 11 regular-Vt cells, each with a scan flop on a clock
+  leaf (three on ``hclk``, the rest on ``clk``), inputs tied low and outputs open. Their places,
+  cells and clock nets are in runs/r14.rst (section Spare pool) and flow/spare_pool.tsv. A
+  metal-only ECO of this block uses them; the parent's own ECOs must not.
+- ID reads version 2 in both grades, as in 1.2 and 1.3.
+

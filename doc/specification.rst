@@ -846,8 +846,9 @@ One layout for both grades (release 1.4)
 The accelerator sorts each die into one of its two bins by test, so the parent tapes out one
 layout of this block and sells it at 1.125 GHz or at 1.25 GHz. Release 1.4 is that layout: the
 1.3 netlist (the same RTL, synthesized at 800 ps with the same register clock gates) placed and
-routed anew with a pool of spare cells for metal-only ECOs, with the tree's leaf buffers kept
-off the row ends where 1.3's drop on ``VSS`` came within 0.03 points of its limit. Pins, pin
+routed anew with a pool of spare cells for metal-only ECOs, with the tree's buffers kept beside
+the supply stacks, away from the row ends where 1.3's drop on ``VSS`` came within 0.03 points
+of its limit. Pins, pin
 order, outline, supplies, feed points, macro places, the sensor's halo and blockage and the 16
 scan chains are those of 1.3 (which are 1.2's). The testbench, model and ECO bench patch are
 unchanged, and the cycle behaviour is that of 1.2 and 1.3.
@@ -1020,6 +1021,16 @@ timing classes of section Where the time goes are measured on the first routed 1
 on the released one, at both periods, and a miss is mended in the layout (placement, the tree
 or sizing). Hold margins are measured again on the 1.4 layout by the method of section Hold
 and the reset in shift, and kept if its errors stay within them.
+
+Two repair settings differ from 1.3's, because every placement draw with the pool needed about
+2,000 hold buffers of 1.3's kind, most of them at SRAM inputs, against the bound of 1,936
+(1.3's 990 proved a good draw, runs/r14.rst): the routed hold repair may also use the kit's
+regular-Vt delay cells (HB1 to HB4), which give an endpoint its delay in about half the cells,
+and slew and load are repaired once more after it, since one delay cell drove two macro pins
+beyond the slew limit. On the final layout the estimates' errors went beyond the margins
+(-18.1 ps after the tree, -50.7 ps at global route); margins derived again from them (-18 and
+-50 ps) gave a new draw with 14 fewer buffers and errors of their own beyond them again
+(-22.7 ps after the tree), so 1.2's margins stay.
 
 Power estimate of release 1.4
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -53,7 +53,21 @@ Runs
    * - r14-7
      - 1930d0b
      - slew and load repaired once more after the hold repair
-     - 1,874 hold buffers; sign-off slack and electrical pass, setup +53.7 ps, hold +1.0 ps
+     - 1,874 hold buffers. Whole sign-off (not recorded): at 800 ps 29 passed, failed clocks
+       (port skew 41.9 ps against 40 ps at one port register), setup +53.7 ps, hold +1.0 ps;
+       at 889 ps SIGNOFF PASS, 30 passed (61.374 mW). Hence r14-8's reach of 3 um
+   * - r14-8, signoff-r14-9 and signoff-r14-889-9
+     - c434bbc (final DEF e5f3bc52), views of f157b66
+     - reach 3.0 um with the final hold stage (the layout of r14-3); whole sign-off of both
+       grades with ``--record``
+     - 800 ps: SIGNOFF PASS, 30 passed; 67.915 mW, setup +59.3 ps, hold +12.1 ps, VSS 2.79%.
+       889 ps: SIGNOFF PASS, 30 passed; 61.354 mW, setup +148.3 ps, hold +12.1 ps, VSS 2.52%.
+       1,836 hold buffers
+   * - r14m
+     - c434bbc with the hold margins at -18 and -50 ps, in build/r14m
+     - hold margins derived again from r14-8's errors (below)
+     - 1,822 hold buffers, setup +45.8 ps, hold +12.9 ps, VSS 2.78% (``--only
+       clocks,slack,electrical,power,ir``); its own errors -22.7 and -48.7 ps; not taken
 
 What failed and why
 -------------------
@@ -136,8 +150,11 @@ What failed and why
 Where the time goes, start and end
 ----------------------------------
 
-Worst setup slack at SS in ``func`` by class, in ps, on the flow's wires; no endpoint failed in
-either mode at either period on any routed 1.4 layout. Hold at FF is the same at both periods.
+Worst slack by class in ps, on the flow's extracted wires (``make path-classes``, setup at SS in
+``func``, hold at FF in both modes). r14-1 is the first routed layout, r14-8 the final one; at
+889 ps the 1.125 GHz grade's constraint files are read with the reset gating file. No endpoint
+failed in either mode at either period on any routed 1.4 layout. Hold does not depend on the
+period, and r14-8 gives the same hold figures at both.
 
 .. list-table::
    :header-rows: 1
@@ -146,54 +163,145 @@ either mode at either period on any routed 1.4 layout. Hold at FF is the same at
      - 1.3 released, 800 ps
      - r14-1, 800 ps
      - r14-1, 889 ps
-     - r14-7, 800 ps
+     - r14-8, 800 ps
      - r14-8, 889 ps
    * - level loop
      - +70.5
      - +53.0
      - above +100
-     - +47.5 (r14-7)
-     - not run
+     - +56.5
+     - above +100
    * - ``rst_n`` to ``out_*``, ``in_ready``
      - +54.6
      - +61.8
      - above +100
-     - +60.2 (r14-7)
-     - not run
+     - +64.0
+     - above +100
    * - west inputs
      - +44.5
      - +72.7
      - above +100
-     - +54.6 (r14-7)
-     - not run
-   * - read counters and alarm counter
+     - +79.1
+     - above +100
+   * - into the macros
+     - above +100
+     - above +100
+     - above +100
+     - +71.3
+     - above +100
+   * - read counters and tile counter (``u_control``)
      - +62.6
      - +75.7
      - above +100
-     - +81.2 (r14-7)
-     - not run
+     - +73.6
+     - above +100
+   * - other, lane 1 (level 1 rank from the build unit's masks)
+     - not a class of its own in runs/r13.rst
+     - above +100
+     - above +100
+     - +55.2
+     - above +100
    * - gate enables
      - +112.2
      - +99.3
      - above +100
-     - +97.6 (r14-7)
-     - not run
+     - +78.1
+     - above +100
    * - hold, worst class
      - +12.4
      - +12.5
      - +12.5
-     - +6.6 (r14-7, an SRAM input)
-     - not run
+     - +13.1 (scan inputs in ``u_build`` and lane 3)
+     - +13.1
+
+On r14-8 the worst setup path at 800 ps is ``u_build.level1_mask[24]`` to lane 1's
+``level1_rank_q[2]`` (+55.2 ps), a level loop path of the build unit; sign-off's worst is
++59.3 ps. The gate enables' timing (``make r14-gate-enables``): worst enable setup +78.0 ps at
+lane 0's level 6 SRAM gate, leads of the 266 register gates 50.8 to 136.3 ps (mean 67.3 ps).
+The sensor interface (``make timing-corners-r14`` and ``-r14-889``) keeps setup +443.6 ps at
+800 ps and +532.6 ps at 889 ps, hold +29.0 ps (into ``threshold`` at FF) at both.
 
 Figures
 -------
 
-Sign-off of the layout of c434bbc (r14-8) with ``--only clocks,slack,electrical,power,ir`` at
-800 ps: power 67.915 mW (goal 70.0), setup +59.3 ps, hold +12.1 ps, drop VSS 19.5 mV (2.79%,
-goal 2.8), VDD 13.2 mV (1.89%), VDD_SNS 1.87 mV (0.27%); 1,836 hold buffers (bound 1,936).
-At 889 ps the whole sign-off of r14-2 (signoff-r14-889-2) passed every check but record, with
-power 61.36 mW against 62.5 and setup +145.9 ps; 889 ps has not been signed off on
-r14-8.
+Whole sign-off of the final layout (r14-8, commit c434bbc, final DEF sha256 e5f3bc52), with
+``--record``, committed as the rows ``nmb_r14`` and ``nmb_r14_889`` of runs/signoff.csv:
+
+.. code-block:: text
+
+   signoff-r14-9 (signoff/nmb_r14.toml, 800 ps, 14 min at -j 8)
+   PASS  rebuilt      10 of 10 items passed
+   PASS  frozen       4 of 4 items passed
+   PASS  slack        45 of 45 items passed
+   PASS  clocks       16 of 16 items passed   port skew clk 35.99 ps (at most 40) at SS
+   PASS  electrical   13 of 13 items passed
+   PASS  power        4 of 4 items passed     67.91 mW on the run test=workload, mode func, corner TT
+   PASS  ir           3 of 3 items passed     VDD 1.8853 %, VSS 2.7917 % (19.5 mV at
+                                              u_reset_sync.hold_n), VDD_SNS 0.26743 %
+   PASS  drc          3 of 3 items passed     130 of 648 windows
+   PASS  goals        7 of 7 items passed
+   figures: power_mw=67.915 period_ns=0.8 setup_slack_ns=0.059261 hold_slack_ns=0.012124
+   SIGNOFF PASS nmb_r14: 30 passed; not applicable: antenna, levels, faults, record
+
+   signoff-r14-889-9 (signoff/nmb_r14_889.toml, 889 ps, 16 min at -j 8)
+   PASS  clocks       16 of 16 items passed   port skew clk 35.99 ps (at most 44.45) at SS
+   PASS  ir           3 of 3 items passed     VDD 1.6993 %, VSS 2.517 % (17.6 mV), VDD_SNS 0.26729 %
+   figures: power_mw=61.354 period_ns=0.889 setup_slack_ns=0.14826 hold_slack_ns=0.012124
+   SIGNOFF PASS nmb_r14_889: 30 passed; not applicable: antenna, levels, faults, record
+
+Power at the workload by group (sign-off's power check, TT), in mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - 1.3, 800 ps (signoff-r13-2)
+     - 1.4, 800 ps
+     - 1.4, 889 ps
+   * - total (goal)
+     - 67.403 (70.0)
+     - 67.915 (70.0)
+     - 61.354 (62.5)
+   * - macros
+     - 50.504
+     - 50.505
+     - 45.648
+   * - outside the macros
+     - 16.899
+     - 17.410
+     - 15.706
+   * - clock tree
+     - 5.583
+     - 6.032
+     - 5.453
+   * - sequential
+     - 9.556
+     - 9.660
+     - 8.703
+   * - combinational
+     - 1.760
+     - 1.718
+     - 1.550
+   * - leakage (in the above)
+     - 2.888
+     - 2.890
+     - 2.890
+
+The estimate written before the first figure was 67.5 mW at 800 ps and about 61.0 mW at 889 ps
+with leakage held (specification, section Power estimate of release 1.4). At 800 ps the layout
+draws 0.4 mW more than estimated, nearly all in the clock tree (+0.45 mW against 1.3). The
+growth was not split by cause. The estimate counted the spare flops' clock pins only; the tree
+buffers that the stack rule moves (wires to and from the new places) and the 8 leaf buffers that
+drive a spare flop alone (below) are the likely rest, not measured. Both goals hold.
+
+Own checks on the final layout (``make own-checks-r14``, with the drop of both sign-off runs):
+all passed. No unknown control output after reset in the RTL and the routed netlist; 16 chains
+shift, 7,803 stages, the 48 spare flops and 6 reset synchronizer flops listed off the chains;
+``VDD_SNS`` 0.27% at both periods and reaching only the sensor; SLVT 3,107 of 30,842 standard
+cells (10.1%); 30,842 placed cells; starting utilization 52.70%; 29 floorplan checks; no
+signal wiring above M7; 288 gate and 7,851 flop test enables with no net shared; the spare
+check below. ``make hold-buffers-r14``: 1,836 hold buffers against 1,936 (by cause and stage
+below).
 
 Drop before and after
 ---------------------
@@ -230,23 +338,141 @@ sign-off's.
      - not broken down
      - not broken down
      - 12.5 mV, 1.79%
+   * - r14-8, final (signoff-r14-9, ``make ir-breakdown-r14``)
+     - 19.54 mV, 2.79%
+     - ``u_reset_sync.hold_n`` (232.36, 82.62), the same row end as r14-3
+     - 6.92, 5.08, 4.32, 11.87
+     - 13.20 mV, 1.89%, at lane 2's level 7 SRAM clock gate (306.61, 173.07), at the north
+       end of the level 7 channel (rails 3.18, stacks 5.74, M8 4.37, M9 6.34)
+
+On the final layout the worst ``VSS`` point has moved from 1.3's leaf buffer in the level 7
+channel to the west row end of channel 6, where the reset synchronizer's flop stands beside the
+level-2 trunk buffer; its rail share fell from 9.06 to 6.92 mV and its M9 share rose from 9.23
+to 11.87 mV, because the point lies midway between M8 bands. At 889 ps the same layout drops
+17.6 mV on ``VSS`` (2.52%) and 11.9 mV on ``VDD`` (1.70%), at the same two places.
 
 Spare pool
 ----------
 
-``make check-spares-r14`` passes on the r14-7 final DEF: 528 of 528
-spares in place, 1,728 pins on their ties, open or on their clock, 48 clusters in 8 columns
-within 32 um, 3 um clear of row ends and the sensor, reach at most 25.25 um (``_32689_``,
-from c04) against 27 um. ``make check-spares-test`` shows the check failing on a spare removed,
-a spare gate's input on a logic net and a spare flop's output on a logic net. The table it
-writes (build/r14/spare_pool.tsv) is not yet copied here.
+``make check-spares-r14`` passes on the final DEF (r14-8): 528 of 528 spares at their planned
+places, fixed and of their masters; 1,728 spare pins on their cluster's tie, open, or clocked
+from their planned port through tree buffers; 48 clusters in their rows, 8 columns within
+32 um; clusters 3 um clear of the row ends and the sensor; reach at most 25.25 um (``_32689_``,
+an OA211x2, from c04) against 27 um. ``make check-spares-test`` shows the check failing on a
+spare removed, a spare gate's input on a logic net and a spare flop's output on a logic net.
+
+The pool's table as the check prints it from the final DEF (build/r14/spare_pool.tsv; place is
+the cluster's centre in um; each cluster holds two INVx2, two NAND2x1, a NOR2x1, an AOI22x1, an
+OAI21x1, an AO22x1, an XNOR2x1, an SDFHx1 and a TIELOx1):
+
+.. code-block:: text
+
+   cluster  x_um  y_um  cells  clock_net
+   c00  13.797  13.365  11  clknet_leaf_103_clk
+   c01  13.797  44.955  11  clknet_leaf_80_clk
+   c02  13.797  73.575  11  clknet_leaf_93_clk
+   c03  13.797  102.465  11  clknet_leaf_90_clk
+   c04  13.797  130.815  11  clknet_leaf_133_clk
+   c05  13.797  162.675  11  clknet_leaf_150_clk
+   c06  32.751  13.365  11  clknet_leaf_104_clk
+   c07  32.751  44.955  11  clknet_leaf_81_clk
+   c08  32.751  73.575  11  clknet_leaf_86_clk
+   c09  32.751  102.465  11  clknet_leaf_121_clk
+   c10  32.751  130.815  11  clknet_leaf_135_clk
+   c11  32.751  162.675  11  clknet_leaf_155_clk
+   c12  84.051  13.365  11  clknet_leaf_113_clk
+   c13  84.051  44.955  11  clknet_leaf_68_clk
+   c14  84.051  73.575  11  clknet_leaf_137_clk
+   c15  84.051  102.465  11  clknet_leaf_386_clk
+   c16  84.051  130.815  11  clknet_leaf_148_clk
+   c17  84.051  162.675  11  clknet_leaf_158_clk
+   c18  122.175  13.365  11  clknet_leaf_411_clk
+   c19  122.175  44.955  11  clknet_leaf_200_clk
+   c20  122.175  73.575  11  clknet_leaf_167_clk
+   c21  122.175  102.465  11  clknet_leaf_392_clk
+   c22  122.175  130.815  11  clknet_leaf_397_clk
+   c23  122.175  162.675  11  clknet_leaf_185_clk
+   c24  180.981  13.365  11  clknet_leaf_217_clk
+   c25  180.981  44.955  11  clknet_leaf_209_clk
+   c26  180.981  73.575  11  clknet_leaf_402_clk
+   c27  180.981  102.465  11  clknet_leaf_398_clk
+   c28  180.981  130.815  11  clknet_leaf_174_clk
+   c29  180.981  162.675  11  clknet_leaf_6_hclk
+   c30  239.787  13.365  11  clknet_leaf_366_clk
+   c31  239.787  44.955  11  clknet_leaf_350_clk
+   c32  239.787  73.575  11  clknet_leaf_337_clk
+   c33  239.787  102.465  11  clknet_leaf_376_clk
+   c34  239.787  130.815  11  clknet_leaf_11_hclk
+   c35  239.787  162.675  11  clknet_leaf_10_hclk
+   c36  298.647  13.365  11  clknet_leaf_316_clk
+   c37  298.647  44.955  11  clknet_leaf_302_clk
+   c38  298.647  73.575  11  clknet_leaf_295_clk
+   c39  298.647  102.465  11  clknet_leaf_269_clk
+   c40  298.647  130.815  11  clknet_leaf_275_clk
+   c41  298.647  162.675  11  clknet_leaf_271_clk
+   c42  337.905  13.365  11  clknet_leaf_291_clk
+   c43  337.905  44.955  11  clknet_leaf_328_clk
+   c44  337.905  73.575  11  clknet_leaf_329_clk
+   c45  337.905  102.465  11  clknet_leaf_334_clk
+   c46  337.905  130.815  11  clknet_leaf_278_clk
+   c47  337.905  162.675  11  clknet_leaf_277_clk
+
+Eight leaf nets drive a spare flop alone (read from the final DEF's nets): those of c00 and
+c05 at the west edge, c34 and c35 on ``hclk`` in channel 6, and c43, c44, c46 and c47 at the
+east edge, where no ungated register is near. The tree gave those eight flops a leaf buffer of
+their own (review row V6).
+
+Hold buffers and margins
+------------------------
+
+``make hold-buffers-r14`` on the final DEF, by cause and by the stage that added them:
+
+.. code-block:: text
+
+   cause            cts     grt   route   final   total
+   scan SI            6       0     418       0     424
+   SRAM pin           0     177     552       0     729
+   functional         3       0     667       0     670
+   mixed              0       0      12       0      12
+   other              0       0       1       0       1
+   total              9     177   1,650       0   1,836
+   PASS  1,836 hold buffers, bound 1,936
+
+1.3 took 990 (124 at SRAM pins). The routed stage adds most of 1.4's, and the delay cells
+(HB1 to HB4) among them give each endpoint its delay in about half the cells.
+
+``make r14-hold-loss`` measures each estimate's error against the extracted wires on the final
+layout (in ps; pessimism is the estimate reading worse than the routed wires):
+
+.. code-block:: text
+
+   estimate        class            endpoints  pessimism  median     p99  optimism
+   tree            data                  5345      -18.1     0.6    19.3      88.1
+   tree            sram                  1965      -10.0     6.7    28.4      43.9
+   tree            all                  14900      -18.1     0.4    22.5      88.1
+   grt             data                  5345      -32.2     0.1    15.1      31.9
+   grt             sram                  1965      -50.7     6.5    34.1      47.2
+   grt             all                  14900      -50.7     0.1    22.3      47.2
+
+The errors moved beyond the margins (-15 ps after the tree, -40 ps at global route; 1.3 gave
+-17.4 and -33.0 ps), so the margins were derived again by that method, -18 and -50 ps, and the
+layout built with them in build/r14m (run r14m). It took 1,822 hold buffers (14 fewer), met
+clocks, slack, electrical, power and drop at 800 ps (setup +45.8 ps, hold +12.9 ps, VSS
+2.78%), and its own errors were -22.7 ps after the tree and -48.7 ps at global route: the
+tree's error moves with the draw by more than the change of margin, so a derived margin does not
+stay derived. Too-low margins only add buffers that the routed stage would not have needed; the
+routed repair on extracted wires decides every endpoint. The layout keeps 1.2's margins (-15 and
+-40 ps): r14m, a new draw, saved 14 buffers and lost 13.5 ps of setup against r14-8.
 
 Not run or open
 ---------------
 
-- The whole sign-off of r14-8 in both configurations (with ``--record``), its views
-  (``make handoff-1.4``) in views/1.4 and views/1.4/889, the own checks with both drop runs,
-  and the release run from a clean checkout have not been run; 1.4 is not released.
-- The drop goal of 2.8% is met by 0.01 points on r14-8 (2.79%); r14-4's reach of 2.5 um gave
-  2.57% but failed port skew by 1.9 ps at one register.
-- Hold at the SRAM inputs: 1.4 needs delay cells to stay under the hold-buffer bound.
+- The release run from a clean checkout: see runs/release.rst.
+- The drop goal of 2.8% is met by 0.01 points at 800 ps (2.79%); r14-4's reach of 2.5 um gave
+  2.57% but failed port skew by 1.9 ps at one register, and no third attempt was made once
+  2.79% met the goal.
+- Hold at the SRAM inputs: 1.4 needs delay cells to stay under the hold-buffer bound, and
+  every placement draw with the pool moved the count by hundreds.
+- The estimate of power at 800 ps missed the clock tree's growth by 0.4 mW; the growth was not
+  split by cause.
+- Eight spare flops have a leaf buffer of their own.

@@ -556,3 +556,56 @@ taken in that run.
      - 0
      - 61,980 die
      - SIGNOFF PASS for 1.0 (30), ECO 1 (31), 1.2 (31) and 1.3 (31), records and views equal; 84 minutes; runs/release.rst
+   * - r14-1, signoff-r14-1
+     - 6c1564d
+     - sign-off
+     - +56.9
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 61,980 die
+     - release 1.4, first routed layout with the spare pool; 20 passed, seven checks stopped on
+       the tie nets' names (runs/r14.rst)
+   * - r14-2, signoff-r14-2 and signoff-r14-889-2
+     - dda6baf
+     - sign-off
+     - +56.9
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 61,980 die
+     - 800 ps: 29 passed, failed the drop goal (2.903%) and record; 889 ps: 30 passed, failed
+       record; 1,985 hold buffers against 1,936
+   * - r14-7
+     - 1930d0b
+     - sign-off
+     - +53.7
+     - 0
+     - +1.0
+     - 0
+     - 0
+     - 61,980 die
+     - 800 ps: 29 passed, failed clocks (port skew 41.9 ps against 40); 889 ps: SIGNOFF PASS
+   * - r14-8, signoff-r14-9 and signoff-r14-889-9
+     - c434bbc, views of f157b66
+     - sign-off
+     - +59.3
+     - 0
+     - +12.1
+     - 0
+     - 0
+     - 61,980 die
+     - SIGNOFF PASS at 800 ps (30 passed, 67.915 mW, VSS 2.79%) and at 889 ps (30 passed,
+       61.354 mW, setup +148.3 ps); figures recorded; 1,836 hold buffers
+   * - r14m
+     - c434bbc with hold margins -18 and -50 ps
+     - sign-off (part)
+     - +45.8
+     - 0
+     - +12.9
+     - -
+     - -
+     - 61,980 die
+     - margins derived again; 1,822 hold buffers, VSS 2.78%; not taken (runs/r14.rst)

@@ -9,12 +9,15 @@ an AHB-Lite register file on the fabric clock and the power-management team's dr
 sensor inside.
 
 The block comes in two speed grades, the same function, abstract, pins and supplies at two core
-clocks:
+clocks. Release 1.4 is one layout signed off as both; 1.2 and 1.3 are the earlier layouts of
+each grade:
 
 | grade | release | commit | signed off by | power, workload | setup / hold | drop VDD, VSS, VDD_SNS |
-|---|---|---|---|---|---|---|---|
+|---|---|---|---|---|---|---|
 | 1.125 GHz (889 ps) | 1.2 | 2731839 | release run of 2731839 (runs/release.rst), figures of signoff-r12-2, layout of b0f779e | 61.4 mW | +64.2 / +6.9 ps | 2.00, 2.35, 0.27% |
 | 1.25 GHz (800 ps) | 1.3 | 741aa08 | release run of 741aa08 (runs/release.rst), figures of signoff-r13-2, layout of a46146e | 67.4 mW (goal 70.0) | +45.7 / +12.6 ps | 1.89, 2.97, 0.27% |
+| both, 1.25 GHz (800 ps) | 1.4 | c434bbc layout, 6a0e2fa figures | signoff-r14-9 (runs/r14.rst); release run in runs/release.rst | 67.9 mW (goal 70.0) | +59.3 / +12.1 ps | 1.89, 2.79, 0.27% |
+| both, 1.125 GHz (889 ps) | 1.4 | the same layout | signoff-r14-889-9 (runs/r14.rst) | 61.4 mW (goal 62.5) | +148.3 / +12.1 ps | 1.70, 2.52, 0.27% |
 
 **Release 1.3 is commit 741aa08**, the 1.2 function closed at 800 ps for the accelerator's
 faster bin (specification, section The 1.25 GHz grade; runs/r13.rst). Its release run,
@@ -49,6 +52,12 @@ b53c032). Its views are in views/1.1/. **Release 1.0 is commit b5438b9**, signed
 release run; its layout is that of commit 4c79cf1, which every later commit rebuilds byte for
 byte. Its views are in views/1.0/.
 
+![Layout of release 1.4](doc/r14.png)
+
+The routed design of release 1.4 (layout of c434bbc), the one layout of both grades: macros
+blue, the sensor red in channel 5, standard-cell rows dark with the M8 and M9 straps over them,
+and the 48 spare clusters magenta, each cell drawn taller than its row so that it shows.
+
 ![Layout of release 1.2](doc/r12.png) ![Layout of release 1.3](doc/r13.png)
 
 The routed designs of release 1.2 (layout of b0f779e, left) and release 1.3 (layout of a46146e,
@@ -65,34 +74,35 @@ file at the north edge.
 
 Runs are listed in runs/runs.rst. The sign-off figures of record are in runs/signoff.csv.
 
-| target | limit | release 1.0 | release 1.1 | release 1.2 | release 1.3 (800 ps) |
-|---|---|---|---|---|---|
-| tile time, full 2,048-voxel tile | 16,500 cycles | 15,900 cycles | 15,900 cycles | 15,900 cycles | 15,900 cycles |
-| lookup latency, fixed | at most 23 cycles, spread 0 | 22 cycles, spread 0 | 22 cycles, spread 0 | 22 cycles, spread 0 | 22 cycles, spread 0 |
-| setup at 889 ps, SS with OCV, both modes | slack not negative | +85.1 ps | +85.1 ps | +64.2 ps | +45.7 ps at 800 ps |
-| hold at SS and FF, both modes | slack not negative | +12.5 ps | +13.0 ps | +6.9 ps | +12.6 ps |
-| sensor interface, SS and FF, both modes | slack not negative | setup +480.8 ps, hold +30.5 ps (`make timing-corners`, 4c79cf1) | setup +481.1 ps, hold +30.7 ps (`make timing-corners TIMING_RESULTS=$(ECO_RESULTS)`, eco-5) | setup +475.9 ps, hold +31.5 ps (`make timing-corners TIMING_RESULTS=$(R12_RESULTS)`, b0f779e) | setup +448.7 ps, hold +27.4 ps (`make timing-corners-r13`, a46146e) |
-| DRC, LVS with VDD, VSS and VDD_SNS | clean | clean (DRC on 130 of 648 windows) | clean (the same sample) | clean (the same sample) | clean (the same sample) |
-| static IR drop, VDD | 3% | 1.99% (13.9 mV) | 2.02% (14.2 mV) | 2.00% (14.0 mV) | 1.89% (13.2 mV) |
-| static IR drop, VSS | 3% | 2.49% (17.4 mV) | 2.49% (17.4 mV) | 2.35% (16.5 mV) | 2.97% (20.8 mV) |
-| static IR drop, VDD_SNS | 2% | 0.27% (1.87 mV) | 0.27% (1.87 mV) | 0.27% (1.87 mV) | 0.27% (1.87 mV) |
-| VDD_SNS reaches only the sensor | held | held | held | held | held |
-| sensor in the middle third, halo, no signal on M1 to M4 over it | held | held | held | held | held |
-| starting utilization, outline 2:1 | 53%, 2:1 | 53.00%; die 352.08 x 176.04 um (61,980 um2) | the same outline, held by [frozen] | 52.68%, the same outline, held by [frozen] | 52.70%, the same outline, held by [frozen] |
-| SLVT share | at most 35% of cells | 5.4% | 5.3% | 7.5% | 9.3% |
-| placed cells | about 50,000 | 33,670 (runs/lane_count.rst) | 33,857 | 29,935 | 29,289 |
-| scan chains | 16, one clock each | 16, 7,756 flops, shift clean | 16, 7,803 flops, shift clean | 16, 7,803 flops, shift clean | 16, 7,803 flops, shift clean |
-| no unknown control output after reset | held | 0 unknown samples, RTL and routed netlist | 0, patched RTL and routed netlist | 0, RTL and routed netlist | 0, RTL and routed netlist |
-| mutants, coverage | 85% and 70%, 90% | 28 of 30 and 20 of 20; lines and branches 100% | 28 of 30 and 20 of 20; 100% | 28 of 30 and 20 of 20; 100% | 28 of 30 and 20 of 20; 100% |
-| ECO cells added, nets rerouted | at most 520 and 800 (twice the estimate) | | 248 and 561 | | |
-| power, workload | (figure) | 65.4 mW, an estimate | 65.4 mW, an estimate | 61.4 mW, an estimate (goal 62.5) | 67.4 mW, an estimate (goal 70.0) |
-| power outside the macros | (goal of 1.2) | 19.8 mW | 19.8 mW | 15.7 mW (goal 16.8) | 16.9 mW |
-| hold buffers | (1.2: at most 1,936) | 3,873 | 3,873 | 1,561 (`make hold-buffers-r12`) | 990 (`make hold-buffers-r13`) |
+| target | limit | release 1.0 | release 1.1 | release 1.2 | release 1.3 (800 ps) | release 1.4 (800 ps; 889 ps) |
+|---|---|---|---|---|---|---|
+| tile time, full 2,048-voxel tile | 16,500 cycles | 15,900 cycles | 15,900 cycles | 15,900 cycles | 15,900 cycles | 15,900 cycles |
+| lookup latency, fixed | at most 23 cycles, spread 0 | 22 cycles, spread 0 | 22 cycles, spread 0 | 22 cycles, spread 0 | 22 cycles, spread 0 | 22 cycles, spread 0 |
+| setup at 889 ps, SS with OCV, both modes | slack not negative | +85.1 ps | +85.1 ps | +64.2 ps | +45.7 ps at 800 ps | +59.3 ps at 800 ps; +148.3 ps at 889 ps |
+| hold at SS and FF, both modes | slack not negative | +12.5 ps | +13.0 ps | +6.9 ps | +12.6 ps | +12.1 ps; +12.1 ps |
+| sensor interface, SS and FF, both modes | slack not negative | setup +480.8 ps, hold +30.5 ps (`make timing-corners`, 4c79cf1) | setup +481.1 ps, hold +30.7 ps (`make timing-corners TIMING_RESULTS=$(ECO_RESULTS)`, eco-5) | setup +475.9 ps, hold +31.5 ps (`make timing-corners TIMING_RESULTS=$(R12_RESULTS)`, b0f779e) | setup +448.7 ps, hold +27.4 ps (`make timing-corners-r13`, a46146e) | setup +443.6 ps, hold +29.0 ps (`make timing-corners-r14`); setup +532.6 ps, hold +29.0 ps (`make timing-corners-r14-889`), c434bbc |
+| DRC, LVS with VDD, VSS and VDD_SNS | clean | clean (DRC on 130 of 648 windows) | clean (the same sample) | clean (the same sample) | clean (the same sample) | clean (the same sample) |
+| static IR drop, VDD | 3% | 1.99% (13.9 mV) | 2.02% (14.2 mV) | 2.00% (14.0 mV) | 1.89% (13.2 mV) | 1.89% (13.2 mV); 1.70% (11.9 mV) |
+| static IR drop, VSS | 3% | 2.49% (17.4 mV) | 2.49% (17.4 mV) | 2.35% (16.5 mV) | 2.97% (20.8 mV) | 2.79% (19.5 mV, goal 2.8%); 2.52% (17.6 mV) |
+| static IR drop, VDD_SNS | 2% | 0.27% (1.87 mV) | 0.27% (1.87 mV) | 0.27% (1.87 mV) | 0.27% (1.87 mV) | 0.27% (1.87 mV); 0.27% |
+| VDD_SNS reaches only the sensor | held | held | held | held | held | held |
+| sensor in the middle third, halo, no signal on M1 to M4 over it | held | held | held | held | held | held |
+| starting utilization, outline 2:1 | 53%, 2:1 | 53.00%; die 352.08 x 176.04 um (61,980 um2) | the same outline, held by [frozen] | 52.68%, the same outline, held by [frozen] | 52.70%, the same outline, held by [frozen] | 52.70%, the same outline, held by [frozen] |
+| SLVT share | at most 35% of cells | 5.4% | 5.3% | 7.5% | 9.3% | 10.1% |
+| placed cells | about 50,000 | 33,670 (runs/lane_count.rst) | 33,857 | 29,935 | 29,289 | 30,842, 528 of them spares |
+| scan chains | 16, one clock each | 16, 7,756 flops, shift clean | 16, 7,803 flops, shift clean | 16, 7,803 flops, shift clean | 16, 7,803 flops, shift clean | 16, 7,803 flops, shift clean; 48 spare flops off the chains |
+| no unknown control output after reset | held | 0 unknown samples, RTL and routed netlist | 0, patched RTL and routed netlist | 0, RTL and routed netlist | 0, RTL and routed netlist | 0, RTL and routed netlist |
+| mutants, coverage | 85% and 70%, 90% | 28 of 30 and 20 of 20; lines and branches 100% | 28 of 30 and 20 of 20; 100% | 28 of 30 and 20 of 20; 100% | 28 of 30 and 20 of 20; 100% | 28 of 30 and 20 of 20; 100% |
+| ECO cells added, nets rerouted | at most 520 and 800 (twice the estimate) | | 248 and 561 | | | |
+| power, workload | (figure) | 65.4 mW, an estimate | 65.4 mW, an estimate | 61.4 mW, an estimate (goal 62.5) | 67.4 mW, an estimate (goal 70.0) | 67.9 mW (goal 70.0); 61.4 mW (goal 62.5), estimates |
+| power outside the macros | (goal of 1.2) | 19.8 mW | 19.8 mW | 15.7 mW (goal 16.8) | 16.9 mW | 17.4 mW; 15.7 mW |
+| hold buffers | (1.2: at most 1,936) | 3,873 | 3,873 | 1,561 (`make hold-buffers-r12`) | 990 (`make hold-buffers-r13`) | 1,836 (`make hold-buffers-r14`) |
 
 The 1.0 column comes from the release 1.0 run (mutants and coverage from runs mutants-2 and
 coverage with `test=reset_scan`, runs/mutants.rst), the 1.1 column from signoff-eco-1 and the
-1.2 column from signoff-r12-2 (layout of b0f779e) and the 1.3 column from signoff-r13-2
-(layout of a46146e), each with the own checks on its layout. Figures that rest on the SRAMs' typical-only views (every path
+1.2 column from signoff-r12-2 (layout of b0f779e), the 1.3 column from signoff-r13-2
+(layout of a46146e) and the 1.4 column from signoff-r14-9 and signoff-r14-889-9 (layout of
+c434bbc), each with the own checks on its layout. Figures that rest on the SRAMs' typical-only views (every path
 through a macro, macro power and IR drop) are estimates.
 
 ## Status
@@ -135,20 +145,31 @@ Closed:
   (`make handoff-1.3`), the power goal and the hold-buffer bound met (runs/r13.rst). The plan's
   reviews are rows S1 to S5 and T1 to T7 of doc/design_review.rst.
 
-In progress: release 1.4, one layout for both grades with a spare-cell pool (flow/r14.mk,
-signoff/nmb_r14.toml at 800 ps, signoff/nmb_r14_889.toml at 889 ps; specification, section One
-layout for both grades; runs/r14.rst; review rows U1 to U5 in doc/design_review.rst). Landed:
-the plan and its review, the 48-cluster pool with its check (scripts/check_spares.py, shown to
-fail by `make check-spares-test`), tree buffers kept within 3 um of the supply stacks, delay
-cells for the routed hold repair, both configurations with their goals, the views' rules
-(`make handoff-1.4`) and CI's 1.4 steps. On the layout of commit c434bbc, sign-off's clocks,
-slack, electrical, power and drop checks pass at 800 ps (67.915 mW, setup +59.3 ps, hold
-+12.1 ps, VSS 2.79% against the 2.8% goal) with 1,836 hold buffers; the own checks other than the
-drop check passed on the layout before it (r14-7). Open: the whole sign-off of that layout in both configurations, its
-committed views and the release run were not run, so 1.4 is not released and 1.2 and 1.3
-remain the released grades. Releases 1.0 to 1.3 rebuilt byte for byte after these changes.
+- Release 1.4, one layout for both grades with a spare-cell pool (flow/r14.mk,
+  signoff/nmb_r14.toml at 800 ps, signoff/nmb_r14_889.toml at 889 ps; specification, section One
+  layout for both grades; runs/r14.rst; review rows U1 to U5 and V1 to V7 in
+  doc/design_review.rst; integration notes, section Release 1.4): the 1.3 netlist placed and
+  routed anew with 48 spare clusters of 11 regular-Vt cells (528 cells, reach 25.25 um against
+  27 um, checked by scripts/check_spares.py and shown to fail by `make check-spares-test`), the
+  tree buffers within 3 um of a supply stack of each net (VSS drop 2.97% in 1.3, 2.79% now
+  against the 2.8% goal), delay cells for the routed hold repair (1,836 hold buffers against
+  1,936), and views for each grade (`make handoff-1.4`: views/1.4/ and views/1.4/889/, the
+  abstract equal to 1.3's byte for byte). The whole sign-off of the layout of c434bbc (final DEF
+  e5f3bc52) ended in SIGNOFF PASS in both configurations with 30 checks passed (signoff-r14-9 at
+  800 ps: 67.915 mW, setup +59.3 ps, hold +12.1 ps; signoff-r14-889-9 at 889 ps: 61.354 mW,
+  setup +148.3 ps), figures recorded in runs/signoff.csv, and the own checks passed on it with
+  the drop of both runs.
 
 Open (no check fails; these are weaknesses and limits of what was checked):
+
+- Release 1.4: the drop goal of 2.8% on VSS is met by 0.01 points at 800 ps (2.79%); port
+  skew at the `clk` port registers is 36.0 ps against 40 ps (1.3: 22.8 ps), because the tree
+  buffers moved to the stacks; a reach of 2.5 um gave 2.57% but 41.9 ps of port skew. Power at
+  800 ps is 0.4 mW above the estimate, in the clock tree, not split by cause. Eight spare flops
+  have a leaf buffer of their own. Every placement draw with the pool needed about 2,000 hold
+  buffers of 1.3's kind; delay cells keep the count at 1,836. The hold estimates' errors lie
+  beyond the margins on this layout (-18.1 and -50.7 ps against -15 and -40 ps); margins derived
+  again gave a draw whose errors lay beyond them again, so 1.2's stay (runs/r14.rst).
 
 - Release 1.3: the VSS drop is 2.97% against 3%, at one leaf clock buffer at a row end
   (runs/r13.rst); the grid and feed points are 1.2's and may not change.
@@ -190,22 +211,26 @@ design and bench checks on ECO 1's patched sources, the flow to placement, the f
 checks, equivalence of the placed netlist with the RTL, and the early sign-off on the placed DEF;
 then for release 1.2 the synthesis with clock gates and its proof, the flow to placement, the
 floorplan check, the placed netlist's proof and the early sign-off (`make r12-ci`), and for
-release 1.3 the synthesis at 800 ps and its proof, the flow to placement and the early sign-off
-(`make r13-ci`).
+release 1.3 the synthesis at 800 ps and its proof (`make r13-equiv`), and for release 1.4 the
+1.4 flow to placement on that synthesis, the floorplan check of its placement, the placed
+netlist's proof with the spares in, the spare check on the placed DEF and its failure cases,
+and the early sign-off of both configurations (`make r14-ci`).
 
 `make signoff` rebuilds everything from the committed files: the 1.0 flow to GDS, ECO 1 on its
 routed database, the 1.2 and 1.3 flows to GDS, the hand-off views of the four releases, then the
 whole sign-off of release 1.0 (signoff/nmb.toml), of ECO 1 (signoff/nmb_eco1.toml), of release
-1.2 (signoff/nmb_r12.toml) and of release 1.3 (signoff/nmb_1g25.toml), each followed by the
-project's own checks on its own layout, and the hold-buffer counts of 1.2 and 1.3 against their
-bound. While signoff/pending holds a row of 1.2 or 1.3, that configuration runs without the
+1.2 (signoff/nmb_r12.toml), of release 1.3 (signoff/nmb_1g25.toml) and of release 1.4 at both
+grades (signoff/nmb_r14.toml and signoff/nmb_r14_889.toml), each layout followed by the
+project's own checks on it, and the hold-buffer counts of 1.2, 1.3 and 1.4 against their bound.
+While signoff/pending holds a row of 1.2, 1.3 or 1.4, that configuration runs without the
 release bars and the target says so. `SIGNOFF_ARGS=--release` applies
 the release bars. The own checks of a layout read only that layout: `make own-checks` the 1.0
 layout, `make own-checks-eco1` the ECO's, whose floorplan check takes only the starting
 utilization from the placed DEF of 1.0, and `make own-checks-r12` that of release 1.2. `make handoff` builds and reads back the views of release 1.2 from its
 layout (`R12_RESULTS`) in build/handoff/, `make handoff-1.1` release 1.1's in build/handoff-1.1/
-and `make handoff-1.0` release 1.0's in build/handoff-1.0/, and `make handoff-1.3` the grade's
-in build/handoff-1.3/, each with the mode SDCs of its release (flow/handoff.mk). The grade's
+and `make handoff-1.0` release 1.0's in build/handoff-1.0/, `make handoff-1.3` the grade's
+in build/handoff-1.3/ and `make handoff-1.4` release 1.4's in build/handoff-1.4/ and
+build/handoff-1.4-889/, each with the mode SDCs of its release (flow/handoff.mk). The grade's
 stages are `r13-synth`, `r13-equiv`, `r13-place` and on to `r13-final-def`, with
 `r13-gate-enables`, `r13-hold-loss` and `own-checks-r13` (flow/r13.mk). The ECO's stages are `eco-sources`, `eco-synth`, `eco-plan`,
 `eco-route` and `eco-final-def` (flow/eco.mk). `make hold-buffers` counts
@@ -225,7 +250,7 @@ and `patch` come with the machine.
 |---|---|
 | rtl/ | the RTL, one module per file |
 | model/, tb/ | reference model and testbench |
-| views/ | hand-off views by release (1.2 in views/, views/1.0/, views/1.1/, views/1.3/), sensor views, SRAM simulation models |
+| views/ | hand-off views by release (1.2 in views/, views/1.0/, views/1.1/, views/1.3/, views/1.4/ with the 889 ps grade's models and SDCs in views/1.4/889/), sensor views, SRAM simulation models |
 | eco/ | ECO 1's RTL and bench patches and its design file |
 | constraints/ | SDC for `func` and `shift`, and the 1.25 GHz grade's (nmb_1g25_*.sdc) |
 | flow/ | flow settings and hooks: outline, floorplan, grid, pins, scan, clock tree, repair, hand-off |
