@@ -1,3 +1,49 @@
+Release 1.4
+===========
+
+Release 1.4, one layout for both grades, is commit 405a095. The release run cloned it into a
+fresh folder beside the project with an empty build folder and ran
+``make signoff SIGNOFF_ARGS=--release JOBS=8 FLOW_CORES=8``, which took 132 minutes and exited 0.
+It rebuilt the 1.0 flow, ECO 1, the 1.2, 1.3 and 1.4 flows and the views of the five releases,
+then signed off each release with the release bars, 1.4 in both configurations, and ran the own
+checks on each layout:
+
+- the five final DEFs came out byte for byte as in the work tree (1.0 sha256 44b0ba17..., 1.1
+  02a8af94..., 1.2 c11380e0..., 1.3 ab3b9e25..., 1.4 e5f3bc52...), so releases 1.0 to 1.3
+  rebuild unchanged;
+- ``SIGNOFF PASS nmb: 30 passed``, ``SIGNOFF PASS nmb_eco1: 31 passed``,
+  ``SIGNOFF PASS nmb_r12: 31 passed``, ``SIGNOFF PASS nmb_1g25: 31 passed``,
+  ``SIGNOFF PASS nmb_r14: 31 passed`` and ``SIGNOFF PASS nmb_r14_889: 31 passed``, nothing
+  pending; for both 1.4 configurations ``rebuilt 10 of 10`` (the shared abstract, the grade's
+  models and SDCs, the 1.1 pin file), ``frozen 4 of 4`` against the 1.3 final DEF,
+  ``record 19 of 19``, ``goals 7 of 7``;
+- the own checks passed on each layout, each on its own files; on 1.4::
+
+    PASS  every chain of build/r14/flow/results/asap7/nmb/base/final.def shifts its stream through
+    PASS  SLVT 3107 of 30842 standard cells, 10.1% against 35%
+    PASS  VDD_SNS worst static drop 1.87 mV (0.27% of 0.700 V)        (each grade's drop run)
+    PASS  288 gate and 7851 flop SE pins, 0 nets with both
+    PASS  528 of 528 spares at their planned places, FIXED and of their masters
+    PASS  reach worst _32689_ (OA211x2_ASAP7_75t_R) at 25.25 um from c04, limit 27 um
+    PASS  1,836 hold buffers, bound 1,936
+
+  and ``PASS  1,561 hold buffers`` on 1.2 and ``PASS  990 hold buffers`` on 1.3 as before.
+
+The 1.4 sign-offs' figures equal those of signoff-r14-9 and signoff-r14-889-9 (runs/r14.rst)::
+
+    power_mw=67.915 period_ns=0.8 setup_slack_ns=0.059261 hold_slack_ns=0.012124
+    power_mw=61.354 period_ns=0.889 setup_slack_ns=0.14826 hold_slack_ns=0.012124
+
+CI's command (``.ci/run``) passed on a clean clone of 405a095 with an empty home folder, in
+17 minutes, with the 1.4 placement, floorplan check, the placed netlist's proof with the spares
+in, the spare check and its three failure cases, and the early sign-off of both configurations
+(``make r14-ci``).
+
+Not covered: the drop on VSS at 800 ps meets its goal of 2.8% by 0.01 points; the port skew
+at the ``clk`` port registers is 36.0 ps against 40 ps; DRC is sampled, LVS traces metal with no
+device extraction, and every figure through the SRAMs rests on their typical-only views. Capture
+mode is not timed (runs/r14.rst, section Not run or open).
+
 Release 1.3
 ===========
 

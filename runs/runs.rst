@@ -609,3 +609,14 @@ taken in that run.
      - -
      - 61,980 die
      - margins derived again; 1,822 hold buffers, VSS 2.78%; not taken (runs/r14.rst)
+   * - release-1.4
+     - clean clone of 405a095, ``make signoff SIGNOFF_ARGS=--release JOBS=8 FLOW_CORES=8``
+     - sign-off
+     - +59.3
+     - 0
+     - +12.1
+     - 0
+     - 0
+     - 61,980 die
+     - SIGNOFF PASS for 1.0 (30), ECO 1 (31), 1.2 (31), 1.3 (31) and 1.4 at 800 ps (31) and
+       889 ps (31), records and views equal; 132 minutes; runs/release.rst

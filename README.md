@@ -16,8 +16,26 @@ each grade:
 |---|---|---|---|---|---|---|
 | 1.125 GHz (889 ps) | 1.2 | 2731839 | release run of 2731839 (runs/release.rst), figures of signoff-r12-2, layout of b0f779e | 61.4 mW | +64.2 / +6.9 ps | 2.00, 2.35, 0.27% |
 | 1.25 GHz (800 ps) | 1.3 | 741aa08 | release run of 741aa08 (runs/release.rst), figures of signoff-r13-2, layout of a46146e | 67.4 mW (goal 70.0) | +45.7 / +12.6 ps | 1.89, 2.97, 0.27% |
-| both, 1.25 GHz (800 ps) | 1.4 | c434bbc layout, 6a0e2fa figures | signoff-r14-9 (runs/r14.rst); release run in runs/release.rst | 67.9 mW (goal 70.0) | +59.3 / +12.1 ps | 1.89, 2.79, 0.27% |
-| both, 1.125 GHz (889 ps) | 1.4 | the same layout | signoff-r14-889-9 (runs/r14.rst) | 61.4 mW (goal 62.5) | +148.3 / +12.1 ps | 1.70, 2.52, 0.27% |
+| both, 1.25 GHz (800 ps) | 1.4 | 405a095 | release run of 405a095 (runs/release.rst), figures of signoff-r14-9, layout of c434bbc | 67.9 mW (goal 70.0) | +59.3 / +12.1 ps | 1.89, 2.79, 0.27% |
+| both, 1.125 GHz (889 ps) | 1.4 | 405a095 | release run of 405a095 (runs/release.rst), figures of signoff-r14-889-9, the same layout | 61.4 mW (goal 62.5) | +148.3 / +12.1 ps | 1.70, 2.52, 0.27% |
+
+**Release 1.4 is commit 405a095**, the one layout that the parent tapes out for both bins, with
+a pool of 48 spare clusters for metal-only ECOs (specification, section One layout for both
+grades; runs/r14.rst). Its release run, `make signoff SIGNOFF_ARGS=--release` on a clean
+checkout of 405a095, ended in SIGNOFF PASS for release 1.0 (30 passed), ECO 1 (31), release 1.2
+(31), release 1.3 (31) and release 1.4 at 800 ps (31) and at 889 ps (31), with nothing pending,
+the five final DEFs rebuilt byte for byte and the own checks passing on each layout. Its
+configurations are signoff/nmb_r14.toml (the 1.25 GHz grade's locked limits) and
+signoff/nmb_r14_889.toml (the 1.125 GHz grade's), and its views are in views/1.4/ and
+views/1.4/889/. Changed against 1.3:
+
+- The netlist is 1.3's, placed and routed anew with 528 spare cells (1.7% of the 30,842 placed cells),
+  regular Vt, inputs tied, outputs open, flops on clock leaves and off the chains.
+- The tree buffers stand within 3 um of a supply stack of each net, which took the VSS drop at
+  800 ps from 2.97% to 2.79%; the routed hold repair may use delay cells.
+- The LEF abstract equals 1.3's byte for byte. Timing models, SDCs and power are new, one set
+  for each grade; at 889 ps `rst_n`'s gating of the east outputs is timed through the reset
+  synchronizer's clears, untimed in 1.2 (doc/integration.rst, section Release 1.4).
 
 **Release 1.3 is commit 741aa08**, the 1.2 function closed at 800 ps for the accelerator's
 faster bin (specification, section The 1.25 GHz grade; runs/r13.rst). Its release run,
