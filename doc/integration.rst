@@ -934,9 +934,9 @@ c434bbc and the views built from it (runs/r14.rst). What differs for the parent:
   VDD_SNS, and at 889 ps 1.70%, 2.52% and 0.27%, from the same feed points. The worst VSS
   point is now the west row end of channel 6, not 1.3's leaf buffer in the level 7 channel.
 - The minimum ``rst_n`` is nine ``clk`` cycles: 7.2 ns at 800 ps, 8.0 ns at 889 ps.
-- The chains are 1.3's in length and in order of leaves, but the order of flops within each
-  chain changed with the new placement, so test patterns must be generated again from the 1.4
-  netlist. The 48 spare flops are on no chain.
+- The 16 chains have 1.3's lengths, inversions and clocks (scripts/scan_shift.py on both final
+  DEFs), but the order of flops within each chain changed with the new placement, so test
+  patterns must be generated again from the 1.4 netlist. The 48 spare flops are on no chain.
 - The block holds 48 spare clusters of 11 regular-Vt cells, each with a scan flop on a clock
   leaf (three on ``hclk``, the rest on ``clk``), inputs tied low and outputs open. Their places,
   cells and clock nets are in runs/r14.rst (section Spare pool) and flow/spare_pool.tsv. A

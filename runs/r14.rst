@@ -419,8 +419,8 @@ OAI21x1, an AO22x1, an XNOR2x1, an SDFHx1 and a TIELOx1):
 
 Eight leaf nets drive a spare flop alone (read from the final DEF's nets): those of c00 and
 c05 at the west edge, c34 and c35 on ``hclk`` in channel 6, and c43, c44, c46 and c47 at the
-east edge, where no ungated register is near. The tree gave those eight flops a leaf buffer of
-their own (review row V6).
+east edge. The tree gave those eight flops a leaf buffer of their own (review row V6); why the
+builder did not join them to a register leaf nearby was not looked into.
 
 Hold buffers and margins
 ------------------------
