@@ -469,8 +469,9 @@ Not run or open
 
 - Release 1.4 is commit 405a095. Its release run (runs/release.rst) passed every
   configuration with the release bars and rebuilt the five final DEFs byte for byte.
-- Port skew at the ``clk`` port registers is 36.0 ps against 40 ps at SS (1.3: 22.8 ps): the
-  tree buffers moved to the stacks.
+- Port skew at the ``clk`` port registers is 36.0 ps against 40 ps at SS (1.3: 22.8 ps). It
+  grew with the tree buffers' move to the stacks (41.9 ps at a reach of 2.5 um, r14-7); the
+  growth was not taken apart further.
 - The drop goal of 2.8% is met by 0.01 points at 800 ps (2.79%); r14-4's reach of 2.5 um gave
   2.57% but failed port skew by 1.9 ps at one register, and no third attempt was made once
   2.79% met the goal.

@@ -181,8 +181,9 @@ Closed:
 Open (no check fails; these are weaknesses and limits of what was checked):
 
 - Release 1.4: the drop goal of 2.8% on VSS is met by 0.01 points at 800 ps (2.79%); port
-  skew at the `clk` port registers is 36.0 ps against 40 ps (1.3: 22.8 ps), because the tree
-  buffers moved to the stacks; a reach of 2.5 um gave 2.57% but 41.9 ps of port skew. Power at
+  skew at the `clk` port registers is 36.0 ps against 40 ps (1.3: 22.8 ps); it grew with the
+  tree buffers' move to the stacks (a reach of 2.5 um gave 2.57% but 41.9 ps), which was not
+  taken apart further. Power at
   800 ps is 0.4 mW above the estimate, in the clock tree, not split by cause. Eight spare flops
   have a leaf buffer of their own. Every placement draw with the pool needed about 2,000 hold
   buffers of 1.3's kind; delay cells keep the count at 1,836. The hold estimates' errors lie
@@ -235,7 +236,7 @@ netlist's proof with the spares in, the spare check on the placed DEF and its fa
 and the early sign-off of both configurations (`make r14-ci`).
 
 `make signoff` rebuilds everything from the committed files: the 1.0 flow to GDS, ECO 1 on its
-routed database, the 1.2 and 1.3 flows to GDS, the hand-off views of the four releases, then the
+routed database, the 1.2, 1.3 and 1.4 flows to GDS, the hand-off views of the five releases, then the
 whole sign-off of release 1.0 (signoff/nmb.toml), of ECO 1 (signoff/nmb_eco1.toml), of release
 1.2 (signoff/nmb_r12.toml), of release 1.3 (signoff/nmb_1g25.toml) and of release 1.4 at both
 grades (signoff/nmb_r14.toml and signoff/nmb_r14_889.toml), each layout followed by the
@@ -244,7 +245,9 @@ While signoff/pending holds a row of 1.2, 1.3 or 1.4, that configuration runs wi
 release bars and the target says so. `SIGNOFF_ARGS=--release` applies
 the release bars. The own checks of a layout read only that layout: `make own-checks` the 1.0
 layout, `make own-checks-eco1` the ECO's, whose floorplan check takes only the starting
-utilization from the placed DEF of 1.0, and `make own-checks-r12` that of release 1.2. `make handoff` builds and reads back the views of release 1.2 from its
+utilization from the placed DEF of 1.0, `make own-checks-r12` that of release 1.2,
+`make own-checks-r13` that of 1.3 and `make own-checks-r14` that of 1.4 with the drop of both
+its sign-off runs and the spare check. `make handoff` builds and reads back the views of release 1.2 from its
 layout (`R12_RESULTS`) in build/handoff/, `make handoff-1.1` release 1.1's in build/handoff-1.1/
 and `make handoff-1.0` release 1.0's in build/handoff-1.0/, `make handoff-1.3` the grade's
 in build/handoff-1.3/ and `make handoff-1.4` release 1.4's in build/handoff-1.4/ and
