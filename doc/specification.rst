@@ -441,6 +441,24 @@ it on, the third registers the one-cycle clear, and the fourth applies it to
 the peak. In simulation, where no ``clk`` edge meets an ``hclk`` edge, this is
 exact.
 
+Alarm seen
+~~~~~~~~~~
+
+From release 1.5 the core also keeps a sticky flag, ALARM_SEEN, for DROOP_PEAK bit 16. It tells
+software that an alarm counted while the alarm hold may have been disabled, which neither the live
+alarm of SENSOR_READOUT nor ALARM_HOLD_CYCLES shows. The flag follows the peak's rule: the alarm
+that the sensor drives from edge e counts when the enable at the sensor's pin was high at edge e,
+the core registers it at e+1, and the flag is set at e+2. It then holds until a clear or a core
+reset.
+
+A clear written to DROOP_PEAK acts on the flag at the same edge as on the peak and in the same
+way. At that edge the flag takes the alarm being compared then, 1 if it counts and is high and 0
+otherwise, so an alarm that arrives with the clear is kept and one that arrives at the edge
+before is lost. The core reset clears the flag. It crosses to ``hclk`` in the same snapshot and
+copy as the peak, so one read of DROOP_PEAK gives the peak and the flag of one snapshot, and it
+reads 0 whenever the other snapshot fields read their reset values. ID reads version 3 from
+release 1.5.
+
 Lane count
 ----------
 
@@ -974,6 +992,18 @@ prints the pool's table from the layout. The spares count in every cell figure. 
 simulation, the gate-level bench, the equivalence of the placed netlist and sign-off's
 structure checks run with them in.
 
+A metal-only change lists the spares it uses in a table, one line for each cell with its
+instance, master, function and the net of every pin (``PIN=NET``, output included). Given that
+table, the check fails when a used spare has another master or any pin on another net, no net or
+a net that the table does not list, and it holds the free spares to the rules above with their
+outputs open. Cells of the logic that the change rewires (the scan link after a stitched spare
+flop, a port buffer) can have rows too, which list only the pins that move, and only those pins
+are compared. The check then prints the used and free cells of each cluster and of each kind, and
+for information the reach of each kind's free spares. The pass bar on reach stays the clusters'
+27 um. On the placed DEF from before the change, only the table's instances and masters are
+compared with the layout. The floorplan check counts a spare flop that a scan chain reaches as
+a scan flop and lists the spare flops on and off the chains apart.
+
 The drop on VSS
 ~~~~~~~~~~~~~~~
 
@@ -1044,6 +1074,171 @@ the Liberty power of cells and macros scales by 800/889 (16.9 to 15.2 mW outside
 60.7 mW against the goal of 62.5 mW (1.2 drew 61.391 mW). The plan's review found that this
 scales leakage (2.89 mW on 1.3) with the clock too; with leakage held, 1.3 gives 60.85 mW at
 889 ps and 1.4 about 61.0 mW.
+
+ECO 2 (release 1.5)
+-------------------
+
+Release 1.5 adds ALARM_SEEN (section Alarm seen) and reads ID version 3. The parent tapes out the
+1.4 layout for both grades, so its base layers are fixed from here: every cell of 1.4, spares,
+fillers and taps included, keeps its master, place and orientation, and only wires and vias
+change. The change is made from the spare pool of 1.4 (section Spare cells). The RTL change is
+a patch of its own in eco/, applied after ECO 1's to a copy of 1.4's RTL, and the bench and
+model change is another, applied after the frozen bench, model and ECO 1's bench patch. ECO 1's
+files stay as they are. Ports, pins, latency, tile time and every other register and reset
+value are 1.4's.
+
+What changes
+~~~~~~~~~~~~
+
+The patched RTL is synthesized with 1.3's script and settings at 800 ps and compared with the
+1.3 netlist, which 1.4 places, by the comparison of ECO 1 (random patterns, then every
+equal-looking endpoint exactly):
+
+- three new registers: ``u_control.alarm_seen``, ``u_regs.status_snapshot[266]`` and
+  ``u_regs.status_copy[266]``;
+- two changed outputs: ``ahb_hrdata[16]`` (DROOP_PEAK bit 16) and ``ahb_hrdata[4]`` (the ID's
+  version goes from 2 to 3, which sets bit 4);
+- five copy registers (``status_copy`` bits 191, 206, 221, 236 and 251) whose clock comes from
+  another of the copy's clock gates, because synthesis groups the copy's bits onto its gates
+  again once the copy grows by a bit. Every copy gate has the same enable and clock, so these need
+  no change.
+
+Synthesis maps the new logic to 18 gates. Mapped by hand onto the pool's kinds it needs 11 gates
+and 3 flops.
+
+The patch
+~~~~~~~~~
+
+A spare flop sits on an ungated leaf and has only QN. Each new register therefore takes its
+enable as a multiplexer in front of D, takes a synchronous reset as a gate on D, and takes its
+own QN back into the multiplexer in the sense that makes an idle edge write back the stored
+value. The flag stores the complement of ``alarm_seen``, so that its QN is the flag itself, and
+the snapshot and copy bits store their bits as the RTL does (the equivalence of an unrouted
+patched netlist showed that a complemented register without a reset, such as a snapshot bit,
+finds no partner in the synthesized netlist).
+
+.. list-table::
+   :header-rows: 1
+
+   * - register (spare)
+     - next state, from the pins of 1.4 named in the table
+     - gates
+   * - ``alarm_seen`` (``spare_c27_flop0``, ``clk``), stored inverted
+     - D = NAND2(AO22(counts, counts, peak_clear_n, alarm_seen), rst_core_n), where counts =
+       NOR2 of the QN of ``peak_enable[1]`` and of ``status_alarm``, and peak_clear_n is the QN of
+       ``peak_clear``
+     - NOR2, AO22, NAND2 of c28
+   * - ``status_snapshot[266]`` (``spare_c28_flop0``, ``clk``)
+     - D = AOI22(load, alarm_seen_n, hold, QN), where alarm_seen_n is the flag inverted, and load
+       and hold are the snapshot's load (``status_request_sync`` and not
+       ``status_acknowledge``) and its complement, both already buffered beside c28
+     - INV, AOI22 of c28
+   * - ``status_copy[266]`` (``spare_c29_flop0``, ``hclk``)
+     - D = NOR2(AO22(acknowledge_n, QN, acknowledge, snapshot QN), clear), where
+       acknowledge_n is the QN of ``status_acknowledge_sync``, acknowledge its inverse, and clear
+       = NAND2(``ahb_hresetn``, ``config_valid_sync``)
+     - INV, AO22, NOR2, NAND2 of c29
+
+With the clear low the copy's multiplexer gives the complement of the copy, or of the snapshot
+while the synchronized acknowledge is high, and the NOR2 restores the sense. The other copy bits
+take the same acknowledge as the enable of their clock gates and the same clear.
+
+The read data changes in front of the port buffers. ``ahb_hrdata[16]`` = OAI21(word 14 not
+selected, copy QN, old bit inverted): the old bit, or the copy when DROOP_PEAK is read, with the
+word-14 decode that DROOP_PEAK's other bits already use and the inverted old bit of the read
+multiplexer. ``ahb_hrdata[4]`` = NAND2 of the old bit inverted and of the ID decode inverted, both
+already in the read multiplexer. These take c29's OAI21 and second NAND2. With the copy at its
+reset value (0) bit 16 reads as in 1.4, and the copy's clear is the clear of every other
+snapshot field, so the flag reads 0 whenever they read their reset values.
+
+The table of the patch names each spare taken, its function and the net on each of its pins,
+and each cell of 1.4 whose pin moves (three scan links and the two port buffers). The ECO's
+script makes exactly those connections and reads nothing else. The new nets are named after the
+RTL's registers (``u_control.alarm_seen``, ``u_regs.status_snapshot_alarm_seen``,
+``u_regs.status_copy_alarm_seen`` and their next states).
+
+Clusters. The logic that the change touches lies in the control and register file at about x =
+180 um, between y = 128 and 174 um. Cluster c28 lies 1.1 um from the snapshot's load nets and
+within 21 um of the three sources of the flag, so it takes the flag's gates and the snapshot
+bit. c29 is an ``hclk`` cluster within 12 um of the copy's sources, the read multiplexer and
+the ``ahb_hrdata[16]`` port buffer. The flag needs a second ``clk`` flop, and the nearest is
+c27's, 28 um south of c28 in the same column. The ``VSS`` hot spot of 1.4
+(``u_reset_sync.hold_n``, 19.54 mV of the 19.6 mV goal) lies 16 um from c32 and 27 um from
+c33, and c27 to c29 are more than 50 um from it, so no cell near it gains switching.
+
+Scan. Full scan stays. Each new flop joins a chain of its clock next to a chained flop within
+5 um: the flag after ``g_lane[2].u_lane.tag_pipe[9]`` and before
+``u_build.g_word[5].g_wide.written_counts[19]``, the snapshot bit after
+``u_control.status_droop_code[0]`` and before ``u_control.status_temp_code[6]``, and the copy bit
+after ``u_regs.status_copy[254]`` and before ``u_regs.status_copy[257]``. Its SI takes the net
+that fed the next link's SI, the next link's SI takes its QN, and its SE takes the next link's
+scan enable, a branch of ``scan_en`` that reaches flops. Each of these chains gains a flop and
+so flips its inversion. The integration notes give each chain's length and inversion.
+
+Constraints. The crossing exceptions find the snapshot registers by name (``*_snapshot*``), and
+the new snapshot bit is ``spare_c28_flop0``. Each grade gets one file more, read after its
+functional and shift files by the 1.5 configurations, flow and views, which gives that flop the
+snapshot registers' bound: one core period as a literal (800 or 889 ps), clock latency aside,
+and no hold check, for the same reason. The copy bit is a qualified crossing like the peak's
+copy. No constraint file that 1.0 to 1.4 read changes.
+
+Wiring
+~~~~~~
+
+Every net outside the table keeps its wiring exactly, clock nets and trunks included: 1.4 keeps
+4.0 ps of its port skew (36.0 of 40 ps) and +12.1 ps of hold, and the router moves the wires of
+regular nets in its way whatever their type (ECO 1 rerouted 561 nets against an estimate of
+400). The ECO therefore routes in a scratch session: the table's connections are made on the 1.4
+final database, every other net becomes a special net that holds its own shapes, and the
+table's nets alone are routed globally and in detail. Their wiring is spliced into a copy of the
+1.4 final DEF that has the same connections and every other wire as it was, and the flow's
+report and GDS steps follow. No placement, tree, repair, hold or fill step runs. A path that
+misses is mended only with spares (an inverter pair as a buffer, a nearer spare) or with the
+table's routing, never with a change of a base cell or of a constraint.
+
+Estimate
+~~~~~~~~
+
+Made from the table before the first route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - estimate
+     - derivation
+   * - spares taken
+     - 14 of 528
+     - 3 SDFHx1, 3 NAND2x1, 2 NOR2x1, 2 AO22x1, 2 INVx2, 1 AOI22x1 and 1 OAI21x1, in c27, c28 and
+       c29
+   * - nets rerouted
+     - 38
+     - 14 new nets, 19 nets of 1.4 that gain a pin (the sources, scan enables, decodes and the
+       three chain links, which also lose the next link's SI), ``net787`` and ``net806`` whose
+       port buffers move, and the three clusters' tie nets, which lose pins
+   * - cells added, removed, resized, moved
+     - 0
+     - base layers kept
+   * - slack at 800 ps, ``clk``
+     - +500 ps or more
+     - the flag's next state has three x1 gates and at most 21 + 28 um of wire, under 150 ps
+       after the clock against 800 ps less setup and uncertainty; the snapshot bit has one
+       AOI22 on the load nets, as its 266 neighbours have one AO32
+   * - slack, ``hclk`` and ports
+     - +1,000 ps or more
+     - 2.5 ns ``hclk``; the copy's sources are within 12 um of c29; the read data ports have a
+       1,250 ps budget and gain one gate and at most 60 um (``ahb_hrdata[4]``, whose buffer lies
+       at x = 119.7 um), about 45 ps by the reach argument of section Spare cells
+   * - snapshot to copy
+     - +600 ps or more
+     - one core period, clock latency aside, over 32 um and one AOI22
+   * - hold
+     - met
+     - every new path has a flop's clock to QN, a gate and at least 5 um of wire; the flag and
+       snapshot flops sit on other leaves than their neighbours, which the signoff run checks
+
+The goal for nets rerouted is twice the estimate (76). Cells added, removed, resized and moved
+are 0 by the frozen base layers, and the power and drop goals are 1.4's.
 
 Floorplan and clocking
 ----------------------
