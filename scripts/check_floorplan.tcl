@@ -453,6 +453,7 @@ proc clock_root {net} {
 
 set broken {}
 set stitched 0
+set used_spares {}
 set instance_count [llength [$block getInsts]]
 for {set chain 0} {$chain < 16} {incr chain} {
   set scan_in [$block findBTerm "scan_in\[$chain\]"]
@@ -474,6 +475,9 @@ for {set chain 0} {$chain < 16} {incr chain} {
   while {$source ne "NULL" && [string match *dbInst $source] && [$source findITerm SI] ne "NULL" \
          && $length <= $instance_count} {
     dict set clocks [clock_root [[$source findITerm CLK] getNet]] 1
+    if {[string match spare_c*_flop* [$source getName]]} {
+      lappend used_spares [$source getName]
+    }
     set source [source_of [[$source findITerm SI] getNet]]
     incr length
   }
@@ -484,8 +488,10 @@ for {set chain 0} {$chain < 16} {incr chain} {
   }
   incr stitched $length
 }
-# The spare pool's flops stay off the chains until a metal-only ECO uses them.
-set scan_flops 0
+# A spare flop that a chain reaches was stitched in by a metal-only ECO and counts as a scan flop.
+# The free ones stay off the chains.
+set used_spares [lsort -unique $used_spares]
+set scan_flops [llength $used_spares]
 set spare_flops 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] findMTerm SI] eq "NULL"} continue
@@ -495,7 +501,9 @@ foreach inst [$block getInsts] {
     incr scan_flops
   }
 }
-set spares [expr {$spare_flops ? ", $spare_flops spare flops off the chains" : ""}]
+set free_spares [expr {$spare_flops - [llength $used_spares]}]
+set spares [expr {[llength $used_spares] ? ", [llength $used_spares] spare flops on the chains ([join $used_spares])" : ""}]
+append spares [expr {$free_spares ? ", $free_spares spare flops off the chains" : ""}]
 report [expr {[llength $broken] == 0 && $stitched == $scan_flops}] \
   "16 chains from scan_in to scan_out, one clock each, none ending on a synchronizer, $stitched of $scan_flops scan flops$spares of $layout_name [lrange $broken 0 3]"
 

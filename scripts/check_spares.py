@@ -21,7 +21,13 @@ parser.add_argument("--pool", required=True)
 parser.add_argument("--reach", type=float, required=True, help="um, Manhattan, cell centre to cluster centre")
 parser.add_argument("--pitch", type=float, default=32.0, help="um between the clusters of a column")
 parser.add_argument("--table", help="TSV of the clusters as placed")
+parser.add_argument("--used", help="TSV of the spares taken into the logic: instance, master, function, PIN=NET list")
+parser.add_argument("--kinds-only", action="store_true",
+                    help="with --used, compare the used spares' masters only, on a layout from before the change")
 arguments = parser.parse_args()
+if arguments.kinds_only and not arguments.used:
+    parser.error("--kinds-only needs --used")
+after_change = bool(arguments.used) and not arguments.kinds_only
 
 
 def listed(problems):
@@ -51,6 +57,21 @@ for number, line in enumerate(read(arguments.pool).splitlines(), start=1):
     clusters.setdefault(cluster, []).append(instance)
 if not planned or any(f"spare_{cluster}_tie" not in members for cluster, members in clusters.items()):
     stop(f"{arguments.pool} holds no spare or a cluster without its tie", UNREAD)
+
+# USED SPARES
+used = {}
+for number, line in enumerate(read(arguments.used).splitlines() if arguments.used else [], start=1):
+    if not line.strip() or line.startswith("#"):
+        continue
+    fields = [field.strip() for field in line.split("\t")]
+    connections = [item.split("=") for item in fields[3].split()] if len(fields) == 4 else []
+    instance = fields[0].replace("\\", "")
+    if not connections or any(len(item) != 2 or not all(item) for item in connections) or instance in used \
+            or len({pin for pin, _ in connections}) != len(connections) or not all(fields):
+        stop(f"{arguments.used} line {number} not read: {line!r}", UNREAD)
+    used[instance] = (fields[1], fields[2], {pin: net.replace("\\", "") for pin, net in connections})
+if arguments.used and not used:
+    stop(f"{arguments.used} names no spare", UNREAD)
 
 # CELL SIZES AND PINS
 sizes = {}
@@ -98,6 +119,7 @@ for statement in section("COMPONENTS"):
 
 pins_on = {}
 net_of = {}
+pins_of = {}
 for statement in section("NETS"):
     found = re.match(r"\s*-\s+(\S+)([^+]*)", statement)
     if not found:
@@ -106,6 +128,7 @@ for statement in section("NETS"):
     for instance, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", found.group(2)):
         pins_on.setdefault(net, []).append((instance.replace("\\", ""), pin))
         net_of[(instance.replace("\\", ""), pin)] = net
+        pins_of.setdefault(instance.replace("\\", ""), {})[pin] = net
 
 ports = dict(re.findall(r"^\s*-\s+(\S+)\s+\+\s+NET\s+(\S+)", "\n".join(section("PINS")), re.M))
 missing_clocks = sorted({clock for clock in planned_clock.values() if clock != "-"} - ports.keys())
@@ -170,6 +193,10 @@ for cluster, members in clusters.items():
         if have and have[1] and have[0] in sizes:
             cells.append((have[2], have[3], have[4], *size(have[0])))
 
+        # A used spare's pins are judged against its table, even those that stay on the tie.
+        if after_change and instance in used:
+            expected.update((instance, pin) for pin in directions[master])
+            continue
         for pin, direction in directions[master].items():
             tied = direction == "INPUT" and pin != "CLK" or direction == "OUTPUT" and instance.endswith("_tie")
             if tied:
@@ -182,6 +209,8 @@ for cluster, members in clusters.items():
                 wiring.append(f"{instance} {pin} on {net or 'no net'}, not {tie_net}")
             elif direction == "OUTPUT" and not tied and net and len(pins_on[net]) > 1:
                 wiring.append(f"{instance} {pin} drives {net} with {len(pins_on[net]) - 1} other pins")
+            elif direction == "OUTPUT" and not tied and net and after_change:
+                wiring.append(f"{instance} {pin} on {net}, not open")
             elif pin == "CLK" and planned_clock[instance] == "-":
                 wiring.append(f"{instance} CLK has no clock in {arguments.pool}")
             elif pin == "CLK" and clock_problem(net, planned_clock[instance]):
@@ -213,6 +242,46 @@ for cluster, members in clusters.items():
             keep_out.append(f"{cluster} within {KEEP_OUT_UM:g} um of the sensor")
     columns.setdefault((centres[cluster][0], row[0], row[3], height), []).append((centres[cluster][1], cluster))
 
+# USED SPARES AGAINST THEIR TABLE
+# The table can also hold cells of the logic that the change rewires, such as the scan link after a
+# stitched spare flop. Their rows list only the pins that move, so only those are compared.
+off_table = []
+for instance, (master, _, listed_pins) in used.items():
+    have = components.get(instance)
+    spare = instance in planned
+    if not spare and re.match(r"spare_c\d+_", instance):
+        off_table.append(f"{instance} is no spare of {arguments.pool}")
+        continue
+    if instance.endswith("_tie"):
+        off_table.append(f"{instance} is its cluster's tie, not a spare")
+        continue
+    if not have:
+        off_table.append(f"{instance} missing")
+        continue
+    if have[0] != master:
+        off_table.append(f"{instance} is {have[0]}, not {master} as in {arguments.used}")
+        continue
+    if master not in directions:
+        off_table.append(f"{instance} is {master}, which has no LEF pins")
+        continue
+    if arguments.kinds_only:
+        continue
+    signal_pins = {pin for pin, direction in directions[master].items() if direction in ("INPUT", "OUTPUT")}
+    layout_pins = pins_of.get(instance, {})
+    compared = signal_pins | listed_pins.keys() | layout_pins.keys() if spare else listed_pins.keys()
+    for pin in sorted(compared):
+        net, listed_net = layout_pins.get(pin), listed_pins.get(pin)
+        if pin not in signal_pins:
+            off_table.append(f"{instance} {pin} is no signal pin of {master}")
+        elif not listed_net:
+            off_table.append(f"{instance} {pin} on {net or 'no net'}, not listed in {arguments.used}")
+        elif net != listed_net:
+            off_table.append(f"{instance} {pin} on {net or 'no net'}, not {listed_net}")
+    problem = spare and "CLK" in signal_pins and planned_clock[instance] != "-" and clock_problem(layout_pins.get("CLK"),
+                                                                                       planned_clock[instance])
+    if problem:
+        off_table.append(f"{instance} CLK {problem}")
+
 # COLUMNS
 pitch = arguments.pitch * units
 for (x, start, end, height), stack in sorted(columns.items()):
@@ -226,6 +295,7 @@ for (x, start, end, height), stack in sorted(columns.items()):
 
 # REACH
 worst = (-1.0, "no cell of the logic", "", "")
+logic = []
 for name, (master, status, x, y, _) in components.items():
     if name in planned or name.startswith("PHY_EDGE") or master.startswith(NOT_LOGIC) \
             or not re.search(r"_ASAP7_75t_(R|L|SL)$", master):
@@ -233,13 +303,48 @@ for name, (master, status, x, y, _) in components.items():
     if master not in sizes or not status:
         stop(f"{name} ({master}) has no size or no place", UNREAD)
     width, height = size(master)
+    logic.append((x + width / 2, y + height / 2, name))
     distance, nearest = min(((abs(x + width / 2 - cx) + abs(y + height / 2 - cy), cluster)
                              for cluster, (cx, cy) in centres.items()), default=(float("inf"), "no cluster"))
     worst = max(worst, (distance / units, name, master, nearest))
 
+# FREE POOL
+# Reach of each kind to the nearest spare of that kind that the table leaves free, cell centre to
+# cell centre. It is printed only, since the pass bar is the clusters' reach.
+kinds = {}
+for instance, (cluster, master, *_) in planned.items():
+    if not instance.endswith("_tie"):
+        kinds.setdefault(master, [[], []])[instance in used].append(instance)
+free_reach = []
+for master, (free, taken) in kinds.items():
+    spots = [(components[instance][2] + size(master)[0] / 2, components[instance][3] + size(master)[1] / 2)
+             for instance in free if components.get(instance, (None,))[0] == master and components[instance][1]]
+    farthest = (float("inf"), "no free spare")
+    if spots:
+        farthest = max(((min(abs(x - spot_x) + abs(y - spot_y) for spot_x, spot_y in spots), name)
+                        for x, y, name in logic), default=(0, "-"))
+    free_reach.append((master, len(taken), len(free), f"{farthest[0] / units:.2f}", farthest[1]))
+
 # REPORT
-lines = ["cluster\tx_um\ty_um\tcells\tclock_net"] + ["\t".join(str(value) for value in row) for row in table]
+if used:
+    taken_here = {cluster: " ".join(instance.split("_", 2)[2] for instance in planned if planned[instance][0] == cluster
+                                 and instance in used) or "-" for cluster in clusters}
+    table = [(*row, taken_here[row[0]]) for row in table]
+lines = ["cluster\tx_um\ty_um\tcells\tclock_net" + ("\tused" if used else "")] + \
+    ["\t".join(str(value) for value in row) for row in table]
 print("\n".join(lines))
+if used:
+    print("\nused spare\tmaster\tfunction")
+    print("\n".join(f"{instance}\t{master}\t{function}" for instance, (master, function, _) in used.items()
+                    if instance in planned))
+    rewired = [f"{instance}\t{master}\t{function}" for instance, (master, function, _) in used.items()
+               if instance not in planned]
+    if rewired:
+        print("\nrewired cell\tmaster\tfunction")
+        print("\n".join(rewired))
+    print("\nkind\tused\tfree\tfree_reach_um\tfarthest_cell")
+    print("\n".join("\t".join(str(value) for value in row) for row in free_reach))
+    print()
 if arguments.table:
     try:
         Path(arguments.table).write_text("\n".join(lines) + "\n")
@@ -250,8 +355,18 @@ print(f"reach   {reach}")
 
 report(not misplaced, f"{len(planned) - len(misplaced)} of {len(planned)} spares at their planned places, FIXED and "
        f"of their masters{listed(misplaced)}", f"spare_places   {len(misplaced)} spares missing, moved or resized")
-report(not wiring, f"{checked} spare pins on their cluster's tie, open, or clocked from their planned port through buffers"
-       f"{listed(wiring)}", f"spare_wiring   {len(wiring)} wrong connections")
+report(not wiring, f"{checked} {'free ' if after_change else ''}spare pins on their cluster's tie, open, or clocked "
+       f"from their planned port through buffers{listed(wiring)}", f"spare_wiring   {len(wiring)} wrong connections")
+problems = f"; {', '.join(off_table)}" if off_table else ""
+if arguments.kinds_only:
+    report(not off_table, f"{len(used) - len(off_table)} of {len(used)} cells of {arguments.used} in the layout and of "
+           f"the table's masters, connections not compared{problems}",
+           f"spare_used   {len(off_table)} used spares missing or of other masters")
+elif used:
+    spares_used = sum(bool(re.match(r"spare_c\d+_", instance)) for instance in used)
+    report(not off_table, f"{spares_used} used spares and {len(used) - spares_used} rewired cells connected as "
+           f"{arguments.used} lists{problems}",
+           f"spare_used   {len(off_table)} connections or masters off the table")
 report(not off_plan, f"{len(centres)} of {len(clusters)} clusters in their rows, {len(columns)} columns within "
        f"{arguments.pitch:g} um{listed(off_plan)}", f"spare_clusters   {len(off_plan)} clusters or columns off the plan")
 report(not keep_out, f"clusters {KEEP_OUT_UM:g} um clear of the row ends and the sensor{listed(keep_out)}",
