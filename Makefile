@@ -8,6 +8,8 @@ R12_CONFIG     = signoff/nmb_r12.toml
 R13_CONFIG     = signoff/nmb_1g25.toml
 R14_CONFIG     = signoff/nmb_r14.toml
 R14_889_CONFIG = signoff/nmb_r14_889.toml
+R15_CONFIG     = signoff/nmb_r15.toml
+R15_889_CONFIG = signoff/nmb_r15_889.toml
 JOBS ?= 4
 
 include tools/tools.mk
@@ -17,9 +19,10 @@ include flow/eco.mk
 include flow/r12.mk
 include flow/r13.mk
 include flow/r14.mk
+include flow/r15.mk
 include flow/handoff.mk
 
-.PHONY: help ci bench mutants coverage bench-eco mutants-eco coverage-eco early own-checks own-checks-eco1 own-checks-r12 own-checks-r13 own-checks-r14 \
+.PHONY: help ci bench mutants coverage bench-eco mutants-eco coverage-eco early own-checks own-checks-eco1 own-checks-r12 own-checks-r13 own-checks-r14 own-checks-r15 \
         signoff check-wires ir-breakdown timing-corners clean
 
 help:
@@ -218,7 +221,7 @@ handoff-views-1.4: r14-final-def
 # CI
 # Release 1.3's synthesis is also 1.4's, and 1.4's placement is 1.3's with the spare pool, so CI
 # places 1.4 only and runs the early sign-off of both its grades there (flow/r14.mk).
-ci: bench coverage mutants bench-eco place check-floorplan check-cells equiv-placed early r12-ci r14-ci
+ci: bench coverage mutants bench-eco place check-floorplan check-cells equiv-placed early r12-ci r14-ci r15-ci
 
 # Release 1.2 on every landing: synthesis with clock gates and its proof with the gating hints, the
 # flow through placement, the floorplan check, the placed netlist's proof and the early sign-off.
@@ -247,9 +250,10 @@ r12-equiv-placed: $(R12_RESULTS)/3_place.odb eco-sources
 R12_SIGNOFF_ARGS = $(if $(shell grep -s '^nmb_r12' signoff/pending),$(filter-out --release,$(SIGNOFF_ARGS)),$(SIGNOFF_ARGS))
 R13_SIGNOFF_ARGS = $(if $(shell grep -s '^nmb_1g25' signoff/pending),$(filter-out --release,$(SIGNOFF_ARGS)),$(SIGNOFF_ARGS))
 R14_SIGNOFF_ARGS = $(if $(shell grep -s '^nmb_r14' signoff/pending),$(filter-out --release,$(SIGNOFF_ARGS)),$(SIGNOFF_ARGS))
+R15_SIGNOFF_ARGS = $(if $(shell grep -s '^nmb_r15' signoff/pending),$(filter-out --release,$(SIGNOFF_ARGS)),$(SIGNOFF_ARGS))
 
-signoff: final-def eco-final-def r12-final-def r12-pin-file r13-final-def r14-final-def handoff-views handoff-views-1.1 \
-         handoff-views-1.0 handoff-views-1.3 handoff-views-1.4
+signoff: final-def eco-final-def r12-final-def r12-pin-file r13-final-def r14-final-def r15-final-def handoff-views \
+         handoff-views-1.1 handoff-views-1.0 handoff-views-1.3 handoff-views-1.4 handoff-views-1.5
 	status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
@@ -268,6 +272,11 @@ signoff: final-def eco-final-def r12-final-def r12-pin-file r13-final-def r14-fi
 	$(SIGNOFF) run $(R14_889_CONFIG) -j $(JOBS) $(R14_SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks-r14 || status=1; \
 	$(MAKE) --no-print-directory hold-buffers-r14 || status=1; \
+	$(if $(filter --release,$(SIGNOFF_ARGS)),$(if $(filter --release,$(R15_SIGNOFF_ARGS)),,echo "release 1.5 has open rows in signoff/pending, so it runs without --release";)) \
+	$(SIGNOFF) run $(R15_CONFIG) -j $(JOBS) $(R15_SIGNOFF_ARGS) || status=1; \
+	$(SIGNOFF) run $(R15_889_CONFIG) -j $(JOBS) $(R15_SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory own-checks-r15 || status=1; \
+	$(MAKE) --no-print-directory hold-buffers-r15 || status=1; \
 	exit $$status
 
 # OWN CHECKS ON ONE LAYOUT
@@ -333,6 +342,20 @@ own-checks-r14: r14-final-def r14-placed-def
 	$(MAKE) --no-print-directory check-power POWER_IR_DIR=build/signoff/nmb_r14_889/ir POWER_DEF=$(R14_FINAL_DEF) || status=1; \
 	python3 scripts/check_test_enables.py $(R14_FINAL_DEF) || status=1; \
 	$(MAKE) --no-print-directory check-spares-r14 || status=1; \
+	exit $$status
+
+# Release 1.5 is the 1.4 layout rewired through its spares (flow/r15.mk). Its floorplan check reads
+# the final DEF, whose chains hold the three spare flops, with the starting utilization of 1.4.
+own-checks-r15: r15-final-def r14-placed-def eco2-sources
+	status=0; \
+	$(MAKE) --no-print-directory own-checks OWN_RESULTS=$(R15_RESULTS) OWN_IR=build/signoff/nmb_r15/ir \
+	  OWN_PLACED=$(R15_FINAL_DEF) OWN_START=$(R14_PLACED_DEF) OWN_FINAL_DEF=$(R15_FINAL_DEF) \
+	  OWN_OUTLINE=$(subst /results/,/reports/,$(R14_RESULTS))/2_outline.rpt \
+	  X_AFTER_RESET_DESIGN=design_r15.json X_AFTER_RESET_LABEL=r15_ || status=1; \
+	$(MAKE) --no-print-directory check-power POWER_IR_DIR=build/signoff/nmb_r15_889/ir POWER_DEF=$(R15_FINAL_DEF) || status=1; \
+	python3 scripts/check_test_enables.py $(R15_FINAL_DEF) || status=1; \
+	$(MAKE) --no-print-directory check-spares-r15 || status=1; \
+	$(MAKE) --no-print-directory check-spares-test-r15 || status=1; \
 	exit $$status
 
 clean:

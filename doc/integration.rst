@@ -627,8 +627,8 @@ are specified in the interface document, section Register file.
    * - 0x000
      - ID
      - R
-     - 0x4E4D4224
-     - identifier, version 2 (1 in release 1.0), LANES
+     - 0x4E4D4234
+     - identifier, version 3 (2 in releases 1.1 to 1.4, 1 in release 1.0), LANES
    * - 0x004
      - CONTROL
      - RW
@@ -679,7 +679,8 @@ are specified in the interface document, section Register file.
      - R, write clears
      - 0
      - [5:0] highest droop code while the sensor was enabled, [15:8] temperature code with it,
-       since core reset or the last clear (release 1.1)
+       since core reset or the last clear (release 1.1), [16] ALARM_SEEN, set by an alarm
+       while the sensor was enabled (release 1.5)
 
 Handshakes
 ~~~~~~~~~~
@@ -706,7 +707,10 @@ waits, and the last write wins. Software follows these rules:
   clear.
 - To restart the droop peak, write any word to DROOP_PEAK. The clear goes with the error
   clears, acts once, and keeps a peak that arrives in its own cycle. While the sensor is
-  disabled the peak holds and a clear sets it to 0.
+  disabled the peak holds and a clear sets it to 0. The clear restarts ALARM_SEEN in the same
+  way.
+- Read ID first. Use DROOP_PEAK where it reads version 2 or later, and ALARM_SEEN where it reads
+  3 or later.
 - STATUS[2:3], SENSOR_READOUT, the counters, TILE_VOXELS and DROOP_PEAK are snapshots no older than 16
   ``hclk`` cycles, and read as reset values while the core is in reset or not yet configured.
   The counters are 32 bits and wrap.
@@ -838,7 +842,8 @@ parent this means:
 - The 31 new ``clk`` registers are in one scan chain and the 16 new ``hclk`` registers in chain
   15, so those two chains are longer than in the table of section Chains. The scan shift check
   on the ECO layout gives the lengths.
-- Software reads ID to tell the releases apart and uses DROOP_PEAK only where ID reads version 2.
+- Software reads ID to tell the releases apart and uses DROOP_PEAK where ID reads version 2 or
+  later.
 
 
 Release 1.2

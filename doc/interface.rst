@@ -201,8 +201,9 @@ right after a write to the same register returns the new value. While
    * - 0x000
      - ID
      - R
-     - 0x4E4D4224
-     - [31:8] 0x4E4D42, [7:4] version (2; 1 in release 1.0), [3:0] LANES
+     - 0x4E4D4234
+     - [31:8] 0x4E4D42, [7:4] version (3; 2 in releases 1.1 to 1.4, 1 in release 1.0),
+       [3:0] LANES
    * - 0x004
      - CONTROL
      - RW
@@ -254,7 +255,7 @@ right after a write to the same register returns the new value. While
      - R, write clears
      - 0x0
      - [5:0] highest droop code, [15:8] temperature code taken with it
-       (from release 1.1)
+       (from release 1.1), [16] ALARM_SEEN (from release 1.5)
 
 Fields:
 
@@ -271,6 +272,12 @@ Fields:
   enabled, since the core reset or the last clear, and the temperature code
   reported in the same cycle (specification, section Droop peak). A word write
   to DROOP_PEAK clears it, whatever the data.
+- DROOP_PEAK[16], ALARM_SEEN, is set when an alarm counts under the same rule
+  as a droop code, and holds until a clear or the core reset (specification,
+  section Alarm seen). The clear that restarts the peak also restarts the flag
+  from the alarm compared at its edge.
+- ID's version tells software which fields exist: DROOP_PEAK where it reads 2
+  or later, ALARM_SEEN where it reads 3 or later.
 - STATUS[2:3], SENSOR_READOUT, the counters, TILE_VOXELS and DROOP_PEAK come
   from the snapshot and read as reset values while the core is in reset or not
   yet configured.
@@ -340,7 +347,10 @@ Where requests meet
    * - DROOP_PEAK clear and a new peak in one cycle
      - the new code is kept as the first peak after the clear
    * - DROOP_PEAK clear while the sensor is disabled
-     - the peak reads 0 until an enabled code above 0 arrives
+     - the peak reads 0 until an enabled code above 0 arrives, and ALARM_SEEN
+       reads 0 until an alarm counts
+   * - DROOP_PEAK clear and a counting alarm in one cycle
+     - ALARM_SEEN stays set; an alarm one cycle earlier is cleared
    * - DROOP_PEAK clear and an error clear written close together
      - both go in one clear transfer, or in two back to back; each acts once
    * - ``rst_n`` with a DROOP_PEAK clear open

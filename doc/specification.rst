@@ -1147,7 +1147,8 @@ The read data changes in front of the port buffers. ``ahb_hrdata[16]`` = OAI21(w
 selected, copy QN, old bit inverted): the old bit, or the copy when DROOP_PEAK is read, with the
 word-14 decode that DROOP_PEAK's other bits already use and the inverted old bit of the read
 multiplexer. ``ahb_hrdata[4]`` = NAND2 of the old bit inverted and of the ID decode inverted, both
-already in the read multiplexer. These take c29's OAI21 and second NAND2. With the copy at its
+already in the read multiplexer. These take c29's OAI21 and second NAND2. The inverters that drove the two port buffers in 1.4
+(``_26795_`` and ``_26701_``) stay in place with no load. With the copy at its
 reset value (0) bit 16 reads as in 1.4, and the copy's clear is the clear of every other
 snapshot field, so the flag reads 0 whenever they read their reset values.
 
@@ -1159,21 +1160,23 @@ RTL's registers (``u_control.alarm_seen``, ``u_regs.status_snapshot_alarm_seen``
 
 Clusters. The logic that the change touches lies in the control and register file at about x =
 180 um, between y = 128 and 174 um. Cluster c28 lies 1.1 um from the snapshot's load nets and
-within 21 um of the three sources of the flag, so it takes the flag's gates and the snapshot
+within 23 um of the three sources of the flag, so it takes the flag's gates and the snapshot
 bit. c29 is an ``hclk`` cluster within 12 um of the copy's sources, the read multiplexer and
 the ``ahb_hrdata[16]`` port buffer. The flag needs a second ``clk`` flop, and the nearest is
 c27's, 28 um south of c28 in the same column. The ``VSS`` hot spot of 1.4
 (``u_reset_sync.hold_n``, 19.54 mV of the 19.6 mV goal) lies 16 um from c32 and 27 um from
 c33, and c27 to c29 are more than 50 um from it, so no cell near it gains switching.
 
-Scan. Full scan stays. Each new flop joins a chain of its clock next to a chained flop within
-5 um: the flag after ``g_lane[2].u_lane.tag_pipe[9]`` and before
-``u_build.g_word[5].g_wide.written_counts[19]``, the snapshot bit after
-``u_control.status_droop_code[0]`` and before ``u_control.status_temp_code[6]``, and the copy bit
-after ``u_regs.status_copy[254]`` and before ``u_regs.status_copy[257]``. Its SI takes the net
-that fed the next link's SI, the next link's SI takes its QN, and its SE takes the next link's
-scan enable, a branch of ``scan_en`` that reaches flops. Each of these chains gains a flop and
-so flips its inversion. The integration notes give each chain's length and inversion.
+Scan. Full scan stays. Each new flop joins a chain of its clock between two neighbouring links
+on its own leaf, within 9 um: the flag in chain 9 after ``g_lane[2].u_lane.tag_pipe[9]`` and
+before ``u_build.g_word[5].g_wide.written_counts[19]``, the snapshot bit in chain 8 after
+``u_regs.status_snapshot[2]`` and before ``u_regs.status_snapshot[1]``, and the copy bit in
+chain 15 after ``u_regs.status_hold[0]`` and before ``u_regs.config_transfer[6]``. Its SI takes
+the net that fed the next link's SI, the next link's SI takes its QN, and its SE takes the scan
+enable of a link beside it, a branch of ``scan_en`` that reaches flops. Chains 8 and 9 then hold
+500 flops and chain 15 holds 322, and each of the three flips its inversion. Links on one leaf
+keep the shift hold of their neighbours: the copy bit between ``status_copy[254]`` and
+``[257]``, on a gated leaf, would have had +2.8 ps at the fast corner.
 
 Constraints. The crossing exceptions find the snapshot registers by name (``*_snapshot*``), and
 the new snapshot bit is ``spare_c28_flop0``. Each grade gets one file more, read after its
@@ -1190,9 +1193,13 @@ Every net outside the table keeps its wiring exactly, clock nets and trunks incl
 regular nets in its way whatever their type (ECO 1 rerouted 561 nets against an estimate of
 400). The ECO therefore routes in a scratch session: the table's connections are made on the 1.4
 final database, every other net becomes a special net that holds its own shapes, and the
-table's nets alone are routed globally and in detail. Their wiring is spliced into a copy of the
-1.4 final DEF that has the same connections and every other wire as it was, and the flow's
-report and GDS steps follow. No placement, tree, repair, hold or fill step runs. A path that
+table's nets alone are routed globally and in detail, on M2 to M4, below the clock trunks, whose
+extra spacing a held wire no longer carries. The route must end with no violation. Their wiring is
+spliced into a copy of the 1.4 final DEF that has the same connections and every other wire as
+it was, and the flow's report and GDS steps follow. A net of 1.4 that gains or loses a pin is
+routed again whole, so the timing of its other loads can move: the 19 such nets include
+``ahb_hresetn`` (38 pins), three scan enable branches, the core reset, the snapshot's load and
+hold, and the three tie nets. Sign-off judges their loads with the rest. No placement, tree, repair, hold or fill step runs. A path that
 misses is mended only with spares (an inverter pair as a buffer, a nearer spare) or with the
 table's routing, never with a change of a base cell or of a constraint.
 
@@ -1221,21 +1228,21 @@ Made from the table before the first route:
      - base layers kept
    * - slack at 800 ps, ``clk``
      - +500 ps or more
-     - the flag's next state has three x1 gates and at most 21 + 28 um of wire, under 150 ps
+     - the flag's next state has three x1 gates and at most 23 + 28 um of wire, under 150 ps
        after the clock against 800 ps less setup and uncertainty; the snapshot bit has one
        AOI22 on the load nets, as its 266 neighbours have one AO32
    * - slack, ``hclk`` and ports
      - +1,000 ps or more
      - 2.5 ns ``hclk``; the copy's sources are within 12 um of c29; the read data ports have a
-       1,250 ps budget and gain one gate and at most 60 um (``ahb_hrdata[4]``, whose buffer lies
-       at x = 119.7 um), about 45 ps by the reach argument of section Spare cells
+       1,250 ps budget and gain one gate and at most 70 um (``ahb_hrdata[4]``, whose buffer lies
+       at x = 119.7 um), about 50 ps by the reach argument of section Spare cells
    * - snapshot to copy
      - +600 ps or more
      - one core period, clock latency aside, over 32 um and one AOI22
    * - hold
      - met
-     - every new path has a flop's clock to QN, a gate and at least 5 um of wire; the flag and
-       snapshot flops sit on other leaves than their neighbours, which the signoff run checks
+     - every new functional path has a flop's clock to QN, a gate and at least 5 um of wire;
+       each new scan link joins two flops of one leaf
 
 The goal for nets rerouted is twice the estimate (76). Cells added, removed, resized and moved
 are 0 by the frozen base layers, and the power and drop goals are 1.4's.

@@ -58,6 +58,13 @@ handoff_sdcs_1.4_shift     = $(handoff_sdcs_1.3_shift)
 handoff_sdcs_1.4-889_func  = constraints/nmb_func.sdc constraints/nmb_1g25_reset.sdc
 handoff_sdcs_1.4-889_shift = $(handoff_sdcs_1.2_shift)
 
+# Release 1.5 reads each grade's 1.4 files and then the file that bounds the new snapshot bit's
+# crossing.
+handoff_sdcs_1.5_func      = $(handoff_sdcs_1.4_func) constraints/nmb_1g25_eco2.sdc
+handoff_sdcs_1.5_shift     = $(handoff_sdcs_1.4_shift) constraints/nmb_1g25_eco2.sdc
+handoff_sdcs_1.5-889_func  = $(handoff_sdcs_1.4-889_func) constraints/nmb_eco2.sdc
+handoff_sdcs_1.5-889_shift = $(handoff_sdcs_1.4-889_shift) constraints/nmb_eco2.sdc
+
 # Core period of each release in ps, for the parent's constraints in the readback.
 handoff_period_1.0 = 889
 handoff_period_1.1 = 889
@@ -65,6 +72,8 @@ handoff_period_1.2 = 889
 handoff_period_1.3 = 800
 handoff_period_1.4 = 800
 handoff_period_1.4-889 = 889
+handoff_period_1.5 = 800
+handoff_period_1.5-889 = 889
 
 # $(call mode_sdcs,MODE)
 mode_sdcs = $(or $(handoff_sdcs_$(HANDOFF_RELEASE)_$(1)),$(error no SDCs for mode $(1) of release $(HANDOFF_RELEASE)))

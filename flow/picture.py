@@ -32,6 +32,16 @@ if os.environ.get("ECO_START"):
     if not start:
         raise SystemExit("picture: the list of start cells is empty")
 
+# USED SPARES
+# With USED_SPARES (a metal-only ECO's table) the spares that it takes are drawn like an ECO's new
+# cells, and PICTURE_ZOOM gets a view of them.
+used = set()
+if os.environ.get("USED_SPARES"):
+    with open(os.environ["USED_SPARES"]) as stream:
+        used = {line.split("\t")[0] for line in stream if line.startswith("spare_")}
+    if not used:
+        raise SystemExit("picture: the table names no spare")
+
 # SUMMARY LAYOUT
 # The picture is drawn from boxes, one layer each for cells, SRAMs, the sensor, its halo and the
 # M8 and M9 straps, because the full cell views hide the floorplan under pin shapes.
@@ -49,6 +59,10 @@ for instance in top.each_inst():
         layer = "srams"
     elif name.startswith("droop_thermal_sensor"):
         layer = "sensor"
+    elif str(instance.property("name") or "") in used:
+        canvas.shapes(layers["eco"]).insert(instance.bbox().enlarged(0, 1500))
+        eco_area += instance.bbox()
+        continue
     elif str(instance.property("name") or "").startswith("spare_"):
         # A cluster is one row high, so it is drawn 3 um taller to show at the picture's scale.
         canvas.shapes(layers["spares"]).insert(instance.bbox().enlarged(0, 1500))
@@ -94,9 +108,9 @@ while not node.at_end():
 view.max_hier()
 view.zoom_fit()
 view.save_image(os.environ["PICTURE"], 2400, 1240)
-if start is not None:
+if start is not None or used:
     if eco_area.empty():
-        raise SystemExit("picture: no cell of the layout is missing from the start")
+        raise SystemExit("picture: no cell of the layout is missing from the start, and no used spare was found")
     # The zoom keeps 20 um around the cells but stays inside the die. It is widened toward 4:3
     # within the die, moved off the die's edges, and the picture takes the box's own aspect.
     die = top.bbox()

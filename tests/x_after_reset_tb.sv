@@ -12,6 +12,7 @@ module x_after_reset_tb;
   localparam int REPORT_LIMIT     = 20;
   localparam logic [11:0] CONTROL = 12'h004;
   localparam logic [11:0] STATUS  = 12'h008;
+  localparam logic [11:0] DROOP_PEAK = 12'h038;
 
   // PORTS
   logic        clk = 1'b0;
@@ -179,6 +180,7 @@ module x_after_reset_tb;
   // SEQUENCE
   logic [23:0] codes [5] = '{24'h000000, 24'h000001, 24'h000009, 24'h000040, 24'h012345};
   logic [31:0] status;
+  logic [31:0] peak;
   int unsigned polls;
   int unsigned waited;
   realtime     release_time;
@@ -213,6 +215,13 @@ module x_after_reset_tb;
     end while (status[0] !== 1'b1 && polls < POLL_LIMIT);
     if (status[0] !== 1'b1)
       stop($sformatf("STATUS[0] not set after %0d reads, last %08h", polls, status));
+
+    // The droop peak and ALARM_SEEN come from registers with a synchronous core reset, so the
+    // first snapshot after the configuration must read known.
+    repeat (20) @(negedge hclk);
+    bus_read(DROOP_PEAK, peak);
+    for (int bit_index = 0; bit_index < 32; bit_index++)
+      note($sformatf("DROOP_PEAK[%0d]", bit_index), peak[bit_index]);
 
     // One small tile
     @(negedge clk);
