@@ -211,3 +211,31 @@ r15-masks: r15-final-def
 r15-wiring: r15-final-def
 	python3 scripts/compare_wiring.py $(R14_FINAL_DEF) $(R15_FINAL_DEF) --nets $(R15_WORK)/eco2_nets.txt \
 	  | tee $(R15_DIR)/wiring.txt; test $${PIPESTATUS[0]} -eq 0
+
+# NEW PATHS
+# Setup and hold at SS and FF of every path that ends at a pin of the table, in both modes of both
+# grades, on the extracted wires.
+R15_NEW_PATH_ENDS = spare_c27_flop0/D spare_c28_flop0/D spare_c29_flop0/D spare_c27_flop0/SI spare_c28_flop0/SI \
+  spare_c29_flop0/SI u_build.g_word[5].g_wide.written_counts[19]$$_DFF_P_/SI u_regs.status_snapshot[1]$$_DFFE_PP_/SI \
+  u_regs.config_transfer[6]$$_DFFE_PP_/SI ahb_hrdata[16] ahb_hrdata[4]
+R15_NEW_PATHS = $(R15_DIR)/new_paths
+r15_sdcs_800_func  = $(R15_SDCS_func)
+r15_sdcs_800_shift = $(R15_SDCS_shift)
+r15_sdcs_889_func  = $(R15_889_SDCS_func)
+r15_sdcs_889_shift = $(R15_889_SDCS_shift)
+
+.PHONY: r15-new-paths
+
+r15-new-paths: r15-final-def
+	mkdir -p $(R15_NEW_PATHS)
+	for grade in 800 889; do for mode in func shift; do \
+	  case $$grade-$$mode in 800-func) sdc="$(r15_sdcs_800_func)";; 800-shift) sdc="$(r15_sdcs_800_shift)";; \
+	    889-func) sdc="$(r15_sdcs_889_func)";; 889-shift) sdc="$(r15_sdcs_889_shift)";; esac; \
+	  NEW_PATHS_DEF=$(R15_FINAL_DEF) NEW_PATHS_SPEF=$(R15_RESULTS)/6_final.spef NEW_PATHS_SDC="$$sdc" \
+	    NEW_PATHS_MODE=$$mode NEW_PATHS_OUT=$(R15_NEW_PATHS)/$${grade}_$$mode.tsv NEW_PATHS_ENDPOINTS='$(R15_NEW_PATH_ENDS)' \
+	    $(PNR_EXE) -exit -no_init -threads $(FLOW_CORES) scripts/new_paths.tcl > $(R15_NEW_PATHS)/$${grade}_$$mode.log 2>&1 \
+	    || { tail -20 $(R15_NEW_PATHS)/$${grade}_$$mode.log; exit 1; }; \
+	  if grep -q unconstrained $(R15_NEW_PATHS)/$${grade}_$$mode.tsv; then echo "FAIL  unconstrained end in $${grade}_$$mode"; exit 1; fi; \
+	done; done
+	awk -F'\t' 'FNR > 1 && $$5 < 0 { print "FAIL  " FILENAME ": " $$0; bad = 1 } END { exit bad }' $(R15_NEW_PATHS)/*.tsv
+	@echo "PASS  every path to the table's pins meets setup and hold at SS and FF in both modes of both grades"
