@@ -5,7 +5,7 @@
 R15_DIR      = build/r15
 ECO2_DIR     = build/eco2
 ECO2_SOURCES = $(ECO2_DIR)/src
-ECO2_PATCHES = $(ECO_PATCHES) eco/eco2_rtl.patch $(wildcard eco/eco2_bench.patch)
+ECO2_PATCHES = $(ECO_PATCHES) eco/eco2_rtl.patch eco/eco2_bench.patch
 
 .PHONY: eco2-sources
 
