@@ -442,3 +442,132 @@ Runs are in runs/r14.rst.
      - low
      - The tie goes at the middle of the cluster's length: no input more than 2.6 um from it.
      - scripts/check_spares.py (every spare input on its cluster's tie net)
+
+Metal-only change of release 1.5
+--------------------------------
+
+The outline of release 1.5 was read by two reviewers, each alone, against the requirements, the
+plan of the block, the project as released and the sign-off command's help. Rows W1 to W6 are
+their findings. The specification's sections Alarm seen and ECO 2, with the table of the patch,
+the constraint files and the route script as they stood before the first route, were then read
+once by one reviewer with no part in them, working concrete cases on the 1.4 netlist and
+layout. Rows X1 to X9 are those findings. Runs are in runs/r15.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - W1
+     - The crossing exceptions find the snapshot registers by name (``*_snapshot*`` in the
+       functional and shift files of both grades), so a spare flop holding the new snapshot bit
+       would be timed as a plain ``clk`` to ``hclk`` path, about -150 ps at 800 ps.
+     - high
+     - One added file per grade gives ``spare_c28_flop0`` the snapshot registers' bound (800 or
+       889 ps as a literal, clock latency aside, no hold check) with the same reason. It is read
+       after the functional and shift files by both configurations, the flow and the views.
+     - sign-off slack and crossings at both grades (snapshot to copy bit +522.3 ps at 800 ps)
+   * - W2
+     - The router moves neighbours and clock trunks whatever their wire type (ECO 1 rerouted 561
+       nets against 400), and 1.4 keeps 4.0 ps of port skew and +12.1 ps of hold.
+     - medium
+     - The held-wire method: every net outside the table is held as special wires in a scratch
+       session, the table's nets alone are routed, and their wiring is spliced into the patched
+       DEF.
+     - ``make r15-wiring`` (1,436 clock nets equal to 1.4's, 38 nets differ, all the table's),
+       sign-off frozen (nets_rerouted 38) and clocks (port skew 36.0 ps)
+   * - W3
+     - The integration notes of 1.1 tell software to use DROOP_PEAK only where ID reads version
+       2, so a driver written to them stops reading it on a 1.5 die.
+     - medium
+     - The interface document and the integration notes say "version 2 or later" for DROOP_PEAK
+       and "3 or later" for ALARM_SEEN, and give ID 0x4E4D4234.
+     - the bench's ID and DROOP_PEAK cases against the interface document
+   * - W4
+     - The floorplan check's chain item passes only when every stitched flop is a non-spare scan
+       flop, so three stitched spares would fail it.
+     - low
+     - A spare flop that a chain reaches counts as a stitched scan flop, and used and free spare
+       flops are listed apart.
+     - ``make r15-check-floorplan`` (7,806 of 7,806, 3 spare flops on the chains) and the
+       check on 1.0 to 1.4 in ``make signoff``
+   * - W5
+     - The SDFHx1 has only QN, so a hold path written for Q makes the bit toggle on every idle
+       edge, and each chain that gains a flop flips its inversion.
+     - low
+     - Each register takes its own QN in the sense that writes back the stored value. Chains 8,
+       9 and 15 gain one flop each, and the integration notes give their new inversions.
+     - the bench's idle cases in gate simulation, ``make scan-shift`` on the 1.5 layout
+   * - W6
+     - The requirements put an ECO's patches in eco/, and the outline put them in a new folder.
+     - low
+     - The patches have names of their own in eco/ (``eco2_rtl.patch``, ``eco2_bench.patch``),
+       and ECO 1's files are unchanged.
+     - ``signoff lock``
+   * - X1
+     - The table gave ``u_control.status_temp_code[6]`` as SDFHx1; it is SDFHx2 in 1.4, so the
+       ECO script and the spare check would stop on it.
+     - high
+     - The row was corrected, then replaced by X4's move of the snapshot bit's link. The
+       script and the check keep comparing masters.
+     - the patch step of ``make r15-final-def``, ``make check-spares-r15``
+   * - X2
+     - The flag and the snapshot bit both joined chain 9, which would have gained two flops
+       and kept its inversion, against the plan's statement that each chain flips.
+     - medium
+     - The snapshot bit moved to chain 8, between ``status_snapshot[2]`` and ``[1]`` on its own
+       leaf. Chains 8, 9 and 15 each gain one flop and flip.
+     - ``make scan-shift`` on the 1.5 layout (chains 8 and 9: 500, chain 15: 322, all
+       non-inverting)
+   * - X3
+     - The new snapshot-to-copy crossing matches no crossing entry, so the crossings check
+       would fail. The configurations' headers still named 1.4.
+     - high
+     - A qualified entry from ``spare_c28_flop0`` to ``spare_c29_flop0`` in both
+       configurations. The headers name 1.5.
+     - sign-off crossings at both grades (its entry finds 1 crossing)
+   * - X4
+     - The copy bit's scan link from ``status_copy[254]`` on a gated leaf to the spare on an
+       ungated one had +2.8 ps of shift hold at the fast corner.
+     - medium
+     - The copy bit joins chain 15 between ``status_hold[0]`` and ``config_transfer[6]``, both
+       on the spare's leaf.
+     - ``make r15-new-paths`` (spare SI +22.8 ps, next link +30.0 ps at FF)
+   * - X5
+     - The 19 nets of 1.4 that gain a pin are routed again whole (``ahb_hresetn``, scan enable
+       branches, the core reset, the snapshot's load and hold, tie nets), so their other
+       loads' timing can move.
+     - medium
+     - The specification says so, and sign-off judges every load.
+     - sign-off slack at both grades (setup +59.2 ps and hold +12.2 ps at 800 ps, as 1.4)
+   * - X6
+     - Held as special wires, the clock trunks lose their extra spacing, and new wires could run
+       beside them at default spacing, on M5 to M7 in the ``ahb_hrdata[4]`` corridor.
+     - low
+     - The table's nets are routed on M2 to M4 only.
+     - masks of runs/r15.rst (no new shape above M4), sign-off clocks
+   * - X7
+     - The route script did not read its violation report, and the held shapes' count was not
+       checked against the patches of 1.4's wiring.
+     - low
+     - The script stops on a non-empty violation report and prints the count of held shapes.
+       Antenna is left to sign-off's check.
+     - the route log (0 violations, 645,290 held shapes), sign-off drc and antenna
+   * - X8
+     - The bench and model patch did not exist, and the flow took it only if present, so the
+       1.4 bench would run on the 1.5 RTL and fail on ID and DROOP_PEAK.
+     - high
+     - The patch is written from the specification by an engineer who did not write the RTL
+       patch, and the ECO 2 sources require it.
+     - ``make bench-eco2``, ``coverage-eco2``, ``mutants-eco2``
+   * - X9
+     - Small errors of fact: a flag source 22.2 um from its spare, not within 21; the
+       ``ahb_hrdata[4]`` run about 70 um, not 60, with the old inverter left with no load; the
+       flag flop shares its leaf with its neighbours.
+     - low
+     - The specification was corrected.
+     - none needed
