@@ -102,3 +102,37 @@ nmb_r14_889,setup_slack_ns,0.148261
 nmb_r14_889,synth_cells,23634
 nmb_r14_889,timed_endpoints,36615
 nmb_r14_889,wire_length_um,433497
+nmb_r15,bench_lookup_latency_cycles,22
+nmb_r15,bench_lookup_latency_min_cycles,22
+nmb_r15,bench_tile_cycles,15900
+nmb_r15,cell_area_um2,4884.71
+nmb_r15,core_area_um2,58975.5
+nmb_r15,die_area_um2,61980.2
+nmb_r15,excepted_endpoints,3097
+nmb_r15,exceptions,28
+nmb_r15,hold_slack_ns,0.012206
+nmb_r15,lookup_latency_spread_cycles,0
+nmb_r15,max_delays_ns,0.8
+nmb_r15,period_ns,0.8
+nmb_r15,power_mw,67.9154
+nmb_r15,setup_slack_ns,0.059235
+nmb_r15,synth_cells,23619
+nmb_r15,timed_endpoints,36627
+nmb_r15,wire_length_um,433781
+nmb_r15_889,bench_lookup_latency_cycles,22
+nmb_r15_889,bench_lookup_latency_min_cycles,22
+nmb_r15_889,bench_tile_cycles,15900
+nmb_r15_889,cell_area_um2,4884.71
+nmb_r15_889,core_area_um2,58975.5
+nmb_r15_889,die_area_um2,61980.2
+nmb_r15_889,excepted_endpoints,3097
+nmb_r15_889,exceptions,28
+nmb_r15_889,hold_slack_ns,0.012206
+nmb_r15_889,lookup_latency_spread_cycles,0
+nmb_r15_889,max_delays_ns,0.889
+nmb_r15_889,period_ns,0.889
+nmb_r15_889,power_mw,61.3546
+nmb_r15_889,setup_slack_ns,0.148235
+nmb_r15_889,synth_cells,23619
+nmb_r15_889,timed_endpoints,36627
+nmb_r15_889,wire_length_um,433781
