@@ -948,3 +948,63 @@ c434bbc and the views built from it (runs/r14.rst). What differs for the parent:
   metal-only ECO of this block uses them; the parent's own ECOs must not.
 - ID reads version 2 in both grades, as in 1.2 and 1.3.
 
+
+Release 1.5, metal-only change of 1.4
+-------------------------------------
+
+Release 1.5 is the 1.4 layout with ALARM_SEEN in DROOP_PEAK[16] and ID version 3, made only by
+rewiring 14 of its spare cells (specification, sections Alarm seen and ECO 2). Every cell of 1.4,
+spares, fillers and taps included, keeps its master, place and orientation, so a die of 1.5 is
+a die of 1.4 with new metal masks. It is signed off from one final DEF and GDS as both grades.
+Figures below are from sign-off runs signoff-r15-1 and signoff-r15-889-1 of the layout of
+47f254a and the views built from it (runs/r15.rst). What differs for the parent:
+
+- ID reads 0x4E4D4234. Software uses DROOP_PEAK where ID reads version 2 or later and
+  ALARM_SEEN, DROOP_PEAK[16], where it reads 3 or later. The flag is set by an alarm that counts
+  under the droop peak's rule and is restarted by the same clear.
+- The masks of M2 to M7 and V1 to V6 change. The base layers, M1, V0, V7, M8, V8 and M9 are
+  those of 1.4.
+- Three chains gain a flop and now shift without inversion:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - chain
+       - clock
+       - flops in 1.4
+       - flops in 1.5
+       - inversion in 1.5
+       - new flop, after
+     * - 8
+       - ``clk``
+       - 499
+       - 500
+       - none (1.4: inverting)
+       - ``spare_c28_flop0`` (``status_snapshot[266]``), after ``u_regs.status_snapshot[2]``
+     * - 9
+       - ``clk``
+       - 499
+       - 500
+       - none (1.4: inverting)
+       - ``spare_c27_flop0`` (``alarm_seen``), after ``g_lane[2].u_lane.tag_pipe[9]``
+     * - 15
+       - ``hclk``
+       - 321
+       - 322
+       - none (1.4: inverting)
+       - ``spare_c29_flop0`` (``status_copy[266]``), after ``u_regs.status_hold[0]``
+
+  The other 13 chains are 1.4's. Test patterns must be generated again from the 1.5 netlist.
+- The abstract ``views/1.5/nmb.lef`` has 1.4's pins, shapes, obstructions and outline; only the
+  order of the three supply pins in the file differs (they come first), because the 1.5
+  database is read from a DEF.
+- The timing models and SDCs of both grades are written again (``views/1.5/``,
+  ``views/1.5/889/``). The SDCs add the crossing bound of the new snapshot bit and their ``hclk``
+  port budgets move by under 1 ps with the mean ``hclk`` arrival. In the ``func`` models the
+  arcs to ``ahb_hrdata[16]`` and ``[4]``, which gained a gate and longer wires, are up to 55 and
+  87 ps slower at SS (25 and 38 ps at FF), and other arcs move by a few ps; every port keeps its
+  budget (``ahb_hrdata[4]`` +325.3 ps at SS).
+- Power, drop, timing and the minimum ``rst_n`` are 1.4's: 67.9 mW at 800 ps and 61.4 mW at
+  889 ps, ``VSS`` 2.79% and 2.52%, setup +59.2 and +148.2 ps, hold +12.2 ps.
+- 45 spare clusters remain whole. c28 and c29 have no NOR2, AO22 or flop left, c29 no NAND2 and
+  c27 no flop; the free pool's reach by kind is in runs/r15.rst.

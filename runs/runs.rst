@@ -620,3 +620,15 @@ taken in that run.
      - 61,980 die
      - SIGNOFF PASS for 1.0 (30), ECO 1 (31), 1.2 (31), 1.3 (31) and 1.4 at 800 ps (31) and
        889 ps (31), records and views equal; 132 minutes; runs/release.rst
+   * - r15-1, signoff-r15-1 and signoff-r15-889-1
+     - 47f254a (final DEF 1b54240a), views of 1afed1e
+     - sign-off
+     - +59.2
+     - 0
+     - +12.2
+     - 0
+     - 0
+     - 61,980 die
+     - release 1.5, metal-only ECO 2 of 1.4: SIGNOFF PASS at 800 ps (30 passed, 67.915 mW, VSS
+       2.79%) and at 889 ps (30 passed, 61.355 mW, setup +148.2 ps); 38 nets rerouted, no cell
+       added, removed, resized or moved; figures recorded (runs/r15.rst)

@@ -9,8 +9,8 @@ an AHB-Lite register file on the fabric clock and the power-management team's dr
 sensor inside.
 
 The block comes in two speed grades, the same function, abstract, pins and supplies at two core
-clocks. Release 1.4 is one layout signed off as both; 1.2 and 1.3 are the earlier layouts of
-each grade:
+clocks. Release 1.4 is one layout signed off as both, and release 1.5 is its first metal-only
+change; 1.2 and 1.3 are the earlier layouts of each grade:
 
 | grade | release | commit | signed off by | power, workload | setup / hold | drop VDD, VSS, VDD_SNS |
 |---|---|---|---|---|---|---|
@@ -18,6 +18,27 @@ each grade:
 | 1.25 GHz (800 ps) | 1.3 | 741aa08 | release run of 741aa08 (runs/release.rst), figures of signoff-r13-2, layout of a46146e | 67.4 mW (goal 70.0) | +45.7 / +12.6 ps | 1.89, 2.97, 0.27% |
 | both, 1.25 GHz (800 ps) | 1.4 | 405a095 | release run of 405a095 (runs/release.rst), figures of signoff-r14-9, layout of c434bbc | 67.9 mW (goal 70.0) | +59.3 / +12.1 ps | 1.89, 2.79, 0.27% |
 | both, 1.125 GHz (889 ps) | 1.4 | 405a095 | release run of 405a095 (runs/release.rst), figures of signoff-r14-889-9, the same layout | 61.4 mW (goal 62.5) | +148.3 / +12.1 ps | 1.70, 2.52, 0.27% |
+| both, 1.25 GHz (800 ps) | 1.5, metal-only | 36243e6 | signoff-r15-1 on this machine's build (release run open), layout of 47f254a | 67.9 mW (goal 70.0) | +59.2 / +12.2 ps | 1.89, 2.79, 0.27% |
+| both, 1.125 GHz (889 ps) | 1.5, metal-only | 36243e6 | signoff-r15-889-1, the same layout | 61.4 mW (goal 62.5) | +148.2 / +12.2 ps | 1.70, 2.52, 0.27% |
+
+**Release 1.5, a metal-only change of 1.4, is signed off at both grades but not yet released.**
+It adds ALARM_SEEN in DROOP_PEAK[16] and reads ID version 3 (0x4E4D4234), made with 14 of 1.4's
+528 spare cells and only wires and vias: every cell of 1.4, spares, fillers and taps included,
+keeps its master and place (specification, sections Alarm seen and ECO 2; runs/r15.rst). Both
+configurations, signoff/nmb_r15.toml at 800 ps and signoff/nmb_r15_889.toml at 889 ps, ended in
+SIGNOFF PASS with 30 checks passed (signoff-r15-1 and signoff-r15-889-1 on the layout of
+47f254a, final DEF 1b54240a, figures recorded in 36243e6), with 38 nets rerouted against an
+estimate of 38, no cell added, removed, resized or moved, every other net's wiring equal to
+1.4's and the own checks passing. Open: its release run (`make signoff SIGNOFF_ARGS=--release`
+on a clean checkout) has not been run, so 1.4 stays the released layout until it passes. What
+the parent sees:
+
+- ID version 3 and DROOP_PEAK[16]; software uses DROOP_PEAK where ID reads version 2 or later
+  and ALARM_SEEN where it reads 3 or later (doc/interface.rst, doc/integration.rst).
+- Chains 8 and 9 hold 500 flops and chain 15 holds 322, each now non-inverting.
+- The masks of M2 to M7 and V1 to V6 change; base layers, M1, M8, M9 and their vias do not.
+- The abstract equals 1.4's but for the order of the supply pins; the timing models and SDCs
+  are new (views/1.5/, views/1.5/889/, doc/integration.rst, section Release 1.5).
 
 **Release 1.4 is commit 405a095**, the one layout that the parent tapes out for both bins, with
 a pool of 48 spare clusters for metal-only ECOs (specification, section One layout for both
@@ -92,35 +113,35 @@ file at the north edge.
 
 Runs are listed in runs/runs.rst. The sign-off figures of record are in runs/signoff.csv.
 
-| target | limit | release 1.0 | release 1.1 | release 1.2 | release 1.3 (800 ps) | release 1.4 (800 ps; 889 ps) |
-|---|---|---|---|---|---|---|
-| tile time, full 2,048-voxel tile | 16,500 cycles | 15,900 cycles | 15,900 cycles | 15,900 cycles | 15,900 cycles | 15,900 cycles |
-| lookup latency, fixed | at most 23 cycles, spread 0 | 22 cycles, spread 0 | 22 cycles, spread 0 | 22 cycles, spread 0 | 22 cycles, spread 0 | 22 cycles, spread 0 |
-| setup at 889 ps, SS with OCV, both modes | slack not negative | +85.1 ps | +85.1 ps | +64.2 ps | +45.7 ps at 800 ps | +59.3 ps at 800 ps; +148.3 ps at 889 ps |
-| hold at SS and FF, both modes | slack not negative | +12.5 ps | +13.0 ps | +6.9 ps | +12.6 ps | +12.1 ps; +12.1 ps |
-| sensor interface, SS and FF, both modes | slack not negative | setup +480.8 ps, hold +30.5 ps (`make timing-corners`, 4c79cf1) | setup +481.1 ps, hold +30.7 ps (`make timing-corners TIMING_RESULTS=$(ECO_RESULTS)`, eco-5) | setup +475.9 ps, hold +31.5 ps (`make timing-corners TIMING_RESULTS=$(R12_RESULTS)`, b0f779e) | setup +448.7 ps, hold +27.4 ps (`make timing-corners-r13`, a46146e) | setup +443.6 ps, hold +29.0 ps (`make timing-corners-r14`); setup +532.6 ps, hold +29.0 ps (`make timing-corners-r14-889`), c434bbc |
-| DRC, LVS with VDD, VSS and VDD_SNS | clean | clean (DRC on 130 of 648 windows) | clean (the same sample) | clean (the same sample) | clean (the same sample) | clean (the same sample) |
-| static IR drop, VDD | 3% | 1.99% (13.9 mV) | 2.02% (14.2 mV) | 2.00% (14.0 mV) | 1.89% (13.2 mV) | 1.89% (13.2 mV); 1.70% (11.9 mV) |
-| static IR drop, VSS | 3% | 2.49% (17.4 mV) | 2.49% (17.4 mV) | 2.35% (16.5 mV) | 2.97% (20.8 mV) | 2.79% (19.5 mV, goal 2.8%); 2.52% (17.6 mV) |
-| static IR drop, VDD_SNS | 2% | 0.27% (1.87 mV) | 0.27% (1.87 mV) | 0.27% (1.87 mV) | 0.27% (1.87 mV) | 0.27% (1.87 mV); 0.27% |
-| VDD_SNS reaches only the sensor | held | held | held | held | held | held |
-| sensor in the middle third, halo, no signal on M1 to M4 over it | held | held | held | held | held | held |
-| starting utilization, outline 2:1 | 53%, 2:1 | 53.00%; die 352.08 x 176.04 um (61,980 um2) | the same outline, held by [frozen] | 52.68%, the same outline, held by [frozen] | 52.70%, the same outline, held by [frozen] | 52.70%, the same outline, held by [frozen] |
-| SLVT share | at most 35% of cells | 5.4% | 5.3% | 7.5% | 9.3% | 10.1% |
-| placed cells | about 50,000 | 33,670 (runs/lane_count.rst) | 33,857 | 29,935 | 29,289 | 30,842, 528 of them spares |
-| scan chains | 16, one clock each | 16, 7,756 flops, shift clean | 16, 7,803 flops, shift clean | 16, 7,803 flops, shift clean | 16, 7,803 flops, shift clean | 16, 7,803 flops, shift clean; 48 spare flops off the chains |
-| no unknown control output after reset | held | 0 unknown samples, RTL and routed netlist | 0, patched RTL and routed netlist | 0, RTL and routed netlist | 0, RTL and routed netlist | 0, RTL and routed netlist |
-| mutants, coverage | 85% and 70%, 90% | 28 of 30 and 20 of 20; lines and branches 100% | 28 of 30 and 20 of 20; 100% | 28 of 30 and 20 of 20; 100% | 28 of 30 and 20 of 20; 100% | 28 of 30 and 20 of 20; 100% |
-| ECO cells added, nets rerouted | at most 520 and 800 (twice the estimate) | | 248 and 561 | | | |
-| power, workload | (figure) | 65.4 mW, an estimate | 65.4 mW, an estimate | 61.4 mW, an estimate (goal 62.5) | 67.4 mW, an estimate (goal 70.0) | 67.9 mW (goal 70.0); 61.4 mW (goal 62.5), estimates |
-| power outside the macros | (goal of 1.2) | 19.8 mW | 19.8 mW | 15.7 mW (goal 16.8) | 16.9 mW | 17.4 mW; 15.7 mW |
-| hold buffers | (1.2: at most 1,936) | 3,873 | 3,873 | 1,561 (`make hold-buffers-r12`) | 990 (`make hold-buffers-r13`) | 1,836 (`make hold-buffers-r14`) |
+| target | limit | release 1.0 | release 1.1 | release 1.2 | release 1.3 (800 ps) | release 1.4 (800 ps; 889 ps) | release 1.5 (800 ps; 889 ps) |
+|---|---|---|---|---|---|---|---|
+| tile time, full 2,048-voxel tile | 16,500 cycles | 15,900 cycles | 15,900 cycles | 15,900 cycles | 15,900 cycles | 15,900 cycles | 15,900 cycles |
+| lookup latency, fixed | at most 23 cycles, spread 0 | 22 cycles, spread 0 | 22 cycles, spread 0 | 22 cycles, spread 0 | 22 cycles, spread 0 | 22 cycles, spread 0 | 22 cycles, spread 0 |
+| setup at 889 ps, SS with OCV, both modes | slack not negative | +85.1 ps | +85.1 ps | +64.2 ps | +45.7 ps at 800 ps | +59.3 ps at 800 ps; +148.3 ps at 889 ps | +59.2 ps at 800 ps; +148.2 ps at 889 ps |
+| hold at SS and FF, both modes | slack not negative | +12.5 ps | +13.0 ps | +6.9 ps | +12.6 ps | +12.1 ps; +12.1 ps | +12.2 ps; +12.2 ps |
+| sensor interface, SS and FF, both modes | slack not negative | setup +480.8 ps, hold +30.5 ps (`make timing-corners`, 4c79cf1) | setup +481.1 ps, hold +30.7 ps (`make timing-corners TIMING_RESULTS=$(ECO_RESULTS)`, eco-5) | setup +475.9 ps, hold +31.5 ps (`make timing-corners TIMING_RESULTS=$(R12_RESULTS)`, b0f779e) | setup +448.7 ps, hold +27.4 ps (`make timing-corners-r13`, a46146e) | setup +443.6 ps, hold +29.0 ps (`make timing-corners-r14`); setup +532.6 ps, hold +29.0 ps (`make timing-corners-r14-889`), c434bbc | setup +443.6 ps, hold +29.0 ps (`make timing-corners-r15`); setup +532.6 ps, hold +29.0 ps (`make timing-corners-r15-889`), 47f254a |
+| DRC, LVS with VDD, VSS and VDD_SNS | clean | clean (DRC on 130 of 648 windows) | clean (the same sample) | clean (the same sample) | clean (the same sample) | clean (the same sample) | clean (the same sample) |
+| static IR drop, VDD | 3% | 1.99% (13.9 mV) | 2.02% (14.2 mV) | 2.00% (14.0 mV) | 1.89% (13.2 mV) | 1.89% (13.2 mV); 1.70% (11.9 mV) | 1.89%; 1.70% |
+| static IR drop, VSS | 3% | 2.49% (17.4 mV) | 2.49% (17.4 mV) | 2.35% (16.5 mV) | 2.97% (20.8 mV) | 2.79% (19.5 mV, goal 2.8%); 2.52% (17.6 mV) | 2.79% (19.5 mV, goal 2.8%); 2.52% (17.6 mV) |
+| static IR drop, VDD_SNS | 2% | 0.27% (1.87 mV) | 0.27% (1.87 mV) | 0.27% (1.87 mV) | 0.27% (1.87 mV) | 0.27% (1.87 mV); 0.27% | 0.27%; 0.27% |
+| VDD_SNS reaches only the sensor | held | held | held | held | held | held | held |
+| sensor in the middle third, halo, no signal on M1 to M4 over it | held | held | held | held | held | held | held |
+| starting utilization, outline 2:1 | 53%, 2:1 | 53.00%; die 352.08 x 176.04 um (61,980 um2) | the same outline, held by [frozen] | 52.68%, the same outline, held by [frozen] | 52.70%, the same outline, held by [frozen] | 52.70%, the same outline, held by [frozen] | 1.4's cells and places, held by [frozen] base_layers |
+| SLVT share | at most 35% of cells | 5.4% | 5.3% | 7.5% | 9.3% | 10.1% | 10.1% |
+| placed cells | about 50,000 | 33,670 (runs/lane_count.rst) | 33,857 | 29,935 | 29,289 | 30,842, 528 of them spares | 30,842, 14 spares used |
+| scan chains | 16, one clock each | 16, 7,756 flops, shift clean | 16, 7,803 flops, shift clean | 16, 7,803 flops, shift clean | 16, 7,803 flops, shift clean | 16, 7,803 flops, shift clean; 48 spare flops off the chains | 16, 7,806 flops, shift clean; 3 spare flops on chains 8, 9 and 15 |
+| no unknown control output after reset | held | 0 unknown samples, RTL and routed netlist | 0, patched RTL and routed netlist | 0, RTL and routed netlist | 0, RTL and routed netlist | 0, RTL and routed netlist | 0, patched RTL and routed netlist, DROOP_PEAK read |
+| mutants, coverage | 85% and 70%, 90% | 28 of 30 and 20 of 20; lines and branches 100% | 28 of 30 and 20 of 20; 100% | 28 of 30 and 20 of 20; 100% | 28 of 30 and 20 of 20; 100% | 28 of 30 and 20 of 20; 100% | 28 of 30 and 20 of 20; 100% |
+| ECO cells added, nets rerouted | at most 520 and 800 (twice the estimate) | | 248 and 561 | | | | 0 and 38 (goal 76) |
+| power, workload | (figure) | 65.4 mW, an estimate | 65.4 mW, an estimate | 61.4 mW, an estimate (goal 62.5) | 67.4 mW, an estimate (goal 70.0) | 67.9 mW (goal 70.0); 61.4 mW (goal 62.5), estimates | 67.9 mW (goal 70.0); 61.4 mW (goal 62.5), estimates |
+| power outside the macros | (goal of 1.2) | 19.8 mW | 19.8 mW | 15.7 mW (goal 16.8) | 16.9 mW | 17.4 mW; 15.7 mW | 17.4 mW; 15.7 mW |
+| hold buffers | (1.2: at most 1,936) | 3,873 | 3,873 | 1,561 (`make hold-buffers-r12`) | 990 (`make hold-buffers-r13`) | 1,836 (`make hold-buffers-r14`) | 1,836 (`make hold-buffers-r15`) |
 
 The 1.0 column comes from the release 1.0 run (mutants and coverage from runs mutants-2 and
 coverage with `test=reset_scan`, runs/mutants.rst), the 1.1 column from signoff-eco-1 and the
 1.2 column from signoff-r12-2 (layout of b0f779e), the 1.3 column from signoff-r13-2
 (layout of a46146e) and the 1.4 column from signoff-r14-9 and signoff-r14-889-9 (layout of
-c434bbc), each with the own checks on its layout. Figures that rest on the SRAMs' typical-only views (every path
+c434bbc), and the 1.5 column from signoff-r15-1 and signoff-r15-889-1 (layout of 47f254a), each with the own checks on its layout. Figures that rest on the SRAMs' typical-only views (every path
 through a macro, macro power and IR drop) are estimates.
 
 ## Status
@@ -177,8 +198,30 @@ Closed:
   800 ps: 67.915 mW, setup +59.3 ps, hold +12.1 ps; signoff-r14-889-9 at 889 ps: 61.354 mW,
   setup +148.3 ps), figures recorded in runs/signoff.csv, and the own checks passed on it with
   the drop of both runs.
+- Release 1.5, metal-only ECO 2 of 1.4 (flow/r15.mk, signoff/nmb_r15.toml and
+  signoff/nmb_r15_889.toml; specification, sections Alarm seen and ECO 2; runs/r15.rst; review
+  rows W1 to W6 and X1 to X9 in doc/design_review.rst; integration notes, section Release 1.5):
+  the RTL patch eco/eco2_rtl.patch and the bench and model patch eco/eco2_bench.patch (bench,
+  coverage 100% and mutants 28 of 30 and 20 of 20 on the patched RTL), the table of the patch
+  eco/eco2_spares.tsv (14 spares in clusters c27 to c29, three scan links, two port buffers),
+  the metal-only stage with held wires (38 nets rerouted, every other net's wiring and all 1,436
+  clock nets equal to 1.4's, `make r15-wiring`), one constraint file per grade for the spare
+  snapshot flop's crossing, the spare check with the table and its test, the floorplan check's
+  chain item counting stitched spares, the new paths' timing (`make r15-new-paths`, worst setup
+  +325.3 ps, hold +22.8 ps), the masks changed (`make r15-masks`) and views (`make
+  handoff-1.5`). Whole sign-off of the layout of 47f254a (final DEF 1b54240a): SIGNOFF PASS in
+  both configurations with 30 checks passed, figures recorded, own checks passing.
 
 Open (no check fails; these are weaknesses and limits of what was checked):
+
+- Release 1.5: its release run on a clean checkout has not been run, so 1.4 stays the released
+  layout until it passes. The ECO changes twelve masks (M2 to M7, V1 to V6) because the 19
+  existing nets that gained a pin are routed again whole on M2 to M4. A next change near the
+  register file finds no free NOR2, AO22 or flop in c28 and c29, and no NAND2 in c29 (their free reach is 50
+  to 74 um). The specification's slack estimate of +500 ps for the new `clk` paths missed the
+  core reset and snapshot load arrivals (+372.7 and +368.7 ps measured). The bench cannot tell
+  a flag that ignores the sensor enable from one that does not, and no mutant of the default
+  draw landed on the new logic. The abstract differs from 1.4's in the supply pins' order.
 
 - Release 1.4: the drop goal of 2.8% on VSS is met by 0.01 points at 800 ps (2.79%); port
   skew at the `clk` port registers is 36.0 ps against 40 ps (1.3: 22.8 ps); it grew with the
@@ -233,21 +276,29 @@ floorplan check, the placed netlist's proof and the early sign-off (`make r12-ci
 release 1.3 the synthesis at 800 ps and its proof (`make r13-equiv`), and for release 1.4 the
 1.4 flow to placement on that synthesis, the floorplan check of its placement, the placed
 netlist's proof with the spares in, the spare check on the placed DEF and its failure cases,
-and the early sign-off of both configurations (`make r14-ci`).
+and the early sign-off of both configurations (`make r14-ci`), and for release 1.5 the lock,
+design, bench, coverage and mutant checks on ECO 2's patched sources and the table of used spares
+held to the placed 1.4 DEF, each spare there and of the table's kind (`make r15-ci`).
 
 `make signoff` rebuilds everything from the committed files: the 1.0 flow to GDS, ECO 1 on its
-routed database, the 1.2, 1.3 and 1.4 flows to GDS, the hand-off views of the five releases, then the
+routed database, the 1.2, 1.3 and 1.4 flows to GDS, ECO 2 on the 1.4 final database, the hand-off
+views of the six releases, then the
 whole sign-off of release 1.0 (signoff/nmb.toml), of ECO 1 (signoff/nmb_eco1.toml), of release
 1.2 (signoff/nmb_r12.toml), of release 1.3 (signoff/nmb_1g25.toml) and of release 1.4 at both
-grades (signoff/nmb_r14.toml and signoff/nmb_r14_889.toml), each layout followed by the
-project's own checks on it, and the hold-buffer counts of 1.2, 1.3 and 1.4 against their bound.
-While signoff/pending holds a row of 1.2, 1.3 or 1.4, that configuration runs without the
-release bars and the target says so. `SIGNOFF_ARGS=--release` applies
+grades (signoff/nmb_r14.toml and signoff/nmb_r14_889.toml) and of release 1.5 at both grades
+(signoff/nmb_r15.toml and signoff/nmb_r15_889.toml), each layout followed by the project's own
+checks on it, and the hold-buffer counts of 1.2 to 1.5 against their bound. While
+signoff/pending holds a row of 1.2, 1.3, 1.4 or 1.5, that configuration runs without the
+release bars and the target says so. With `JOBS=8 FLOW_CORES=8` the release run of 1.0 to 1.4
+took 132 minutes; 1.5 adds its stage (under a minute), its views (about 11 minutes) and two
+whole sign-offs (16 minutes each), about 45 minutes more, not yet measured as one run.
+`SIGNOFF_ARGS=--release` applies
 the release bars. The own checks of a layout read only that layout: `make own-checks` the 1.0
 layout, `make own-checks-eco1` the ECO's, whose floorplan check takes only the starting
 utilization from the placed DEF of 1.0, `make own-checks-r12` that of release 1.2,
-`make own-checks-r13` that of 1.3 and `make own-checks-r14` that of 1.4 with the drop of both
-its sign-off runs and the spare check. `make handoff` builds and reads back the views of release 1.2 from its
+`make own-checks-r13` that of 1.3, `make own-checks-r14` that of 1.4 with the drop of both
+its sign-off runs and the spare check, and `make own-checks-r15` that of 1.5 with the spare
+check against the table and its failing copies. `make handoff` builds and reads back the views of release 1.2 from its
 layout (`R12_RESULTS`) in build/handoff/, `make handoff-1.1` release 1.1's in build/handoff-1.1/
 and `make handoff-1.0` release 1.0's in build/handoff-1.0/, `make handoff-1.3` the grade's
 in build/handoff-1.3/ and `make handoff-1.4` release 1.4's in build/handoff-1.4/ and
@@ -271,8 +322,8 @@ and `patch` come with the machine.
 |---|---|
 | rtl/ | the RTL, one module per file |
 | model/, tb/ | reference model and testbench |
-| views/ | hand-off views by release (1.2 in views/, views/1.0/, views/1.1/, views/1.3/, views/1.4/ with the 889 ps grade's models and SDCs in views/1.4/889/), sensor views, SRAM simulation models |
-| eco/ | ECO 1's RTL and bench patches and its design file |
+| views/ | hand-off views by release (1.2 in views/, views/1.0/, views/1.1/, views/1.3/, views/1.4/ and views/1.5/ with the 889 ps grade's models and SDCs in 889/ below each), sensor views, SRAM simulation models |
+| eco/ | ECO 1's RTL and bench patches and its design file; ECO 2's RTL and bench patches and the table of its spares |
 | constraints/ | SDC for `func` and `shift`, and the 1.25 GHz grade's (nmb_1g25_*.sdc) |
 | flow/ | flow settings and hooks: outline, floorplan, grid, pins, scan, clock tree, repair, hand-off |
 | tools/ | the tool layer: make includes, synthesis script, equivalence job |
