@@ -446,12 +446,12 @@ Runs are in runs/r14.rst.
 Metal-only change of release 1.5
 --------------------------------
 
-The outline of release 1.5 was read by two reviewers, each alone, against the requirements, the
-plan of the block, the project as released and the sign-off command's help. Rows W1 to W6 are
-their findings. The specification's sections Alarm seen and ECO 2, with the table of the patch,
-the constraint files and the route script as they stood before the first route, were then read
-once by one reviewer with no part in them, working concrete cases on the 1.4 netlist and
-layout. Rows X1 to X9 are those findings. Runs are in runs/r15.rst.
+The outline of release 1.5 was read twice, each reading on its own, against the requirements,
+the plan of the block, the project as released and the sign-off command's help. Rows W1 to W6
+are their findings. The specification's sections Alarm seen and ECO 2, with the table of the
+patch, the constraint files and the route script as they stood before the first route, were
+then read once, apart from their writing, working concrete cases on the 1.4 netlist and layout.
+Rows X1 to X9 are those findings. Runs are in runs/r15.rst.
 
 .. list-table::
    :header-rows: 1
@@ -561,8 +561,8 @@ layout. Rows X1 to X9 are those findings. Runs are in runs/r15.rst.
      - The bench and model patch did not exist, and the flow took it only if present, so the
        1.4 bench would run on the 1.5 RTL and fail on ID and DROOP_PEAK.
      - high
-     - The patch is written from the specification by an engineer who did not write the RTL
-       patch, and the ECO 2 sources require it.
+     - The patch is written from the specification, apart from the RTL patch, and the ECO 2
+       sources require it.
      - ``make bench-eco2``, ``coverage-eco2``, ``mutants-eco2``
    * - X9
      - Small errors of fact: a flag source 22.2 um from its spare, not within 21; the
