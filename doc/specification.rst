@@ -1147,9 +1147,9 @@ The read data changes in front of the port buffers. ``ahb_hrdata[16]`` = OAI21(w
 selected, copy QN, old bit inverted): the old bit, or the copy when DROOP_PEAK is read, with the
 word-14 decode that DROOP_PEAK's other bits already use and the inverted old bit of the read
 multiplexer. ``ahb_hrdata[4]`` = NAND2 of the old bit inverted and of the ID decode inverted, both
-already in the read multiplexer. These take c29's OAI21 and second NAND2. The inverters that drove the two port buffers in 1.4
-(``_26795_`` and ``_26701_``) stay in place with no load. With the copy at its
-reset value (0) bit 16 reads as in 1.4, and the copy's clear is the clear of every other
+already in the read multiplexer. These take c29's OAI21 and second NAND2. The inverters that
+drove the two port buffers in 1.4 (``_26795_`` and ``_26701_``) stay in place with no load.
+With the copy at its reset value (0) bit 16 reads as in 1.4, and the copy's clear is the clear of every other
 snapshot field, so the flag reads 0 whenever they read their reset values.
 
 The table of the patch names each spare taken, its function and the net on each of its pins,
