@@ -47,6 +47,18 @@ Runs
      - 47f254a (final DEF 1b54240a), views of 1afed1e
      - whole sign-off of both grades with ``--record``
      - SIGNOFF PASS at 800 ps (30 passed) and at 889 ps (30 passed)
+   * - clean-1.5a
+     - clean checkout of 987a490 in a folder of its own
+     - the 1.5 layout, its views and both configurations with ``--release``
+     - 18 passed, then design, bench, equiv, rtl and their followers failed: the layout's
+       targets did not build the patched sources and their synthesis (mended in 7b80802)
+   * - clean-1.5b
+     - clean checkout of 7b80802, ``make r15-final-def`` (and 1.4's flow under it), then both
+       configurations with ``--release``, ``make own-checks-r15 hold-buffers-r15``
+     - the same with the mend
+     - SIGNOFF PASS at 800 ps (31 passed, records compared) and at 889 ps (31 passed); final
+       DEFs 1.4 e5f3bc52 and 1.5 1b54240a byte for byte; own checks and the hold-buffer bound
+       passed; exit 0 in 32.5 minutes after the layouts of clean-1.5a
 
 The final DEF was rebuilt from the 1.4 final database three more times (after a change of the
 script's date, and twice inside ``make own-checks-r15``), each time to sha256 1b54240a, and the
@@ -344,8 +356,12 @@ against 1,936, test enables, ``VDD_SNS`` 0.27%, spare check and its test: all pa
 Open
 ----
 
-- The release run of 1.0 to 1.5 (``make signoff SIGNOFF_ARGS=--release``) has not been run on a
-  clean checkout; the two whole sign-offs above ran on this machine's build of 47f254a.
+- The release run of 1.0 to 1.5 (``make signoff SIGNOFF_ARGS=--release``) has not been run. On
+  a clean checkout of 7b80802 the two 1.5 configurations passed with the release bars and
+  rebuilt the 1.4 and 1.5 final DEFs byte for byte (clean-1.5b); 1.0 to 1.3 were not signed
+  off again there.
+- CI (``.ci/run`` on a clean checkout of 987a490) took 26 minutes with other runs on the
+  machine, about 9 minutes more than 1.4's 17, for ECO 2's bench, coverage and mutants.
 - The abstract differs from 1.4's only in the order of the supply pins, which come first
   because the 1.5 database is read from the spliced DEF.
 - Twelve metal and via masks change, where a change that kept the 19 existing nets' wires and

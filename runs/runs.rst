@@ -632,3 +632,14 @@ taken in that run.
      - release 1.5, metal-only ECO 2 of 1.4: SIGNOFF PASS at 800 ps (30 passed, 67.915 mW, VSS
        2.79%) and at 889 ps (30 passed, 61.355 mW, setup +148.2 ps); 38 nets rerouted, no cell
        added, removed, resized or moved; figures recorded (runs/r15.rst)
+   * - clean-1.5b
+     - clean checkout of 7b80802
+     - sign-off with the release bars, 1.5 only
+     - +59.2
+     - 0
+     - +12.2
+     - 0
+     - 0
+     - 61,980 die
+     - SIGNOFF PASS at 800 ps (31) and 889 ps (31); final DEFs of 1.4 and 1.5 byte for byte;
+       own checks passed (runs/r15.rst)

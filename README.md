@@ -29,8 +29,11 @@ configurations, signoff/nmb_r15.toml at 800 ps and signoff/nmb_r15_889.toml at 8
 SIGNOFF PASS with 30 checks passed (signoff-r15-1 and signoff-r15-889-1 on the layout of
 47f254a, final DEF 1b54240a, figures recorded in 36243e6), with 38 nets rerouted against an
 estimate of 38, no cell added, removed, resized or moved, every other net's wiring equal to
-1.4's and the own checks passing. Open: its release run (`make signoff SIGNOFF_ARGS=--release`
-on a clean checkout) has not been run, so 1.4 stays the released layout until it passes. What
+1.4's and the own checks passing. On a clean checkout of 7b80802 both 1.5 configurations also passed
+with the release bars (31 checks each, records compared) and the 1.4 and 1.5 final DEFs were
+rebuilt byte for byte (runs/r15.rst, clean-1.5b). Open: the release run of all releases
+(`make signoff SIGNOFF_ARGS=--release`) has not been run, so 1.4 stays the released layout
+until it passes. What
 the parent sees:
 
 - ID version 3 and DROOP_PEAK[16]; software uses DROOP_PEAK where ID reads version 2 or later
@@ -214,8 +217,9 @@ Closed:
 
 Open (no check fails; these are weaknesses and limits of what was checked):
 
-- Release 1.5: its release run on a clean checkout has not been run, so 1.4 stays the released
-  layout until it passes. The ECO changes twelve masks (M2 to M7, V1 to V6) because the 19
+- Release 1.5: the release run of all releases has not been run, so 1.4 stays the released
+  layout until it passes; only the two 1.5 configurations were signed off with the release bars
+  on a clean checkout. CI took 26 minutes on a loaded machine (1.4: 17). The ECO changes twelve masks (M2 to M7, V1 to V6) because the 19
   existing nets that gained a pin are routed again whole on M2 to M4. A next change near the
   register file finds no free NOR2, AO22 or flop in c28 and c29, and no NAND2 in c29 (their free reach is 50
   to 74 um). The specification's slack estimate of +500 ps for the new `clk` paths missed the
