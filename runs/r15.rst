@@ -360,8 +360,8 @@ Open
   a clean checkout of 7b80802 the two 1.5 configurations passed with the release bars and
   rebuilt the 1.4 and 1.5 final DEFs byte for byte (clean-1.5b); 1.0 to 1.3 were not signed
   off again there.
-- CI (``.ci/run`` on a clean checkout of 987a490) took 26 minutes with other runs on the
-  machine, about 9 minutes more than 1.4's 17, for ECO 2's bench, coverage and mutants.
+- CI (``.ci/run`` on clean checkouts of 987a490 and 256d802) takes 26 minutes, about 9 minutes
+  more than 1.4's 17, for ECO 2's bench, coverage and mutants, above the 20 minutes aimed at.
 - The abstract differs from 1.4's only in the order of the supply pins, which come first
   because the 1.5 database is read from the spliced DEF.
 - Twelve metal and via masks change, where a change that kept the 19 existing nets' wires and

@@ -219,7 +219,8 @@ Open (no check fails; these are weaknesses and limits of what was checked):
 
 - Release 1.5: the release run of all releases has not been run, so 1.4 stays the released
   layout until it passes; only the two 1.5 configurations were signed off with the release bars
-  on a clean checkout. CI took 26 minutes on a loaded machine (1.4: 17). The ECO changes twelve masks (M2 to M7, V1 to V6) because the 19
+  on a clean checkout. CI takes 26 minutes (clean clone of 256d802; 1.4: 17), 9 more for ECO 2's bench, coverage and
+  mutants, above the 20 minutes aimed at. The ECO changes twelve masks (M2 to M7, V1 to V6) because the 19
   existing nets that gained a pin are routed again whole on M2 to M4. A next change near the
   register file finds no free NOR2, AO22 or flop in c28 and c29, and no NAND2 in c29 (their free reach is 50
   to 74 um). The specification's slack estimate of +500 ps for the new `clk` paths missed the
