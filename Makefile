@@ -252,7 +252,8 @@ R13_SIGNOFF_ARGS = $(if $(shell grep -s '^nmb_1g25' signoff/pending),$(filter-ou
 R14_SIGNOFF_ARGS = $(if $(shell grep -s '^nmb_r14' signoff/pending),$(filter-out --release,$(SIGNOFF_ARGS)),$(SIGNOFF_ARGS))
 R15_SIGNOFF_ARGS = $(if $(shell grep -s '^nmb_r15' signoff/pending),$(filter-out --release,$(SIGNOFF_ARGS)),$(SIGNOFF_ARGS))
 
-signoff: final-def eco-final-def r12-final-def r12-pin-file r13-final-def r14-final-def r15-final-def handoff-views \
+# Release 1.5's sign-off reads the synthesized ECO 2 RTL and the patched sources, which its layout does not need.
+signoff: final-def eco-final-def r12-final-def r12-pin-file r13-final-def r14-final-def r15-final-def r15-synth handoff-views \
          handoff-views-1.1 handoff-views-1.0 handoff-views-1.3 handoff-views-1.4 handoff-views-1.5
 	status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(JOBS) $(SIGNOFF_ARGS) || status=1; \

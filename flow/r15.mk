@@ -74,11 +74,10 @@ R15_FINAL_DEF = $(R15_RESULTS)/final.def
 
 .PHONY: r15-route r15-finish r15-final-def
 
-# The synthesized ECO 2 RTL is the layout's reference in sign-off, so it is built with the layout.
-r15-route: r14-final-def r15-synth $(R15_FLOW_SDC)
+r15-route: r14-final-def $(R15_FLOW_SDC)
 	$(MAKE) --no-print-directory $(R15_RESULTS)/5_route.odb
 
-r15-finish r15-final-def: r14-final-def r15-synth $(R15_FLOW_SDC)
+r15-finish r15-final-def: r14-final-def $(R15_FLOW_SDC)
 	$(MAKE) --no-print-directory $(R15_FINAL_DEF)
 
 $(R15_RESULTS)/5_route.odb: $(R14_RESULTS)/6_final.odb $(R15_FLOW_SDC) $(ECO2_TABLE) flow/eco2_patch.tcl flow/eco2_load.tcl scripts/eco2_splice.py

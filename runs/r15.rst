@@ -51,7 +51,8 @@ Runs
      - clean checkout of 987a490 in a folder of its own
      - the 1.5 layout, its views and both configurations with ``--release``
      - 18 passed, then design, bench, equiv, rtl and their followers failed: the layout's
-       targets did not build the patched sources and their synthesis (mended in 7b80802)
+       targets did not build the patched sources and their synthesis (mended in 7b80802 at the
+       layout's targets, then moved to ``make signoff``, which is what reads them)
    * - clean-1.5b
      - clean checkout of 7b80802, ``make r15-final-def`` (and 1.4's flow under it), then both
        configurations with ``--release``, ``make own-checks-r15 hold-buffers-r15``
@@ -345,6 +346,18 @@ signoff-r15-889-1 (build/signoff/nmb_r15_889):
 
 The sensor interface (``make timing-corners-r15`` and ``-r15-889``) keeps 1.4's figures: setup
 +443.6 ps at 800 ps and +532.6 ps at 889 ps, hold +29.0 ps at both.
+
+The clean checkout of 7b80802 with the release bars (clean-1.5b), in each configuration:
+
+::
+
+   PASS  rebuilt      10 of 10 items passed, 1 s
+   PASS  frozen       9 of 9 items passed, 90 s
+   PASS  equiv        6 of 6 items passed, 200 s
+   PASS  gatesim      24 of 24 items passed, 708 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS nmb_r15: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS nmb_r15_889: 31 passed; not applicable: antenna, levels, faults
 
 Own checks (``make own-checks-r15``, ``make hold-buffers-r15``): four-state simulation with
 DROOP_PEAK read after configuration (0 unknown samples; a copy of the netlist with the flag's

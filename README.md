@@ -94,6 +94,12 @@ b53c032). Its views are in views/1.1/. **Release 1.0 is commit b5438b9**, signed
 release run; its layout is that of commit 4c79cf1, which every later commit rebuilds byte for
 byte. Its views are in views/1.0/.
 
+![Layout of release 1.5](doc/r15.png)
+
+The routed design of release 1.5 (layout of 47f254a, drawn by `make r15-picture`): 1.4's layout
+with the 14 spares that ECO 2 takes drawn yellow in clusters c27 to c29, at x = 182 um; the
+free spares stay magenta. doc/r15_zoom.png shows the three clusters closer.
+
 ![Layout of release 1.4](doc/r14.png)
 
 The routed design of release 1.4 (layout of c434bbc), the one layout of both grades: macros
