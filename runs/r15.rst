@@ -369,12 +369,13 @@ against 1,936, test enables, ``VDD_SNS`` 0.27%, spare check and its test: all pa
 Open
 ----
 
-- The release run of 1.0 to 1.5 (``make signoff SIGNOFF_ARGS=--release``) has not been run. On
-  a clean checkout of 7b80802 the two 1.5 configurations passed with the release bars and
-  rebuilt the 1.4 and 1.5 final DEFs byte for byte (clean-1.5b); 1.0 to 1.3 were not signed
-  off again there.
-- CI (``.ci/run`` on clean checkouts of 987a490 and 256d802) takes 26 minutes, about 9 minutes
-  more than 1.4's 17, for ECO 2's bench, coverage and mutants, above the 20 minutes aimed at.
+- Closed after this record: the release run of 1.0 to 1.5 on a clean checkout of dd815e3
+  (``make signoff SIGNOFF_ARGS=--release JOBS=8 FLOW_CORES=8``, 158 minutes) ended in SIGNOFF
+  PASS for all eight configurations, 31 checks each for 1.5, with the six final DEFs byte for
+  byte and the own checks passing (runs/release.rst, section Release 1.5).
+- CI (``.ci/run`` on clean checkouts of 987a490 and 256d802: 26 minutes; of dd815e3: 24
+  minutes) takes 7 to 9 minutes more than 1.4's 17, for ECO 2's bench, coverage and mutants,
+  above the 20 minutes aimed at.
 - The abstract differs from 1.4's only in the order of the supply pins, which come first
   because the 1.5 database is read from the spliced DEF.
 - Twelve metal and via masks change, where a change that kept the 19 existing nets' wires and

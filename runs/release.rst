@@ -1,3 +1,56 @@
+Release 1.5
+===========
+
+Release 1.5, the metal-only ECO 2 of the 1.4 layout, is commit dd815e3. The release run cloned
+it into a fresh folder beside the project with an empty build folder and ran
+``make signoff SIGNOFF_ARGS=--release JOBS=8 FLOW_CORES=8``, which took 158 minutes (9,451 s)
+and exited 0. It rebuilt the 1.0 flow, ECO 1, the 1.2, 1.3 and 1.4 flows, ECO 2's patched
+sources and their synthesis (``build/r15/synth/nmb.v``, which the 1.5 sign-off reads), the
+ECO 2 stage on the 1.4 final database, and the views of the six releases, then signed off each
+release with the release bars, 1.4 and 1.5 in both configurations, and ran the own checks on
+each layout:
+
+- the six final DEFs came out byte for byte as in the work tree (1.0 sha256 44b0ba17..., 1.1
+  02a8af94..., 1.2 c11380e0..., 1.3 ab3b9e25..., 1.4 e5f3bc52..., 1.5 1b54240a...), so
+  releases 1.0 to 1.4 rebuild unchanged;
+- ``SIGNOFF PASS nmb: 30 passed``, ``SIGNOFF PASS nmb_eco1: 31 passed``,
+  ``SIGNOFF PASS nmb_r12: 31 passed``, ``SIGNOFF PASS nmb_1g25: 31 passed``,
+  ``SIGNOFF PASS nmb_r14: 31 passed``, ``SIGNOFF PASS nmb_r14_889: 31 passed``,
+  ``SIGNOFF PASS nmb_r15: 31 passed`` and ``SIGNOFF PASS nmb_r15_889: 31 passed``, nothing
+  pending; for both 1.5 configurations ``rebuilt 10 of 10``, ``frozen 9 of 9`` against the 1.4
+  final DEF, ``goals 12 of 12`` and ``record 19 of 19``; the mutant check on the patched RTL
+  left the two survivors of earlier releases (``u_voxel_list.read_pending`` and
+  ``g_lane[2].u_lane.g_level[3].enter_read_q``, runs/mutants.rst);
+- the own checks passed on each layout, each on its own files, with no line reading FAIL in
+  the run's log; on 1.5::
+
+    PASS  every chain of /work/rel15/build/r15/flow/results/asap7/nmb/base/final.def shifts its stream through
+    PASS  SLVT 3107 of 30842 standard cells, 10.1% against 35%
+    PASS  16 chains from scan_in to scan_out, one clock each, none ending on a synchronizer, 7806 of 7806 scan flops, 3 spare flops on the chains (spare_c27_flop0 spare_c28_flop0 spare_c29_flop0), 45 spare flops off the chains of build/r15/flow/results/asap7/nmb/base/final.def
+    PASS  528 of 528 spares at their planned places, FIXED and of their masters
+    PASS  1675 free spare pins on their cluster's tie, open, or clocked from their planned port through buffers
+    PASS  14 used spares and 5 rewired cells connected as eco/eco2_spares.tsv lists
+    PASS  reach worst _32689_ (OA211x2_ASAP7_75t_R) at 25.25 um from c04, limit 27 um
+    PASS  used_input_moved: fail as expected (build/r15/spare_check_test/used_input_moved.log)
+    PASS  1,836 hold buffers, bound 1,936
+
+  and ``PASS  1,561 hold buffers`` on 1.2, ``PASS  990 hold buffers`` on 1.3 and
+  ``PASS  1,836 hold buffers`` on 1.4 as before.
+
+The 1.5 sign-offs' figures equal those of signoff-r15-1 and signoff-r15-889-1 (runs/r15.rst)::
+
+    nmb_r15:     power_mw=67.915 setup_slack_ns=0.059235 hold_slack_ns=0.012206 ir_drop_pct=2.792 nets_rerouted=38 cells_added=0 cells_moved=0
+    nmb_r15_889: power_mw=61.355 setup_slack_ns=0.148235 hold_slack_ns=0.012206 ir_drop_pct=2.517 nets_rerouted=38 cells_added=0 cells_moved=0
+
+CI's command (``.ci/run``) passed on a clean clone of dd815e3 with an empty home folder, in 24
+minutes (1,453 s), with ECO 2's bench, coverage and mutants and the table held to the placed
+1.4 DEF (``make r15-ci``) besides the checks of the earlier releases.
+
+Not covered: the 1.4 limits stand as in release 1.4 (VSS drop 2.79% against the 2.8% goal, port
+skew 36.0 ps against 40 ps at the ``clk`` port registers); twelve masks change (M2 to M7, V1 to
+V6); DRC is sampled, LVS traces metal with no device extraction, and every figure through the
+SRAMs rests on their typical-only views. Capture mode is not timed (runs/r15.rst, section Open).
+
 Release 1.4
 ===========
 

@@ -643,3 +643,15 @@ taken in that run.
      - 61,980 die
      - SIGNOFF PASS at 800 ps (31) and 889 ps (31); final DEFs of 1.4 and 1.5 byte for byte;
        own checks passed (runs/r15.rst)
+   * - release-1.5
+     - clean clone of dd815e3, ``make signoff SIGNOFF_ARGS=--release JOBS=8 FLOW_CORES=8``
+     - sign-off
+     - +59.2
+     - 0
+     - +12.2
+     - 0
+     - 0
+     - 61,980 die
+     - SIGNOFF PASS for 1.0 (30), ECO 1 (31), 1.2 (31), 1.3 (31), 1.4 at 800 ps (31) and 889 ps
+       (31), 1.5 at 800 ps (31) and 889 ps (31); six final DEFs byte for byte, records and views
+       equal; 158 minutes; runs/release.rst

@@ -18,22 +18,22 @@ change; 1.2 and 1.3 are the earlier layouts of each grade:
 | 1.25 GHz (800 ps) | 1.3 | 741aa08 | release run of 741aa08 (runs/release.rst), figures of signoff-r13-2, layout of a46146e | 67.4 mW (goal 70.0) | +45.7 / +12.6 ps | 1.89, 2.97, 0.27% |
 | both, 1.25 GHz (800 ps) | 1.4 | 405a095 | release run of 405a095 (runs/release.rst), figures of signoff-r14-9, layout of c434bbc | 67.9 mW (goal 70.0) | +59.3 / +12.1 ps | 1.89, 2.79, 0.27% |
 | both, 1.125 GHz (889 ps) | 1.4 | 405a095 | release run of 405a095 (runs/release.rst), figures of signoff-r14-889-9, the same layout | 61.4 mW (goal 62.5) | +148.3 / +12.1 ps | 1.70, 2.52, 0.27% |
-| both, 1.25 GHz (800 ps) | 1.5, metal-only | 36243e6 | signoff-r15-1 on this machine's build (release run open), layout of 47f254a | 67.9 mW (goal 70.0) | +59.2 / +12.2 ps | 1.89, 2.79, 0.27% |
-| both, 1.125 GHz (889 ps) | 1.5, metal-only | 36243e6 | signoff-r15-889-1, the same layout | 61.4 mW (goal 62.5) | +148.2 / +12.2 ps | 1.70, 2.52, 0.27% |
+| both, 1.25 GHz (800 ps) | 1.5, metal-only | dd815e3 | release run of dd815e3 (runs/release.rst), figures of signoff-r15-1, layout of 47f254a | 67.9 mW (goal 70.0) | +59.2 / +12.2 ps | 1.89, 2.79, 0.27% |
+| both, 1.125 GHz (889 ps) | 1.5, metal-only | dd815e3 | release run of dd815e3 (runs/release.rst), figures of signoff-r15-889-1, the same layout | 61.4 mW (goal 62.5) | +148.2 / +12.2 ps | 1.70, 2.52, 0.27% |
 
-**Release 1.5, a metal-only change of 1.4, is signed off at both grades but not yet released.**
+**Release 1.5 is commit dd815e3**, a metal-only change of 1.4 signed off at both grades.
 It adds ALARM_SEEN in DROOP_PEAK[16] and reads ID version 3 (0x4E4D4234), made with 14 of 1.4's
 528 spare cells and only wires and vias: every cell of 1.4, spares, fillers and taps included,
-keeps its master and place (specification, sections Alarm seen and ECO 2; runs/r15.rst). Both
-configurations, signoff/nmb_r15.toml at 800 ps and signoff/nmb_r15_889.toml at 889 ps, ended in
-SIGNOFF PASS with 30 checks passed (signoff-r15-1 and signoff-r15-889-1 on the layout of
-47f254a, final DEF 1b54240a, figures recorded in 36243e6), with 38 nets rerouted against an
-estimate of 38, no cell added, removed, resized or moved, every other net's wiring equal to
-1.4's and the own checks passing. On a clean checkout of 7b80802 both 1.5 configurations also passed
-with the release bars (31 checks each, records compared) and the 1.4 and 1.5 final DEFs were
-rebuilt byte for byte (runs/r15.rst, clean-1.5b). Open: the release run of all releases
-(`make signoff SIGNOFF_ARGS=--release`) has not been run, so 1.4 stays the released layout
-until it passes. What
+keeps its master and place (specification, sections Alarm seen and ECO 2; runs/r15.rst). Its
+release run, `make signoff SIGNOFF_ARGS=--release JOBS=8 FLOW_CORES=8` on a clean checkout of
+dd815e3, took 158 minutes and ended in SIGNOFF PASS for release 1.0 (30 passed), ECO 1 (31),
+release 1.2 (31), release 1.3 (31), release 1.4 at 800 ps (31) and at 889 ps (31) and release
+1.5 at 800 ps (31, signoff/nmb_r15.toml) and at 889 ps (31, signoff/nmb_r15_889.toml), with
+nothing pending, the six final DEFs rebuilt byte for byte (1.5: 1b54240a) and the own checks
+passing on each layout (runs/release.rst). The figures equal those of signoff-r15-1 and
+signoff-r15-889-1 (layout of 47f254a, recorded in 36243e6): 38 nets rerouted against an
+estimate of 38, no cell added, removed, resized or moved, and every other net's wiring equal to
+1.4's. What
 the parent sees:
 
 - ID version 3 and DROOP_PEAK[16]; software uses DROOP_PEAK where ID reads version 2 or later
@@ -219,14 +219,13 @@ Closed:
   chain item counting stitched spares, the new paths' timing (`make r15-new-paths`, worst setup
   +325.3 ps, hold +22.8 ps), the masks changed (`make r15-masks`) and views (`make
   handoff-1.5`). Whole sign-off of the layout of 47f254a (final DEF 1b54240a): SIGNOFF PASS in
-  both configurations with 30 checks passed, figures recorded, own checks passing.
+  both configurations with 30 checks passed, figures recorded, own checks passing; the release
+  run of dd815e3 signed off 1.0 to 1.5 with the release bars (31 checks each for 1.5).
 
 Open (no check fails; these are weaknesses and limits of what was checked):
 
-- Release 1.5: the release run of all releases has not been run, so 1.4 stays the released
-  layout until it passes; only the two 1.5 configurations were signed off with the release bars
-  on a clean checkout. CI takes 26 minutes (clean clone of 256d802; 1.4: 17), 9 more for ECO 2's bench, coverage and
-  mutants, above the 20 minutes aimed at. The ECO changes twelve masks (M2 to M7, V1 to V6) because the 19
+- Release 1.5: CI takes 24 minutes (clean clone of dd815e3; 26 on 256d802; 1.4: 17), 7 to 9 more
+  for ECO 2's bench, coverage and mutants, above the 20 minutes aimed at. The ECO changes twelve masks (M2 to M7, V1 to V6) because the 19
   existing nets that gained a pin are routed again whole on M2 to M4. A next change near the
   register file finds no free NOR2, AO22 or flop in c28 and c29, and no NAND2 in c29 (their free reach is 50
   to 74 um). The specification's slack estimate of +500 ps for the new `clk` paths missed the
@@ -300,9 +299,8 @@ grades (signoff/nmb_r14.toml and signoff/nmb_r14_889.toml) and of release 1.5 at
 (signoff/nmb_r15.toml and signoff/nmb_r15_889.toml), each layout followed by the project's own
 checks on it, and the hold-buffer counts of 1.2 to 1.5 against their bound. While
 signoff/pending holds a row of 1.2, 1.3, 1.4 or 1.5, that configuration runs without the
-release bars and the target says so. With `JOBS=8 FLOW_CORES=8` the release run of 1.0 to 1.4
-took 132 minutes; 1.5 adds its stage (under a minute), its views (about 11 minutes) and two
-whole sign-offs (16 minutes each), about 45 minutes more, not yet measured as one run.
+release bars and the target says so. With `JOBS=8 FLOW_CORES=8` the release run of 1.0 to 1.5
+took 158 minutes on a clean checkout of dd815e3 (1.0 to 1.4: 132 minutes on 405a095).
 `SIGNOFF_ARGS=--release` applies
 the release bars. The own checks of a layout read only that layout: `make own-checks` the 1.0
 layout, `make own-checks-eco1` the ECO's, whose floorplan check takes only the starting
