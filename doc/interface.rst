@@ -259,10 +259,12 @@ right after a write to the same register returns the new value. While
 
 Fields:
 
-- CONTROL and SENSOR_CONFIG read back the held values. Bits not listed read 0.
+- In every register, bits not listed read 0.
+- CONTROL and SENSOR_CONFIG read back the held values.
 - STATUS[0], configuration applied: no send is due or open, and the core
   reports a valid configuration. Software polls it after a write.
-- STATUS[1], core ready: the core is out of reset.
+- STATUS[1], core ready: the core is out of reset. It follows ``rst_n`` within
+  4 ``hclk`` cycles, falling and rising.
 - STATUS[2], busy: a tile has started and its credit has not yet gone out.
 - STATUS[3] and SENSOR_READOUT: the core's registered sensor outputs.
 - ERRORS reads the synchronized sticky levels. Writing 1 to a bit clears it
@@ -334,9 +336,9 @@ Where requests meet
      - the transfer closes without a capture; the configuration is sent again
        after release
    * - STATUS read soon after ``rst_n`` falls
-     - STATUS[0] and the snapshot fields may show the state before the reset for
-       up to 4 ``hclk`` cycles, until the core's levels have crossed; software
-       waits that long before it polls
+     - STATUS[0], STATUS[1] and the snapshot fields may show the state before the
+       reset for up to 4 ``hclk`` cycles, until the core's levels have crossed;
+       software waits that long before it polls
    * - error clear written in the cycles before ``ahb_hresetn``
      - the order is free: the clear acts if its transfer was captured before the
        reset, and is dropped otherwise
@@ -355,6 +357,8 @@ Where requests meet
      - both go in one clear transfer, or in two back to back; each acts once
    * - ``rst_n`` with a DROOP_PEAK clear open
      - the peak is reset; the clear closes without acting
+   * - error or DROOP_PEAK clear written while the core is in reset
+     - acts once after the release, or is dropped; the order is free
    * - ``ahb_hresetn`` with a DROOP_PEAK clear pending
      - the clear is dropped; the core keeps its peak, which reads 0 until the
        first snapshot after the reset, like the other snapshot fields

@@ -176,11 +176,12 @@ Ancestor reuse
 ~~~~~~~~~~~~~~
 
 Each lane keeps a reference code with a valid bit. The bit is cleared at reset
-and for the lane's lookup in a tile's group 0. For each in-range lookup the lane
-takes the *shared depth* s, the number of leading octants equal to the
-reference code's (0 to 8), or 0 if the reference is not valid, and then loads
-the reference with the lookup's code. An out-of-range lookup, or a slot with no
-lookup, leaves the reference alone.
+and for the lane's lookup in a tile's group 0, even when that lookup is out of
+range. For each in-range lookup the lane takes the *shared depth* s, the number
+of leading octants equal to the reference code's (0 to 8), or 0 if the
+reference is not valid, and then loads the reference with the lookup's code.
+Outside group 0, an out-of-range lookup, or a slot with no lookup, leaves the
+reference alone.
 
 On a macro level l (3 to 7) an in-range lookup reads the macro when s < l and
 it has not missed on a level above l. With s >= l the node on level l is the
@@ -306,8 +307,9 @@ paths.
 
 A core reset alone ends any tile in progress and clears the tile sequencer, the
 pipeline's valid bits, the previous-code and reference valid bits, the sticky
-errors, the counters, the registered alarm and the core's copy of the
-configuration (enable 0, alarm hold enable 1, threshold 63, sensor enable 0).
+errors, the counters and TILE_VOXELS, the registered alarm, and the core's copy
+of the configuration (enable 0, alarm hold enable 1, threshold 63, sensor
+enable 0).
 The level 0 to 2 flops, the word assembly registers and the macros keep their
 contents, because a node is always written when it opens, so no later tile reads
 a node that it has not written. After release the core asks the register file for the configuration;
@@ -361,6 +363,11 @@ handshake from a separate transfer register:
 - The register file lowers the request when it sees the acknowledge, and may
   start the next send when it sees the acknowledge low.
 
+The request rises at the ``hclk`` edge after the one that ends the write's data
+phase, unless a transfer is open at that edge. The core captures the
+configuration at the third ``clk`` edge after the request rises, and
+``in_ready`` follows the new enable from the next edge.
+
 A write during an open transfer only updates the held value and makes a send
 due, so the last write wins and the bus never waits. ``ahb_hresetn`` clears the
 request but not the transfer register, so the core only ever captures a whole
@@ -377,8 +384,11 @@ second four-phase handshake with its own transfer register, loaded when both
 request and acknowledge are low and a clear is pending. The bits sent leave the
 pending set as the transfer register takes them, so a bit written again while
 the transfer is open is pending once more and goes with the next transfer. The core applies a received clear once, in
-one cycle. An error set in that same cycle stays set (set wins). A clear is
-never sent again after either reset; ``ahb_hresetn`` drops the pending bits.
+one cycle. An error set in that same cycle stays set (set wins). A code
+accepted at edge n sets its error at edge n+1. A clear acts at the fourth
+``clk`` edge after its request rises, as the peak's does (section Droop peak).
+A clear is never sent again after either reset; ``ahb_hresetn`` drops the
+pending bits.
 From release 1.1 the transfer has a third bit, set by any word write to
 DROOP_PEAK, which clears the droop peak in the same way (section Droop peak).
 
@@ -389,9 +399,17 @@ Status, sensor readout, counters and the droop peak cross to ``hclk`` as snapsho
 file requests a snapshot continuously; the core loads a snapshot register (no
 reset) from its live values when it sees the synchronized request with its
 acknowledge low, and the register file copies it when it sees the acknowledge.
-A read returns a snapshot taken no more than 16 ``hclk`` cycles before the read.
+A read returns a snapshot taken no more than 16 ``hclk`` cycles before the
+read's address phase.
+
+In the core, busy rises at the edge that accepts a tile's first code.
+TILE_COUNT, TILE_VOXELS and busy change at edge C+1 (section Tile timing),
+ALARM_HOLD_CYCLES counts a held edge at the held edge itself, and a macro read
+is counted two edges after the edge at which the macro reads.
+
 While the core is in reset, or has not yet been configured since its reset, the
-register file returns the reset values of these fields.
+register file returns the reset values of these fields. After ``ahb_hresetn``
+rises, the snapshot fields read 0 for at most 7 ``hclk`` cycles.
 
 Sensor
 ------
@@ -406,7 +424,9 @@ registers the alarm, the droop code and the temperature code at every edge.
 The sensor draws 0.3 mW from its own supply ``VDD_SNS``.
 
 The sensor model used in simulation raises ``alarm`` at an edge when it is
-enabled and the droop level driven by the testbench is above the threshold.
+enabled and the droop level driven by the testbench is above the threshold. The
+model drives the droop level as its droop code and the temperature as its
+temperature code at every edge, also while it is disabled.
 
 Droop peak
 ~~~~~~~~~~
