@@ -58,6 +58,15 @@ library (droop_thermal_sensor_ss) {
   cell (droop_thermal_sensor) {
     area : 96;
     interface_timing : true;
+    /* The figures give each output only its latest valid time after the clock pin. Each output
+       arc therefore comes twice, in the modes latest (150 ps) and earliest (0 ps), and both modes
+       hold at once: a timer that selects cell modes must keep both. */
+    mode_definition (output_window) {
+      mode_value (latest) {
+      }
+      mode_value (earliest) {
+      }
+    }
     pg_pin (VDD_SNS) {
       pg_type : primary_power;
       voltage_name : "VDD_SNS";
@@ -155,11 +164,30 @@ library (droop_thermal_sensor_ss) {
         related_pin : "clk";
         timing_type : rising_edge;
         timing_sense : non_unate;
+        mode (output_window, "latest");
         cell_rise (scalar) {
           values ("150");
         }
         cell_fall (scalar) {
           values ("150");
+        }
+        rise_transition (load_template_7) {
+          values ("14, 16, 21, 29, 47, 81, 150");
+        }
+        fall_transition (load_template_7) {
+          values ("12, 14, 18, 25, 40, 70, 130");
+        }
+      }
+      timing () {
+        related_pin : "clk";
+        timing_type : rising_edge;
+        timing_sense : non_unate;
+        mode (output_window, "earliest");
+        cell_rise (scalar) {
+          values ("0");
+        }
+        cell_fall (scalar) {
+          values ("0");
         }
         rise_transition (load_template_7) {
           values ("14, 16, 21, 29, 47, 81, 150");
@@ -178,11 +206,30 @@ library (droop_thermal_sensor_ss) {
         related_pin : "clk";
         timing_type : rising_edge;
         timing_sense : non_unate;
+        mode (output_window, "latest");
         cell_rise (scalar) {
           values ("150");
         }
         cell_fall (scalar) {
           values ("150");
+        }
+        rise_transition (load_template_7) {
+          values ("14, 16, 21, 29, 47, 81, 150");
+        }
+        fall_transition (load_template_7) {
+          values ("12, 14, 18, 25, 40, 70, 130");
+        }
+      }
+      timing () {
+        related_pin : "clk";
+        timing_type : rising_edge;
+        timing_sense : non_unate;
+        mode (output_window, "earliest");
+        cell_rise (scalar) {
+          values ("0");
+        }
+        cell_fall (scalar) {
+          values ("0");
         }
         rise_transition (load_template_7) {
           values ("14, 16, 21, 29, 47, 81, 150");
@@ -202,11 +249,30 @@ library (droop_thermal_sensor_ss) {
         related_pin : "clk";
         timing_type : rising_edge;
         timing_sense : non_unate;
+        mode (output_window, "latest");
         cell_rise (scalar) {
           values ("150");
         }
         cell_fall (scalar) {
           values ("150");
+        }
+        rise_transition (load_template_7) {
+          values ("14, 16, 21, 29, 47, 81, 150");
+        }
+        fall_transition (load_template_7) {
+          values ("12, 14, 18, 25, 40, 70, 130");
+        }
+      }
+      timing () {
+        related_pin : "clk";
+        timing_type : rising_edge;
+        timing_sense : non_unate;
+        mode (output_window, "earliest");
+        cell_rise (scalar) {
+          values ("0");
+        }
+        cell_fall (scalar) {
+          values ("0");
         }
         rise_transition (load_template_7) {
           values ("14, 16, 21, 29, 47, 81, 150");
