@@ -10,6 +10,8 @@ R14_CONFIG     = signoff/nmb_r14.toml
 R14_889_CONFIG = signoff/nmb_r14_889.toml
 R15_CONFIG     = signoff/nmb_r15.toml
 R15_889_CONFIG = signoff/nmb_r15_889.toml
+R16_CONFIG     = signoff/nmb_r16.toml
+R16_889_CONFIG = signoff/nmb_r16_889.toml
 JOBS ?= 4
 
 include tools/tools.mk
@@ -20,31 +22,23 @@ include flow/r12.mk
 include flow/r13.mk
 include flow/r14.mk
 include flow/r15.mk
+include flow/r16.mk
 include flow/handoff.mk
 
-.PHONY: help ci bench mutants coverage bench-eco mutants-eco coverage-eco early own-checks own-checks-eco1 own-checks-r12 own-checks-r13 own-checks-r14 own-checks-r15 \
+.PHONY: help ci bench mutants coverage bench-eco mutants-eco coverage-eco early own-checks own-checks-eco1 own-checks-r12 own-checks-r13 own-checks-r14 own-checks-r15 own-checks-r16 \
         signoff check-wires ir-breakdown timing-corners clean
 
 help:
-	@echo "make ci        what CI runs: bench, coverage, mutants, the ECO's bench, flow to placement, checks"
-	@echo "make bench     sign-off lock, design and bench checks on the RTL"
-	@echo "make mutants   sign-off mutant check"
-	@echo "make bench-eco, mutants-eco, coverage-eco  the same on the patched RTL of ECO 1"
-	@echo "make coverage  sign-off coverage check"
-	@echo "make synth     synthesis (build/synth/nmb.v)"
-	@echo "make equiv     netlist against RTL"
-	@echo "make place     floorplan, scan swap, global and detailed placement"
-	@echo "make early     sign-off --early on the placed DEF"
-	@echo "make signoff   the whole sign-off run"
-	@echo "make own-checks  the project's own checks on the 1.0 layout; own-checks-eco1 and own-checks-r12 on the others"
-	@echo "make handoff   hand-off views of release 1.2 (R12_RESULTS), checked and read back (build/handoff)"
-	@echo "make handoff-1.1  the same for release 1.1, the ECO layout (build/handoff-1.1)"
-	@echo "make handoff-1.0  the same for release 1.0 (build/handoff-1.0)"
-	@echo "make handoff-1.3  the same for release 1.3, the 1.25 GHz grade (build/handoff-1.3)"
-	@echo "make r13-final-def  the 1.25 GHz grade from synthesis to its final DEF (flow/r13.mk)"
-	@echo "make path-classes   failing and near paths by class on a routed layout (PATH_CLASSES_RESULTS)"
-	@echo "make timing-corners  setup and hold by mode and corner, and the sensor pins"
-	@echo "make hold-buffers  hold buffers by cause and stage against HOLD_BUFFERS_MAX (hold-buffers-eco for ECO 1)"
+	@echo "make ci        what CI runs: release 1.6's function checks, synthesis and proofs, flow to placement, checks, early sign-off"
+	@echo "make signoff   the whole sign-off of release 1.6 at both grades, with the own checks"
+	@echo "make r16-final-def  release 1.6 from its sources and synthesis to the final DEF (flow/r16.mk)"
+	@echo "make bench-r16, coverage-r16, mutants-r16  sign-off's function checks on the 1.6 sources"
+	@echo "make handoff-1.6  the views of both grades, checked and read back (build/handoff-1.6, build/handoff-1.6-889)"
+	@echo "make own-checks-r16  the project's own checks on the 1.6 layout"
+	@echo "make timing-corners-r16, timing-corners-r16-889  setup and hold by mode and corner, and the sensor pins"
+	@echo "make hold-buffers-r16  hold buffers by cause and stage against HOLD_BUFFERS_MAX"
+	@echo "make path-classes  failing and near paths by class on a routed layout (PATH_CLASSES_RESULTS)"
+	@echo "Targets of releases 1.0 to 1.5 stay in flow/*.mk; each release is built at its own commit (README)."
 
 # FUNCTION
 bench:
@@ -219,9 +213,9 @@ handoff-views-1.4: r14-final-def
 	$(MAKE) --no-print-directory handoff-views $(HANDOFF_1_4_889)
 
 # CI
-# Release 1.3's synthesis is also 1.4's, and 1.4's placement is 1.3's with the spare pool, so CI
-# places 1.4 only and runs the early sign-off of both its grades there (flow/r14.mk).
-ci: bench coverage mutants bench-eco place check-floorplan check-cells equiv-placed early r12-ci r14-ci r15-ci
+# Release 1.6 on every landing (flow/r16.mk). The earlier releases are built and signed off at
+# their own commits (README).
+ci: r16-ci
 
 # Release 1.2 on every landing: synthesis with clock gates and its proof with the gating hints, the
 # flow through placement, the floorplan check, the placed netlist's proof and the early sign-off.
@@ -241,43 +235,20 @@ r12-check-floorplan: $(R12_PLACED_DEF)
 r12-equiv-placed: $(R12_RESULTS)/3_place.odb eco-sources
 	$(MAKE) --no-print-directory equiv-placed $(R12_CHECKS) -o $(R12_RESULTS)/3_place.odb
 
-# The whole sign-off of release 1.0, of ECO 1 (release 1.1), of release 1.2 and of release 1.3,
-# the 1.25 GHz grade, each followed by the project's own checks on its own layout.
-# SIGNOFF_ARGS=--release applies the release bars. While signoff/pending holds a row of release
-# 1.2 or of the grade, that configuration runs without them, since nothing may be open under
-# --release, and the target says so.
-# Each step runs even when an earlier one fails, and the target fails if any did.
-R12_SIGNOFF_ARGS = $(if $(shell grep -s '^nmb_r12' signoff/pending),$(filter-out --release,$(SIGNOFF_ARGS)),$(SIGNOFF_ARGS))
-R13_SIGNOFF_ARGS = $(if $(shell grep -s '^nmb_1g25' signoff/pending),$(filter-out --release,$(SIGNOFF_ARGS)),$(SIGNOFF_ARGS))
-R14_SIGNOFF_ARGS = $(if $(shell grep -s '^nmb_r14' signoff/pending),$(filter-out --release,$(SIGNOFF_ARGS)),$(SIGNOFF_ARGS))
-R15_SIGNOFF_ARGS = $(if $(shell grep -s '^nmb_r15' signoff/pending),$(filter-out --release,$(SIGNOFF_ARGS)),$(SIGNOFF_ARGS))
+# The whole sign-off of release 1.6 at both grades, followed by the project's own checks on its
+# layout. SIGNOFF_ARGS=--release applies the release bars. While signoff/pending holds a row of
+# 1.6, it runs without them, since nothing may be open under --release, and the target says so.
+# Each step runs even when an earlier one fails, and the target fails if any did. Releases 1.0 to
+# 1.5 are signed off by the release runs of their own commits (README).
+R16_SIGNOFF_ARGS = $(if $(shell grep -s '^nmb_r16' signoff/pending),$(filter-out --release,$(SIGNOFF_ARGS)),$(SIGNOFF_ARGS))
 
-# Release 1.5's sign-off reads the synthesized ECO 2 RTL and the patched sources, which its layout does not need.
-signoff: final-def eco-final-def r12-final-def r12-pin-file r13-final-def r14-final-def r15-final-def r15-synth handoff-views \
-         handoff-views-1.1 handoff-views-1.0 handoff-views-1.3 handoff-views-1.4 handoff-views-1.5
+signoff: r16-final-def r16-synth handoff-views-1.6
 	status=0; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(JOBS) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(SIGNOFF) run $(ECO_CONFIG) -j $(JOBS) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory own-checks-eco1 || status=1; \
-	$(if $(filter --release,$(SIGNOFF_ARGS)),$(if $(filter --release,$(R12_SIGNOFF_ARGS)),,echo "release 1.2 has open rows in signoff/pending, so it runs without --release";)) \
-	$(SIGNOFF) run $(R12_CONFIG) -j $(JOBS) $(R12_SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory own-checks-r12 || status=1; \
-	$(MAKE) --no-print-directory hold-buffers-r12 || status=1; \
-	$(if $(filter --release,$(SIGNOFF_ARGS)),$(if $(filter --release,$(R13_SIGNOFF_ARGS)),,echo "release 1.3 has open rows in signoff/pending, so it runs without --release";)) \
-	$(SIGNOFF) run $(R13_CONFIG) -j $(JOBS) $(R13_SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory own-checks-r13 || status=1; \
-	$(MAKE) --no-print-directory hold-buffers-r13 || status=1; \
-	$(if $(filter --release,$(SIGNOFF_ARGS)),$(if $(filter --release,$(R14_SIGNOFF_ARGS)),,echo "release 1.4 has open rows in signoff/pending, so it runs without --release";)) \
-	$(SIGNOFF) run $(R14_CONFIG) -j $(JOBS) $(R14_SIGNOFF_ARGS) || status=1; \
-	$(SIGNOFF) run $(R14_889_CONFIG) -j $(JOBS) $(R14_SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory own-checks-r14 || status=1; \
-	$(MAKE) --no-print-directory hold-buffers-r14 || status=1; \
-	$(if $(filter --release,$(SIGNOFF_ARGS)),$(if $(filter --release,$(R15_SIGNOFF_ARGS)),,echo "release 1.5 has open rows in signoff/pending, so it runs without --release";)) \
-	$(SIGNOFF) run $(R15_CONFIG) -j $(JOBS) $(R15_SIGNOFF_ARGS) || status=1; \
-	$(SIGNOFF) run $(R15_889_CONFIG) -j $(JOBS) $(R15_SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory own-checks-r15 || status=1; \
-	$(MAKE) --no-print-directory hold-buffers-r15 || status=1; \
+	$(if $(filter --release,$(SIGNOFF_ARGS)),$(if $(filter --release,$(R16_SIGNOFF_ARGS)),,echo "release 1.6 has open rows in signoff/pending, so it runs without --release";)) \
+	$(SIGNOFF) run $(R16_CONFIG) -j $(JOBS) $(R16_SIGNOFF_ARGS) || status=1; \
+	$(SIGNOFF) run $(R16_889_CONFIG) -j $(JOBS) $(R16_SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory own-checks-r16 || status=1; \
+	$(MAKE) --no-print-directory hold-buffers-r16 || status=1; \
 	exit $$status
 
 # OWN CHECKS ON ONE LAYOUT
@@ -357,6 +328,23 @@ own-checks-r15: r15-final-def r14-placed-def eco2-sources
 	python3 scripts/check_test_enables.py $(R15_FINAL_DEF) || status=1; \
 	$(MAKE) --no-print-directory check-spares-r15 || status=1; \
 	$(MAKE) --no-print-directory check-spares-test-r15 || status=1; \
+	exit $$status
+
+# Release 1.6 is one layout signed off as both grades, read once with the drop of each grade's
+# run, with the test enables, the spare pool, the abstract against 1.5's and the sensor interface
+# at both grades (flow/r16.mk).
+own-checks-r16: r16-final-def r16-placed-def r16-sources
+	status=0; \
+	$(MAKE) --no-print-directory own-checks OWN_RESULTS=$(R16_RESULTS) OWN_IR=build/signoff/nmb_r16/ir \
+	  OWN_PLACED=$(R16_PLACED_DEF) OWN_FINAL_DEF=$(R16_FINAL_DEF) \
+	  OWN_OUTLINE=$(subst /results/,/reports/,$(R16_RESULTS))/2_outline.rpt \
+	  X_AFTER_RESET_DESIGN=design_r16.json X_AFTER_RESET_LABEL=r16_ || status=1; \
+	$(MAKE) --no-print-directory check-power POWER_IR_DIR=build/signoff/nmb_r16_889/ir POWER_DEF=$(R16_FINAL_DEF) || status=1; \
+	python3 scripts/check_test_enables.py $(R16_FINAL_DEF) || status=1; \
+	$(MAKE) --no-print-directory check-spares-r16 || status=1; \
+	$(MAKE) --no-print-directory check-abstract-r16 || status=1; \
+	$(MAKE) --no-print-directory timing-corners-r16 || status=1; \
+	$(MAKE) --no-print-directory timing-corners-r16-889 || status=1; \
 	exit $$status
 
 clean:

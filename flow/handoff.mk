@@ -65,6 +65,12 @@ handoff_sdcs_1.5_shift     = $(handoff_sdcs_1.4_shift) constraints/nmb_1g25_eco2
 handoff_sdcs_1.5-889_func  = $(handoff_sdcs_1.4-889_func) constraints/nmb_eco2.sdc
 handoff_sdcs_1.5-889_shift = $(handoff_sdcs_1.4-889_shift) constraints/nmb_eco2.sdc
 
+# Release 1.6 is a new layout of the 1.5 function, so each grade reads its 1.4 files again.
+handoff_sdcs_1.6_func      = $(handoff_sdcs_1.4_func)
+handoff_sdcs_1.6_shift     = $(handoff_sdcs_1.4_shift)
+handoff_sdcs_1.6-889_func  = $(handoff_sdcs_1.4-889_func)
+handoff_sdcs_1.6-889_shift = $(handoff_sdcs_1.4-889_shift)
+
 # Core period of each release in ps, for the parent's constraints in the readback.
 handoff_period_1.0 = 889
 handoff_period_1.1 = 889
@@ -74,6 +80,8 @@ handoff_period_1.4 = 800
 handoff_period_1.4-889 = 889
 handoff_period_1.5 = 800
 handoff_period_1.5-889 = 889
+handoff_period_1.6 = 800
+handoff_period_1.6-889 = 889
 
 # $(call mode_sdcs,MODE)
 mode_sdcs = $(or $(handoff_sdcs_$(HANDOFF_RELEASE)_$(1)),$(error no SDCs for mode $(1) of release $(HANDOFF_RELEASE)))

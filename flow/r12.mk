@@ -1,5 +1,5 @@
 # RELEASE 1.2: THE 1.1 FUNCTION WITH REGISTER CLOCK GATES
-# The RTL is ECO 1's patched copy, synthesized with clock gates inferred on register enables, and
+# The RTL is ECO 1's patched copy (R12_RTL_FILES, made by the target R12_SOURCES), synthesized with clock gates inferred on register enables, and
 # placed and routed anew inside the 1.1 outline with the 1.1 pins.
 R12_DIR        ?= build/r12
 R12_GATE_BITS  ?= 4 16
@@ -7,14 +7,16 @@ R12_GATE_BITS  ?= 4 16
 # SYNTHESIS
 R12_SYNTH_DIR   = $(R12_DIR)/synth
 R12_NETLIST     = $(R12_SYNTH_DIR)/nmb.v
-R12_SYNTH_ARGS  = SYNTH_DIR=$(R12_SYNTH_DIR) RTL_FILES="$(ECO_RTL_FILES)" CLOCK_GATE_BITS="$(R12_GATE_BITS)"
+R12_RTL_FILES  ?= $(ECO_RTL_FILES)
+R12_SOURCES    ?= eco-sources
+R12_SYNTH_ARGS  = SYNTH_DIR=$(R12_SYNTH_DIR) RTL_FILES="$(R12_RTL_FILES)" CLOCK_GATE_BITS="$(R12_GATE_BITS)"
 
 .PHONY: r12-synth r12-equiv
 
-r12-synth: eco-sources
+r12-synth: $(R12_SOURCES)
 	$(MAKE) --no-print-directory synth $(R12_SYNTH_ARGS)
 
-r12-equiv: eco-sources
+r12-equiv: $(R12_SOURCES)
 	$(MAKE) --no-print-directory equiv $(R12_SYNTH_ARGS)
 
 ifneq ($(SYNTH_DIR),$(R12_SYNTH_DIR))
