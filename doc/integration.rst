@@ -694,13 +694,19 @@ waits, and the last write wins. Software follows these rules:
   until the configuration has been applied.
 - After every later write to CONTROL or SENSOR_CONFIG, poll STATUS[0] again before relying on
   the new value. A write during an open transfer is sent after it, and STATUS[0] reads 1 only
-  once no send is due or open.
+  once no send is due or open. In release 1.6 it reads 1 within 21 ``hclk`` cycles of the
+  write, or 28 if a transfer was open (interface, section Register file).
 - After ``rst_n``, wait 4 ``hclk`` cycles before polling STATUS, because STATUS[0] and the
   snapshot fields may show the state from before the reset until the core's levels have
   crossed. The configuration is sent again without a write.
 - After ``ahb_hresetn``, set CONTROL.enable again and poll STATUS[0].
 - To stop, clear CONTROL.enable, poll STATUS[0], and then poll STATUS[2] until the tile in
-  progress has sent its credit. The enable only gates the start of a tile.
+  progress has sent its credit. The enable only gates the start of a tile. From release 1.6,
+  STATUS[0] reads 1 only once the snapshot fields were taken after the core applied the
+  configuration, so STATUS[2] also shows a tile whose first code was accepted just before
+  ``in_ready`` fell. Releases 1.0 to 1.5 do not order the two: there, poll STATUS[2] only from
+  16 ``hclk`` cycles after the read in which STATUS[0] read 1, the most that a snapshot may be
+  older than a read.
 - To clear an error, write 1 to its bit in ERRORS. The clear crosses by its own handshake and is
   applied once. An error set in the cycle of its clear stays set, a configuration write clears
   nothing, and ``ahb_hresetn`` drops clears still pending. Read ERRORS back before relying on the
@@ -1008,3 +1014,40 @@ Figures below are from sign-off runs signoff-r15-1 and signoff-r15-889-1 of the 
   889 ps, ``VSS`` 2.79% and 2.52%, setup +59.2 and +148.2 ps, hold +12.2 ps.
 - 45 spare clusters remain whole. c28 and c29 have no NOR2, AO22 or flop left, c29 no NAND2 and
   c27 no flop; the free pool's reach by kind is in runs/r15.rst.
+
+Release 1.6, new layout of the 1.5 function
+-------------------------------------------
+
+Release 1.6 is the 1.5 function with STATUS[0] ordered after the status snapshot, placed and
+routed anew with 1.4's flow, settings and spare pool, and signed off from one final DEF and GDS
+as both grades (specification, section Release 1.6). It replaces 1.5 with no pin, outline or
+supply change. Figures below are from sign-off runs signoff-r16-1 and signoff-r16-889-1 and the
+views built from the same layout (runs/r16.rst). What differs for the parent:
+
+- STATUS[0] reads 1 only once the snapshot fields were taken after the core applied the written
+  configuration, within 21 ``hclk`` cycles of a write, or 28 if a transfer was open (interface,
+  section Register file). The stop procedure of section Handshakes now ends only after the
+  credit of a tile whose first code was accepted just before ``in_ready`` fell. ID still reads
+  version 3, so software that must also run on 1.5 keeps the 16-cycle wait given there, which
+  holds on 1.6 too.
+- The sensor views (``views/droop_thermal_sensor_ss.lib``, ``_tt`` and ``_ff``) give each output
+  arc twice, in the cell modes ``latest`` (150 ps after the clock pin) and ``earliest`` (0 ps),
+  both active. A parent that times through the sensor, or reads these views, must keep both
+  modes. Hold through the outputs at the readout registers is at least +24.4 ps
+  (``droop_code`` at FF) in both modes of both grades; with these views the 1.5 layout misses
+  it by 50.9 ps.
+- The abstract ``views/1.6/nmb.lef`` is byte for byte that of 1.2, 1.3 and 1.4, and 1.5's but
+  for the order of its supply pins. Every mask changes.
+- Each grade has its own timing models and stand-alone SDCs, ``views/1.6/`` at 800 ps and
+  ``views/1.6/889/`` at 889 ps. The mean ``clk`` arrival at the port registers is 267 ps at SS
+  and 171 ps at FF, and the ``hclk`` mean is 201 ps at SS.
+- Power at the workload is 67.5 mW at 800 ps and 61.0 mW at 889 ps. The static drop is 1.84%
+  on VDD, 2.33% on VSS and 0.27% on VDD_SNS at 800 ps, and 1.66%, 2.10% and 0.27% at 889 ps.
+- Setup is +7.6 ps at 800 ps, on ``rst_n``'s gating of ``in_ready`` (1.5: +59.2 ps on a level
+  loop path), and +96.6 ps at 889 ps. Hold is +11.4 ps. Port skew at the ``clk`` port
+  registers is 22.2 ps (1.5: 36.0 ps).
+- The 16 chains hold 7,808 flops: chain 0 498, chains 1 to 14 499 each and chain 15 (``hclk``)
+  324. Chain 0 and chain 15 shift without inversion, the others invert. Test patterns must be
+  generated again from the 1.6 netlist. The 48 spare flops are on no chain.
+- The block holds the 48 spare clusters of 1.4 at 1.4's places, all free.
+- The minimum ``rst_n`` is nine ``clk`` cycles: 7.2 ns at 800 ps, 8.0 ns at 889 ps.

@@ -261,8 +261,15 @@ Fields:
 
 - In every register, bits not listed read 0.
 - CONTROL and SENSOR_CONFIG read back the held values.
-- STATUS[0], configuration applied: no send is due or open, and the core
-  reports a valid configuration. Software polls it after a write.
+- STATUS[0], configuration applied: no send is due or open, the core reports a
+  valid configuration, and the snapshot fields come from a snapshot that the
+  core took after it applied that configuration. Every snapshot field read once
+  STATUS[0] reads 1 shows the new configuration's effect, and STATUS[2] shows a
+  tile whose first code was accepted before ``in_ready`` followed a cleared
+  enable. Software polls it after a write. It reads 1 at the latest in the read
+  whose data phase ends 21 ``hclk`` cycles after the write's, or 28 when the
+  write comes during an open transfer (release 1.6; in 1.0 to 1.5 it does not
+  wait for the snapshot).
 - STATUS[1], core ready: the core is out of reset. It follows ``rst_n`` within
   4 ``hclk`` cycles, falling and rising.
 - STATUS[2], busy: a tile has started and its credit has not yet gone out.

@@ -368,6 +368,29 @@ phase, unless a transfer is open at that edge. The core captures the
 configuration at the third ``clk`` edge after the request rises, and
 ``in_ready`` follows the new enable from the next edge.
 
+STATUS[0] also waits for the status snapshot (section Status and counters). Two
+flags in the register file are cleared while the synchronized acknowledge of a
+configuration is high. The first is set when a snapshot request rises after
+that, and the second when the copy of that request's snapshot is loaded, in the
+same edge. STATUS[0] is 1 when no send is due or open, the core reports a valid
+configuration and the second flag is set. The snapshot is then taken at least
+three ``clk`` edges after the capture, so it holds every effect of the new
+configuration, busy from a tile whose first code was accepted before
+``in_ready`` fell included.
+
+The longest time from a write to STATUS[0] reading 1 follows from the
+synchronizers. With ``clk`` at 889 ps or faster, the core's answer to a level
+that the register file changes at an ``hclk`` edge is seen there at most 3
+edges later, so a four-phase transfer closes at most 7 edges after its request
+rose. Counted from
+the edge that ends the write's data phase (edge W), the request rises at W+1,
+the acknowledge is seen high by W+4, the request falls by W+5 and the
+acknowledge is seen low by W+8. A snapshot request that rose at W+8 does not
+count, and the next one rises at most 8 edges later (a snapshot loop takes 6 to
+8 ``hclk`` cycles). Its copy is loaded by W+20, so STATUS[0] reads 1 in a read
+whose data phase ends at W+21 at the latest. A write that comes during an open
+transfer waits for it to close, which adds at most 7 cycles.
+
 A write during an open transfer only updates the held value and makes a send
 due, so the last write wins and the bus never waits. ``ahb_hresetn`` clears the
 request but not the transfer register, so the core only ever captures a whole
@@ -416,7 +439,10 @@ Sensor
 
 The sensor is a 12 x 8 um black box on ``clk`` (instance ``u_sensor``). Its
 droop code (6 bits), ``alarm`` and temperature code (8 bits) are valid 150 ps
-after its clock pin. Its ``threshold`` (6 bits) and ``enable`` inputs need 80 ps
+after its clock pin. No figure says when they may start to change, so the
+timing views take the clock pin itself: each output arc comes twice, in the
+cell modes latest (150 ps) and earliest (0 ps), and the readout registers' hold
+is met against the earliest (release 1.6). Its ``threshold`` (6 bits) and ``enable`` inputs need 80 ps
 of setup and 30 ps of hold and are driven straight from the core's configuration
 flops. ``test_en`` comes from the port ``sns_test_en``, which is held low in
 both modes, and ``atb`` goes straight to the analog port ``sns_atb``. The core
@@ -1266,6 +1292,32 @@ Made from the table before the first route:
 
 The goal for nets rerouted is twice the estimate (76). Cells added, removed, resized and moved
 are 0 by the frozen base layers, and the power and drop goals are 1.4's.
+
+Release 1.6
+-----------
+
+Release 1.6 is the 1.5 function with STATUS[0] ordered after the status snapshot (section
+Configuration crossing), placed and routed anew. The new layout also closes hold through the
+sensor's outputs from their earliest change (section Sensor), which releases 1.0 to 1.5 were not
+timed against. ID reads version 3, as in 1.5, and ports, pins, latency, tile time and every
+register field but STATUS[0] are 1.5's.
+
+- RTL. The change is a patch of its own in eco/, applied after ECO 2's. It adds the two flags of
+  section Configuration crossing (two flops on ``hclk`` and their gates) and gates STATUS[0]
+  with the second. The bench patch that follows ECO 2's adds the run ``stop``, which sweeps a
+  tile's first code across the edge at which the core applies a cleared enable and fails when
+  the stop procedure ends before the tile's credit.
+- Netlist. The patched RTL is synthesized with 1.3's script, clock gates and 800 ps constraints,
+  as 1.4's netlist was.
+- Layout. The flow is 1.4's with its settings and spare pool (section Spare cells), the grade's
+  flow constraints and the 1.1 pins. The abstract must equal 1.4's byte for byte, which 1.5's
+  equals but for the order of its supply pins, so the parent places 1.6 where 1.5 stood.
+- Sensor hold. The flow reads the sensor's views at SS and FF, so each stage's hold repair sees
+  the readout paths from 0 ps and buffers them. Against the earliest change the 1.5 layout
+  fails hold at all 15 readout registers, by up to 50.9 ps at SS and 34.7 ps at FF.
+- Sign-off. Two configurations, the grades' locked limits and 1.4's goals. The metal-only flow
+  of ECO 2 and the earlier releases' flows stay in the tree, outside the build and CI; each
+  earlier release is rebuilt and signed off at its own commit.
 
 Floorplan and clocking
 ----------------------

@@ -655,3 +655,45 @@ taken in that run.
      - SIGNOFF PASS for 1.0 (30), ECO 1 (31), 1.2 (31), 1.3 (31), 1.4 at 800 ps (31) and 889 ps
        (31), 1.5 at 800 ps (31) and 889 ps (31); six final DEFs byte for byte, records and views
        equal; 158 minutes; runs/release.rst
+   * - signoff-r15-views
+     - 1.5 layout rebuilt from ece710c, sensor views of a4ad6ed, ``--only slack`` at both grades
+     - sign-off
+     - +59.2
+     - 0
+     - -50.9
+     - 0
+     - -
+     - 61,980 die
+     - FAIL: 15 readout registers miss hold against the sensor's earliest change (-34.7 ps at
+       FF); runs/r16.rst
+   * - r16-1
+     - working tree of a4ad6ed with eco/r16_rtl.patch (layout committed in c6b3068)
+     - route
+     - +15.4 (flow)
+     - 0
+     - +33.6 (flow)
+     - 0
+     - 0
+     - 61,980 die
+     - 1.6 netlist in 1.4's flow; final DEF c8401140; sensor hold +24.4 ps at FF
+   * - signoff-r16-pre, signoff-r16-889-pre
+     - the layout of r16-1, before the bench patch
+     - sign-off
+     - +7.6; +96.6
+     - 0
+     - +11.4
+     - 0
+     - 0
+     - 61,980 die
+     - 23 and 24 passed; the bench's stop run missing, and 13 runs against 12; runs/r16.rst
+   * - signoff-r16-1, signoff-r16-889-1
+     - c6b3068 (final DEF c8401140), rebuilt on a fresh build folder
+     - sign-off
+     - +7.6; +96.6
+     - 0
+     - +11.4
+     - 0
+     - 0
+     - 61,980 die
+     - SIGNOFF PASS, 30 and 29 passed, recorded; 67.529 and 61.014 mW; VSS 2.33% and 2.10%;
+       own checks passed, SLVT 8.0%, 30,366 placed cells; runs/r16.rst

@@ -136,3 +136,37 @@ nmb_r15_889,setup_slack_ns,0.148235
 nmb_r15_889,synth_cells,23619
 nmb_r15_889,timed_endpoints,36627
 nmb_r15_889,wire_length_um,433781
+nmb_r16,bench_lookup_latency_cycles,22
+nmb_r16,bench_lookup_latency_min_cycles,22
+nmb_r16,bench_tile_cycles,15900
+nmb_r16,cell_area_um2,4861.61
+nmb_r16,core_area_um2,58975.5
+nmb_r16,die_area_um2,61980.2
+nmb_r16,excepted_endpoints,3097
+nmb_r16,exceptions,26
+nmb_r16,hold_slack_ns,0.011449
+nmb_r16,lookup_latency_spread_cycles,0
+nmb_r16,max_delays_ns,0.8
+nmb_r16,period_ns,0.8
+nmb_r16,power_mw,67.5288
+nmb_r16,setup_slack_ns,0.007583
+nmb_r16,synth_cells,23642
+nmb_r16,timed_endpoints,36635
+nmb_r16,wire_length_um,421509
+nmb_r16_889,bench_lookup_latency_cycles,22
+nmb_r16_889,bench_lookup_latency_min_cycles,22
+nmb_r16_889,bench_tile_cycles,15900
+nmb_r16_889,cell_area_um2,4861.61
+nmb_r16_889,core_area_um2,58975.5
+nmb_r16_889,die_area_um2,61980.2
+nmb_r16_889,excepted_endpoints,3097
+nmb_r16_889,exceptions,26
+nmb_r16_889,hold_slack_ns,0.011449
+nmb_r16_889,lookup_latency_spread_cycles,0
+nmb_r16_889,max_delays_ns,0.889
+nmb_r16_889,period_ns,0.889
+nmb_r16_889,power_mw,61.0143
+nmb_r16_889,setup_slack_ns,0.096583
+nmb_r16_889,synth_cells,23642
+nmb_r16_889,timed_endpoints,36635
+nmb_r16_889,wire_length_um,421509
