@@ -1,3 +1,40 @@
+Release 1.6
+===========
+
+Release 1.6, the 1.5 function with STATUS[0] ordered after the status snapshot in a new layout,
+is commit 828e6ff. The release run cloned it into a fresh folder beside the project with an
+empty build folder and ran ``make signoff SIGNOFF_ARGS=--release JOBS=8 FLOW_CORES=8``, which
+took 49 minutes (2,916 s) and exited 0. It built the 1.6 sources, their synthesis, the flow to
+the final DEF and the views of both grades, then signed off both configurations with the
+release bars, ran the own checks on the layout and counted its hold buffers:
+
+- the final DEF came out byte for byte as in the work tree (sha256 c8401140...), and the views
+  equalled the committed views/1.6/ and views/1.6/889/ (``rebuilt 9 of 9``);
+- ``SIGNOFF PASS nmb_r16: 31 passed; not applicable: frozen, antenna, levels`` and
+  ``SIGNOFF PASS nmb_r16_889: 30 passed; not applicable: frozen, antenna, levels, faults``,
+  nothing pending; ``record 19 of 19`` in each against runs/signoff.csv, ``goals 7 of 7``, the
+  fault case ``status_zero_unordered`` caught by the bench's stop run, and the mutant check
+  leaving the two survivors of earlier releases (``u_voxel_list.read_pending`` and
+  ``g_lane[2].u_lane.g_level[3].enter_read_q``, runs/mutants.rst);
+- the own checks passed, with no line reading FAIL in the run's log::
+
+    PASS  no unknown control output after reset in the netlist /work/rel16/build/r16/flow/results/asap7/nmb/base/6_final.v, tile credit 63 cycles after the last code
+    PASS  every chain of /work/rel16/build/r16/flow/results/asap7/nmb/base/final.def shifts its stream through
+    PASS  SLVT 2425 of 30366 standard cells, 8.0% against 35%
+    PASS  reach worst hold7365 (HB1xp67_ASAP7_75t_R) at 24.92 um from c43, limit 27 um
+    PASS  the 1.6 abstract equals 1.4's byte for byte
+    timing_corners: all sections present, no slack under 0     (800 ps and 889 ps)
+    PASS  1,322 hold buffers, bound 1,936
+
+The figures equal those of signoff-r16-1 and signoff-r16-889-1 (runs/r16.rst)::
+
+    nmb_r16:     power_mw=67.529 period_ns=0.8 setup_slack_ns=0.007583 hold_slack_ns=0.011449
+    nmb_r16_889: power_mw=61.014 period_ns=0.889 setup_slack_ns=0.096583 hold_slack_ns=0.011449
+
+CI's command (``.ci/run``) passed on another clean clone of 828e6ff with an empty home folder,
+in 15 minutes 27 seconds (927 s). Releases 1.0 to 1.5 are not rebuilt at this commit; their
+release runs are below.
+
 Release 1.5
 ===========
 

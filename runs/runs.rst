@@ -697,3 +697,15 @@ taken in that run.
      - 61,980 die
      - SIGNOFF PASS, 30 and 29 passed, recorded; 67.529 and 61.014 mW; VSS 2.33% and 2.10%;
        own checks passed, SLVT 8.0%, 30,366 placed cells; runs/r16.rst
+   * - release-1.6
+     - clean clone of 828e6ff, ``make signoff SIGNOFF_ARGS=--release JOBS=8 FLOW_CORES=8``
+     - sign-off
+     - +7.6; +96.6
+     - 0
+     - +11.4
+     - 0
+     - 0
+     - 61,980 die
+     - SIGNOFF PASS at 800 ps (31) and 889 ps (30); final DEF c8401140 byte for byte, records and
+       views equal, own checks passed; 49 minutes; CI passed on a clean clone in 15 minutes;
+       runs/release.rst

@@ -15,8 +15,8 @@ c6b3068 (final DEF c8401140), which every later commit rebuilds byte for byte.
 
 | grade | release | commit | signed off by | power, workload | setup / hold | drop VDD, VSS, VDD_SNS |
 |---|---|---|---|---|---|---|
-| both, 1.25 GHz (800 ps) | 1.6 | this commit | signoff-r16-1; release run to follow, layout of c6b3068 | 67.5 mW (goal 70.0) | +7.6 / +11.4 ps | 1.84, 2.33, 0.27% |
-| both, 1.125 GHz (889 ps) | 1.6 | this commit | signoff-r16-889-1, the same layout; release run to follow | 61.0 mW (goal 62.5) | +96.6 / +11.4 ps | 1.66, 2.10, 0.27% |
+| both, 1.25 GHz (800 ps) | 1.6 | 828e6ff | release run of 828e6ff (runs/release.rst), figures of signoff-r16-1, layout of c6b3068 | 67.5 mW (goal 70.0) | +7.6 / +11.4 ps | 1.84, 2.33, 0.27% |
+| both, 1.125 GHz (889 ps) | 1.6 | 828e6ff | release run of 828e6ff (runs/release.rst), figures of signoff-r16-889-1, the same layout | 61.0 mW (goal 62.5) | +96.6 / +11.4 ps | 1.66, 2.10, 0.27% |
 | both, 1.25 GHz (800 ps) | 1.5, metal-only | dd815e3 | release run of dd815e3 (runs/release.rst), figures of signoff-r15-1, layout of 47f254a | 67.9 mW (goal 70.0) | +59.2 / +12.2 ps | 1.89, 2.79, 0.27% |
 | both, 1.125 GHz (889 ps) | 1.5, metal-only | dd815e3 | the same run, figures of signoff-r15-889-1 | 61.4 mW (goal 62.5) | +148.2 / +12.2 ps | 1.70, 2.52, 0.27% |
 | both, 1.25 GHz (800 ps) | 1.4 | 405a095 | release run of 405a095, figures of signoff-r14-9, layout of c434bbc | 67.9 mW (goal 70.0) | +59.3 / +12.1 ps | 1.89, 2.79, 0.27% |
@@ -33,7 +33,12 @@ clock pin; with the views of 1.6, which take the earliest change at the clock pi
 layout misses hold at its 15 readout registers by up to 50.9 ps (runs/r16.rst). A parent takes
 1.6 in place of any earlier release.
 
-**Release 1.6 is the layout of c6b3068**, signed off by signoff-r16-1 and signoff-r16-889-1; its release run on a clean checkout follows. What the parent sees against 1.5:
+**Release 1.6 is commit 828e6ff.** Its release run, `make signoff SIGNOFF_ARGS=--release JOBS=8
+FLOW_CORES=8` on a clean checkout of 828e6ff, took 49 minutes and ended in SIGNOFF PASS at 800
+ps (31 passed, signoff/nmb_r16.toml) and at 889 ps (30 passed, signoff/nmb_r16_889.toml), with
+nothing pending, the final DEF rebuilt byte for byte (c8401140), the records and views equal to
+the committed ones and the own checks passing (runs/release.rst). Its figures equal those of
+signoff-r16-1 and signoff-r16-889-1. What the parent sees against 1.5:
 
 - STATUS[0] reads 1 only once the status snapshot was taken after the core applied the written
   configuration, within 21 `hclk` cycles of a write, or 28 if a transfer was open; STATUS[2] then
@@ -112,7 +117,11 @@ Closed:
   sensor views with an earliest change of 0 ps, with which sign-off's slack check fails on the
   1.5 layout; the new layout with the readout registers' hold closed at both corners; views of
   both grades (`make handoff-1.6`); a fault case in the 800 ps configuration, a STATUS[0] that
-  ignores the snapshot, which the bench catches. The whole sign-off of the layout of c6b3068 (final DEF c8401140), rebuilt on a fresh build folder, ended in SIGNOFF PASS in both configurations (signoff-r16-1: 30 passed, the fault case caught; signoff-r16-889-1: 29 passed), figures recorded in runs/signoff.csv, and the own checks passed on it with the drop of both runs.
+  ignores the snapshot, which the bench catches. The whole sign-off of the layout of c6b3068
+  (final DEF c8401140), rebuilt on a fresh build folder, ended in SIGNOFF PASS in both
+  configurations (signoff-r16-1: 30 passed, the fault case caught; signoff-r16-889-1: 29
+  passed), figures recorded in runs/signoff.csv, and the own checks passed on it with the drop
+  of both runs.
 - Releases 1.0 to 1.5 were each signed off by the release run of their own commit, with the
   release bars, nothing pending and their layouts rebuilt byte for byte (runs/release.rst).
 
@@ -132,7 +141,6 @@ Open (no check fails; these are weaknesses and limits of what was checked):
 - Releases 1.0 to 1.5 keep the two faults above; their documents and views stay as released.
 - Release 1.5: a next change near the register file finds no free NOR2, AO22 or flop in clusters
   c28 and c29 (1.6 has all 48 clusters free).
-- CI on a clean clone of the 1.6 tree is not yet timed.
 - The hold estimates' errors lie beyond the flow's margins (runs/r14.rst); 1.2's margins stay.
 - Two mutants of the default draw survive (runs/mutants.rst), which no legal stimulus can show.
   Extra draws (seeds 2 and 3) left survivors in 1.0 logic that are listed there but not
@@ -154,7 +162,8 @@ The test command, which CI runs from a clean checkout:
 It runs, for release 1.6 (`make r16-ci`), the sign-off command's lock, design, bench, coverage
 and mutant checks on the patched sources, the synthesis and its proof against the RTL, the flow
 to placement, the floorplan and cell checks, the placed netlist's proof, the spare check on the
-placed DEF and its failure cases, and the early sign-off of both configurations.
+placed DEF and its failure cases, and the early sign-off of both configurations. `.ci/run`
+passed on a clean clone of 828e6ff with an empty home folder in 15 minutes.
 
 `make signoff` rebuilds release 1.6 from the committed files, from its sources and synthesis to
 the final DEF and the views of both grades, then runs the whole sign-off at 800 ps
@@ -163,7 +172,8 @@ layout (`make own-checks-r16`: unknowns after reset on the routed netlist, the s
 drop of both runs by region, cells and Vt share, floorplan, spares, abstract against 1.4's, and
 timing by mode and corner with the sensor pins) and the hold-buffer count against its bound.
 `SIGNOFF_ARGS=--release` applies the release bars; while signoff/pending holds a row of 1.6 the
-run goes without them and says so. Its time on a clean checkout is not yet measured.
+run goes without them and says so. With `JOBS=8 FLOW_CORES=8` it took 49 minutes on
+a clean checkout of 828e6ff.
 
 Releases 1.0 to 1.5 are built and signed off by `make signoff` at their own commits: 1.5 and
 the metal-only flow of ECO 2 (flow/r15.mk) at dd815e3, 1.4 at 405a095, 1.3 at 741aa08, 1.2 at
