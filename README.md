@@ -139,6 +139,12 @@ Open (no check fails; these are weaknesses and limits of what was checked):
   is derived, not run. The `earliest` arcs of 0 ps are an assumption, since the sensor's figures
   give no earliest change.
 - Releases 1.0 to 1.5 keep the two faults above; their documents and views stay as released.
+- Read from the register file's RTL, not simulated: the snapshot's synchronizers have no reset,
+  so after a short `ahb_hresetn` the copy can load a snapshot that the core took just before the
+  reset, and the snapshot fields then show it, not 0. The 7-cycle bound on reading 0
+  (specification, section Status and counters) still holds; the interface's row on
+  `ahb_hresetn` with a DROOP_PEAK clear pending ("reads 0 until the first snapshot after the
+  reset") does not name this case.
 - Release 1.5: a next change near the register file finds no free NOR2, AO22 or flop in clusters
   c28 and c29 (1.6 has all 48 clusters free).
 - The hold estimates' errors lie beyond the flow's margins (runs/r14.rst); 1.2's margins stay.
