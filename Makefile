@@ -331,7 +331,7 @@ own-checks-r15: r15-final-def r14-placed-def eco2-sources
 	exit $$status
 
 # Release 1.6 is one layout signed off as both grades, read once with the drop of each grade's
-# run, with the test enables, the spare pool, the abstract against 1.5's and the sensor interface
+# run, with the test enables, the spare pool, the abstract against 1.4's and the sensor interface
 # at both grades (flow/r16.mk).
 own-checks-r16: r16-final-def r16-placed-def r16-sources
 	status=0; \

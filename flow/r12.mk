@@ -1,6 +1,7 @@
 # RELEASE 1.2: THE 1.1 FUNCTION WITH REGISTER CLOCK GATES
-# The RTL is ECO 1's patched copy (R12_RTL_FILES, made by the target R12_SOURCES), synthesized with clock gates inferred on register enables, and
-# placed and routed anew inside the 1.1 outline with the 1.1 pins.
+# The RTL is ECO 1's patched copy (R12_RTL_FILES, made by the target R12_SOURCES), synthesized
+# with clock gates inferred on register enables, and placed and routed anew inside the 1.1
+# outline with the 1.1 pins.
 R12_DIR        ?= build/r12
 R12_GATE_BITS  ?= 4 16
 

@@ -69,8 +69,15 @@ doc/r13.png, doc/r12.png, doc/routed.png (1.0) and doc/eco1.png (1.1's cells).
 
 Runs are listed in runs/runs.rst, and the sign-off figures of record are in runs/signoff.csv.
 The 1.6 column comes from signoff-r16-1 and signoff-r16-889-1 (layout of c6b3068) and the own
-checks on that layout (`make own-checks-r16`, runs/r16.rst); the earlier columns from the runs
-named in runs/release.rst and the run records of each release.
+checks on that layout (`make own-checks-r16`, runs/r16.rst). The 1.5 column comes from
+signoff-r15-1 and signoff-r15-889-1 (layout of 47f254a), its hold from 0 ps from
+signoff-r15-views (the same layout with the sensor views of a4ad6ed, runs/r16.rst); the 1.4
+column from signoff-r14-9 and signoff-r14-889-9 (layout of c434bbc); the 1.3 column from
+signoff-r13-2 (layout of a46146e); the 1.2 column from signoff-r12-2 (layout of b0f779e); the
+1.0 column from the release 1.0 run of b5438b9 (layout of 4c79cf1; mutants and coverage from
+runs mutants-2 and coverage with `test=reset_scan`, runs/mutants.rst). Each earlier column's
+sensor figures come from `make timing-corners` on that layout, and its other figures from the
+own checks on it (runs/release.rst).
 
 | target | limit | release 1.6 (800 ps; 889 ps) | release 1.5 (800 ps; 889 ps) | release 1.4 (800 ps; 889 ps) | release 1.3 (800 ps) | release 1.2 | release 1.0 |
 |---|---|---|---|---|---|---|---|
